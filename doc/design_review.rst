@@ -1,0 +1,215 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+it, working concrete cases through it and recomputing its budgets. Each fault
+below was shown with a failing case and fixed in the specification. The rule
+numbers refer to the ordering and deadlock rules of the specification.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Read R0 misses entry E1 and write W1 to line L misses entry E2. E2's
+       fill returns first and is installed while W1 still waits to replay. A
+       read of L then hits E2, finds the old size and issues before W1, so it
+       returns stale data.
+     - high
+     - An entry stays pending until its last parked request has replayed, a
+       lookup of a pending entry parks, and replays go before new lookups
+       (rule 2).
+     - pipeline model (model/pipeline.m). bench run directed (R1 sequence),
+       with the fills returned out of order.
+   * - R2
+     - A write's new size for entry E sits in the merge buffer. Hits steer the
+       pseudo-LRU to E's way, a miss evicts it and reads E's old word from
+       the macro. The buffer later writes E's word over the new entry.
+     - high
+     - A victim read takes the buffer's word and clears that buffer entry
+       (rules 3 and 6).
+     - pipeline model (model/pipeline.m). bench run directed (R2 sequence):
+       write, three hits in the set, a miss that evicts the written entry,
+       then reads of both entries.
+   * - R3
+     - The victim way still holds entry X until the install. A write to X in
+       between hits, merges and retires, and the install then overwrites the
+       update.
+     - high
+     - The victim is read when its fill is issued, its way is marked
+       evicting, and lookups of X park (rule 3).
+     - pipeline model (model/pipeline.m). bench run directed (R3 sequence).
+       bench run random +seed=2 (long fill latency).
+   * - R4
+     - Five requests miss five entries of one set within one fill time. Four
+       take the ways, the fifth finds no victim, issues no fill and never
+       replays, so the ROB head blocks.
+     - high
+     - The miss stays parked and retries, and a way is eligible only with no
+       fill pending and no older parked request on its entry (rules 3 and 4).
+       S1 completes this fix.
+     - pipeline model (model/pipeline.m). bench run evict (1 MB-strided
+       streams). bench run directed (R4 sequence).
+   * - R5
+     - Credits are at zero and the victim register holds a dirty victim. A
+       fill whose victim is also dirty returns, followed by read beats at one
+       per cycle. The install cannot proceed, the join stalls and the lane FIFOs,
+       which have no ready, overflow.
+     - high
+     - A fill is issued only while the victim register is free, the writeback
+       leaves before its fill, and an install does not wait for a credit.
+       The join therefore does not stall. Each lane FIFO has a sticky overflow flag
+       (rules 3 and 5).
+     - message model (model/messages.m). bench run backpressure (overflow
+       flags stay clear). bench run directed (R5 sequence).
+   * - R6
+     - The valid bits live in the tag macros, which no reset clears. The
+       first lookup after power-up or scan reads an unknown or stale word and
+       can hit.
+     - high
+     - After a core reset all tag words are written invalid (64 cycles), and
+       ``l2_req_ready`` stays low until then.
+     - four-state reset simulation. bench run core_reset (a request in the
+       first ready cycle, macros started from random contents).
+   * - R7
+     - A core reset while ``rx_clk0`` is stopped leaves lane 0's write
+       pointer unreset. The port reopens, stale beats pair with new ones and
+       the ROB head never completes.
+     - high
+     - Each lane's release is synchronized back to ``core_clk``, and the
+       request port waits for both lanes. ``rx_clkN`` must run through a
+       core reset and after it.
+     - bench run core_reset (rx clocks paused and restarted, then a request
+       in the first ready cycle).
+   * - R8
+     - A sequential uncompressed stream enters a new entry every 512 ns. Its
+       requests park behind the miss, the queue fills and the channel idles
+       for a fill time, giving 0.84 to 0.88 sectors per cycle at a 100 ns
+       fill.
+     - high
+     - A lookup at line offset 64 or more prefetches the next entry under its
+       own ROB slot (rules 1 and 7).
+     - bench run workload (``read_sectors_per_cycle`` and
+       ``write_sectors_per_cycle`` at least 0.99, at least four entry
+       crossings each way).
+   * - R9
+     - Single-sector writes alternating between two entries each need a
+       write-back of the other entry's word through the size macro's one
+       port, so they run at 0.5 sectors per cycle.
+     - medium
+     - A four-entry merge buffer, and writes read only the hit way's size
+       word, which leaves the other size macros free (rule 6). The rates are
+       measured and stated.
+     - bench run scatter (``interleaved_write_sectors_per_cycle`` and
+       ``scattered_write_sectors_per_cycle``).
+   * - R10
+     - The block's drop was held to the full 3% from its own feed points. The
+       top's M8, M9 and bump drop adds to it, so cells can see 4% or more.
+     - medium
+     - The 3% is shared out as 2% for the block from its M7 feed points and
+       1% for the top's grid. The limits hold 2%.
+     - sign-off ir check. Covered only once the power grid is in a routed
+       run.
+   * - R11
+     - ``core_clk`` enters at the west edge of a 405 um block. Trunk, root,
+       two levels, gate and leaf add to 285 to 345 ps, or 360 ps with the
+       late derate, against a 350 ps target.
+     - medium
+     - A stage budget (trunk 150, branches 70, gate and leaf 90, margin
+       40 ps), clock gates only at leaf clusters, LVT clock buffers and a
+       wide M6 trunk.
+     - clock tree script on each routed run. Covered only from the clock
+       tree stage on.
+   * - R12
+     - The L2 outputs were timed against the clock at the pin, which gave
+       -17 to -72 ps of slack at 350 ps insertion.
+     - none
+     - Not a fault. Port budgets count from the mean clock arrival at the
+       port registers, so insertion cancels. The port registers must sit
+       near that mean.
+     - sign-off timing
+   * - R13
+     - The macros have a typical view only. Sign-off's 10% derate gives
+       240 ps clock to output, but a real SS view would be about 310 ps.
+     - low
+     - The metadata SRAM cycle is budgeted with 310 ps (700 ps of 1,000).
+     - placed timing report of the metadata SRAM cycle (runs/), with at least
+       70 ps of slack.
+
+Second review
+=============
+
+A second reading of the plan found five more cases. Each is settled in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Reads A to D miss four entries of one set and take its ways, and read
+       E misses a fifth and waits. The fills return D, C, B, A, and at each
+       install every way still has a pending fill or a parked request. A to D
+       then replay, but no install follows, so E never retries and the ROB
+       head blocks.
+     - high
+     - A waiting miss retries whenever a way of its set becomes eligible,
+       including after the last replay of a way's entry. The oldest waiting
+       miss of a set goes first, and no younger miss or prefetch takes a way
+       of that set ahead of it (rule 4).
+     - pipeline model (model/pipeline.m). bench run directed (S1 sequence).
+       bench run evict.
+   * - S2
+     - ``cfg_rst_n`` falls just before a ``cfg_clk`` edge during a
+       ``META_BASE`` write. Some handshake flops take the reset and others
+       their next value. A ``core_clk`` register can then be partly written
+       while traffic goes on.
+     - high
+     - Reset assertion passes through a timed flop of each domain before it
+       reaches any synchronously reset flop.
+     - bench run cfg_reset (registers and traffic unchanged with AXI writes
+       in flight). Simulation cannot show the race itself. The timed
+       assertion path is checked by sign-off timing.
+   * - S3
+     - A one-sector sequential write stream with a 200 ns round trip gets
+       64 cycles of prefetch lead and runs at about 0.48 sectors per cycle.
+       One-sector reads are held to 64 slots per round trip. The workload run
+       uses uncompressed lines and cannot show it.
+     - medium
+     - The specification states the ROB limit for compressed reads and no
+       longer promises full rate for all streams. The prefetch stays at
+       line offset 64 unless the measured rate misses full rate.
+     - bench run scatter (``compressed_write_sectors_per_cycle``).
+   * - S4
+     - The L2 has sent two beats of a four-sector write when ``core_rst_n``
+       pulses. If it then sends the other two, the block takes them as the
+       first beats of the next write, and all later writes are shifted.
+     - high
+     - On a core reset the L2 port logic drops the unsent beats and abandons
+       accepted requests. The L2 must abandon them too and must not send the
+       rest of a burst after the reset.
+     - bench run core_reset (a reset in the middle of a write burst).
+   * - S5
+     - The write window assumes a 500 ps high phase. With a 460 ps high
+       phase the data have 340 ps before the ``tx_fclkN`` edge where the PHY
+       needs 380 ps, yet ideal-waveform timing passes.
+     - medium
+     - The ``core_clk`` high time is limited to 48% to 52% at the pin, the
+       write lanes are timed at both limits, and the allowed clock to data
+       offset narrows to -92 to +70 ps.
+     - clock tree script on each routed run (tx offset). Covered only after
+       clock tree and routing.

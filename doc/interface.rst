@@ -1,0 +1,772 @@
+========================
+Mansfield-MCFE interface
+========================
+
+The block has four neighbours. The L2 slice to the north sends line requests
+and write data and takes responses. The scheduler and PHY to the south take
+sector commands with their write data and return read data on two forwarded
+lanes. Software reaches the registers over AXI4-Lite on the west edge, where
+the clocks, resets and scan ports also enter. Every port except the clocks,
+resets, scan ports and read lanes is registered at the pin, and the read lanes
+go straight to their capture flops.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 12 7 47
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Description
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - west
+     - 1.0 GHz, master clock
+   * - ``cfg_clk``
+     - 1
+     - in
+     -
+     - west
+     - 500 MHz, rising edges aligned with ``core_clk``
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - west
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - 1
+     - in
+     - async
+     - west
+     - AXI handshake reset, active low
+   * - ``scan_mode``
+     - 1
+     - in
+     - static
+     - west
+     - test clocks selected, synchronized resets held released
+   * - ``scan_en``
+     - 1
+     - in
+     - ``core_clk``
+     - west
+     - scan shift enable
+   * - ``scan_in``
+     - 16
+     - in
+     - ``core_clk``
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - ``core_clk``
+     - west
+     - chain outputs (0 until the chains are stitched)
+   * - ``l2_req_valid``
+     - 1
+     - in
+     - ``core_clk``
+     - north
+     - request valid
+   * - ``l2_req_ready``
+     - 1
+     - out
+     - ``core_clk``
+     - north
+     - request ready
+   * - ``l2_req_addr``
+     - 40
+     - in
+     - ``core_clk``
+     - north
+     - line index (line of 128 bytes)
+   * - ``l2_req_id``
+     - 8
+     - in
+     - ``core_clk``
+     - north
+     - request identifier, returned with the response
+   * - ``l2_req_write``
+     - 1
+     - in
+     - ``core_clk``
+     - north
+     - 1 for a write, 0 for a read
+   * - ``l2_req_size``
+     - 2
+     - in
+     - ``core_clk``
+     - north
+     - write size, sectors less one (ignored for a read)
+   * - ``l2_wdat_valid``
+     - 1
+     - in
+     - ``core_clk``
+     - north
+     - write beat valid
+   * - ``l2_wdat_ready``
+     - 1
+     - out
+     - ``core_clk``
+     - north
+     - write beat ready
+   * - ``l2_wdat_data``
+     - 256
+     - in
+     - ``core_clk``
+     - north
+     - one sector
+   * - ``l2_rsp_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - north
+     - response beat valid
+   * - ``l2_rsp_ready``
+     - 1
+     - in
+     - ``core_clk``
+     - north
+     - response beat ready
+   * - ``l2_rsp_data``
+     - 256
+     - out
+     - ``core_clk``
+     - north
+     - one sector
+   * - ``l2_rsp_id``
+     - 8
+     - out
+     - ``core_clk``
+     - north
+     - identifier of the read
+   * - ``l2_rsp_size``
+     - 2
+     - out
+     - ``core_clk``
+     - north
+     - stored size of the line, sectors less one
+   * - ``l2_rsp_last``
+     - 1
+     - out
+     - ``core_clk``
+     - north
+     - last beat of the line
+   * - ``sch_cmd_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - south
+     - command valid (no ready, paced by credits)
+   * - ``sch_cmd_write``
+     - 1
+     - out
+     - ``core_clk``
+     - south
+     - 1 for a write command
+   * - ``sch_cmd_meta``
+     - 1
+     - out
+     - ``core_clk``
+     - south
+     - 1 for a metadata command
+   * - ``sch_cmd_addr``
+     - 42
+     - out
+     - ``core_clk``
+     - south
+     - sector address
+   * - ``sch_cmd_tag``
+     - 8
+     - out
+     - ``core_clk``
+     - south
+     - sector tag ``{slot[5:0], sector[1:0]}``
+   * - ``sch_credit``
+     - 1
+     - in
+     - ``core_clk``
+     - south
+     - one-cycle pulse returning one command slot
+   * - ``rx_clk0``, ``rx_clk1``
+     - 1
+     - in
+     -
+     - south
+     - forwarded read clock of lane N, 1.0 GHz, asynchronous
+   * - ``rx0_valid``, ``rx1_valid``
+     - 1
+     - in
+     - ``rx_clkN``
+     - south
+     - read beat valid
+   * - ``rx0_tag``, ``rx1_tag``
+     - 8
+     - in
+     - ``rx_clkN``
+     - south
+     - sector tag of the beat
+   * - ``rx0_data``, ``rx1_data``
+     - 128
+     - in
+     - ``rx_clkN``
+     - south
+     - sector bits [127:0] on lane 0, [255:128] on lane 1
+   * - ``tx_fclk0``, ``tx_fclk1``
+     - 1
+     - out
+     -
+     - south
+     - forwarded write clock of lane N, ``core_clk`` inverted
+   * - ``tx0_valid``, ``tx1_valid``
+     - 1
+     - out
+     - ``tx_fclkN``
+     - south
+     - write beat valid
+   * - ``tx0_tag``, ``tx1_tag``
+     - 8
+     - out
+     - ``tx_fclkN``
+     - south
+     - tag of the write command sent in the same cycle
+   * - ``tx0_data``, ``tx1_data``
+     - 128
+     - out
+     - ``tx_fclkN``
+     - south
+     - sector bits [127:0] on lane 0, [255:128] on lane 1
+   * - ``axi_awvalid``, ``axi_awready``
+     - 1
+     - in, out
+     - ``cfg_clk``
+     - west
+     - write address handshake
+   * - ``axi_awaddr``
+     - 12
+     - in
+     - ``cfg_clk``
+     - west
+     - write byte address
+   * - ``axi_awprot``
+     - 3
+     - in
+     - ``cfg_clk``
+     - west
+     - ignored
+   * - ``axi_wvalid``, ``axi_wready``
+     - 1
+     - in, out
+     - ``cfg_clk``
+     - west
+     - write data handshake
+   * - ``axi_wdata``
+     - 32
+     - in
+     - ``cfg_clk``
+     - west
+     - write data
+   * - ``axi_wstrb``
+     - 4
+     - in
+     - ``cfg_clk``
+     - west
+     - byte enables
+   * - ``axi_bvalid``, ``axi_bready``
+     - 1
+     - out, in
+     - ``cfg_clk``
+     - west
+     - write response handshake
+   * - ``axi_bresp``
+     - 2
+     - out
+     - ``cfg_clk``
+     - west
+     - always OKAY (0)
+   * - ``axi_arvalid``, ``axi_arready``
+     - 1
+     - in, out
+     - ``cfg_clk``
+     - west
+     - read address handshake
+   * - ``axi_araddr``
+     - 12
+     - in
+     - ``cfg_clk``
+     - west
+     - read byte address
+   * - ``axi_arprot``
+     - 3
+     - in
+     - ``cfg_clk``
+     - west
+     - ignored
+   * - ``axi_rvalid``, ``axi_rready``
+     - 1
+     - out, in
+     - ``cfg_clk``
+     - west
+     - read data handshake
+   * - ``axi_rdata``
+     - 32
+     - out
+     - ``cfg_clk``
+     - west
+     - read data
+   * - ``axi_rresp``
+     - 2
+     - out
+     - ``cfg_clk``
+     - west
+     - always OKAY (0)
+
+Valid and ready
+===============
+
+The L2 ports and the AXI4-Lite channels use valid and ready. A transfer takes
+place at a rising clock edge at which both are high. A source that raises
+valid holds it, with its payload stable, until the transfer. Valid must not
+wait for ready. The block's readies and valids come from flops, and neither
+depends on the other side's signals in the same cycle. The one exception to
+holding valid is a core reset, after which the L2 drops the transfers it had
+offered (see `Resets at the ports`_).
+
+The scheduler command port has no ready. A command is sent only while the
+block holds a credit. The read lanes have no ready either, and a beat is
+taken at each rising edge of ``rx_clkN`` with ``rxN_valid`` high.
+
+L2 requests and write data
+==========================
+
+A read needs ``l2_req_addr`` and ``l2_req_id``. A write also gives
+``l2_req_size``, the number of sectors less one. The write sends size + 1
+beats on ``l2_wdat``, sectors 0 to size of the line in order, and the beats of
+successive writes follow the order of their requests. A beat may arrive
+before, with or after its request. The L2 must send a write's beats without
+waiting for a later request to be accepted or for any response.
+
+``l2_req_ready`` is low while the core logic is in reset, until both lanes
+have left reset and the tag sweep is done, and while the skid buffer or the
+ROB is full. ``l2_wdat_ready`` is low in reset and while the write buffer has
+no free sector (it holds 128).
+
+A write of size s writes sectors 0 to s of the line and sets the line's
+stored size to s. Sectors above s are left as they were and are no longer
+read.
+
+L2 responses
+============
+
+Every request gets exactly one response, in request order. Only reads produce
+beats. A read returns size + 1 beats, where size is the line's stored size.
+Beat k carries sector k, ``l2_rsp_id`` is the request's identifier,
+``l2_rsp_size`` is the stored size, and ``l2_rsp_last`` is high on the last
+beat. Writes and prefetches give no beat. While ``l2_rsp_valid`` is high and
+``l2_rsp_ready`` low, all ``l2_rsp_*`` outputs are held.
+
+The initial sizes come from the metadata region in channel memory.
+
+Scheduler commands and credits
+==============================
+
+At most one command leaves per cycle, and only with a credit. The credit
+count is 16 after reset. Each command uses one credit, and each cycle with
+``sch_credit`` high returns one. One credit covers a write command and its
+data beat, which leave in the same cycle. The scheduler must not return
+more credits than it has received commands. The count can be read in the
+``CREDITS`` register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 28 20 20
+
+   * - Command
+     - write
+     - meta
+     - ``sch_cmd_addr``
+     - ``sch_cmd_tag``
+     - Write lanes
+   * - data read
+     - 0
+     - 0
+     - ``{line[39:0], sector[1:0]}``
+     - ``{slot, sector}``
+     - ``txN_valid`` = 0
+   * - data write
+     - 1
+     - 0
+     - ``{line[39:0], sector[1:0]}``
+     - ``{slot, sector}``
+     - the sector, same tag
+   * - metadata fill
+     - 0
+     - 1
+     - ``meta_base + entry``
+     - ``{slot, 0}`` of the request or prefetch that started it
+     - ``txN_valid`` = 0
+   * - metadata writeback
+     - 1
+     - 1
+     - ``meta_base + victim entry``
+     - tag of the fill that evicts it
+     - the victim's size word, same tag
+
+A read of stored size s issues s + 1 read commands for sectors 0 to s. A write
+of size s issues s + 1 write commands. A writeback always leaves before the
+fill that evicts its entry. The entry is ``addr[39:7]`` of the line index, and
+``meta_base`` is the 42-bit base in ``META_BASE_HI`` and ``META_BASE_LO``.
+
+Commands to one sector address leave in the order their requests were
+accepted, and the scheduler must keep that order. Commands to different
+addresses may be served in any order.
+
+Read lanes
+==========
+
+A beat is captured at a rising edge of ``rx_clkN`` while ``rxN_valid`` is
+high. Lane 0 carries bits [127:0] of a sector and lane 1 bits [255:128], and
+both halves carry the same tag. The k-th beat of lane 0 and the k-th beat of
+lane 1 are the two halves of one sector, because the lane join pops both lane
+FIFOs together. A data read's beat carries the sector's data. A fill's beat
+carries the 256-bit size word of the entry, with the field of line offset k
+in bits [2k+1:2k].
+
+Sectors may return in any order, within a line and across lines. Each lane
+FIFO holds 8 beats and has no ready. A beat that finds its FIFO full is lost
+and sets the lane's sticky overflow flag (``STATUS``). Beats answer commands,
+of which at most one leaves per ``core_clk`` cycle, and the join pops a pair
+in every cycle that both FIFOs hold one. An overflow therefore means that the
+lanes drifted apart or that the PHY sent beats that were not requested.
+
+Write lanes
+===========
+
+``tx_fclkN`` is ``core_clk`` inverted and forwarded. ``txN_valid``, ``txN_tag``
+and ``txN_data`` are launched by the rising edge of ``core_clk`` in which the
+write command leaves. The PHY samples them at the rising edge of
+``tx_fclkN`` half a cycle later. ``txN_valid`` is high only in a cycle with a
+data write or metadata writeback command.
+
+Registers
+=========
+
+The registers are reached through AXI4-Lite with a 12-bit byte address and
+32-bit data, word aligned. The handshake runs on ``cfg_clk``, and the
+registers and counters sit on ``core_clk``.
+
+The block takes one write and one read at a time. ``axi_awvalid`` and
+``axi_wvalid`` may come in either order or together. A write completes with
+``axi_bvalid`` after the register has been written. A read returns the value
+at the time of the access. Responses are always OKAY, and ``axi_awprot`` and
+``axi_arprot`` are ignored. Byte enables apply to all writable fields, W1C
+bits included. Unmapped addresses read 0 and ignore writes. Writes to RO
+fields are ignored, and unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 14 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D434645
+     - block identifier ("MCFE" in ASCII)
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x00000001
+     - [0] ``prefetch_en``, next-entry prefetch enable
+   * - 0x008
+     - ``META_BASE_LO``
+     - RW
+     - 0
+     - [31:0] ``meta_base[31:0]``
+   * - 0x00C
+     - ``META_BASE_HI``
+     - RW
+     - 0
+     - [9:0] ``meta_base[41:32]``
+   * - 0x010
+     - ``STATUS``
+     - W1C, RO
+     - 0
+     - see below
+   * - 0x014
+     - ``CREDITS``
+     - RO
+     - 16
+     - [4:0] current credit count
+   * - 0x020
+     - ``READS``
+     - RO
+     - 0
+     - read requests accepted
+   * - 0x024
+     - ``WRITES``
+     - RO
+     - 0
+     - write requests accepted
+   * - 0x028
+     - ``HITS``
+     - RO
+     - 0
+     - first lookups of a request that hit (replays not counted)
+   * - 0x02C
+     - ``MISSES``
+     - RO
+     - 0
+     - first lookups of a request that parked
+   * - 0x030
+     - ``FILLS``
+     - RO
+     - 0
+     - metadata fill commands issued, prefetch fills included
+   * - 0x034
+     - ``WRITEBACKS``
+     - RO
+     - 0
+     - metadata writeback commands issued
+   * - 0x038
+     - ``PREFETCHES``
+     - RO
+     - 0
+     - prefetches that issued a fill
+   * - 0x03C
+     - ``TAG_MISMATCH``
+     - RO
+     - 0
+     - beat pairs dropped because the lane tags differ
+   * - 0x040
+     - ``UNKNOWN_TAG``
+     - RO
+     - 0
+     - beat pairs dropped because their tag is not outstanding
+   * - 0x044
+     - ``RSP_BEATS``
+     - RO
+     - 0
+     - response beats sent
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+   :widths: 10 22 10 58
+
+   * - Bit
+     - Field
+     - Access
+     - Meaning
+   * - 0
+     - ``lane0_overflow``
+     - W1C
+     - a lane 0 beat was lost on a full FIFO
+   * - 1
+     - ``lane1_overflow``
+     - W1C
+     - a lane 1 beat was lost on a full FIFO
+   * - 2
+     - ``ready``
+     - RO
+     - request port open (both lanes released, sweep done)
+   * - 3
+     - ``lane0_released``
+     - RO
+     - lane 0 has left reset
+   * - 4
+     - ``lane1_released``
+     - RO
+     - lane 1 has left reset
+
+The counters are 32 bits wide, wrap at 2^32, count in ``core_clk`` and are
+cleared only by a core reset. An overflow in the same cycle as a write that
+clears its flag leaves the flag set.
+
+Resets at the ports
+===================
+
+Each reset reaches its domain's logic through a synchronizer and a flop of the
+domain's clock. A port therefore reacts a few cycles after the assertion.
+Each reset must be held low for at least two cycles of each clock in its
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - During core reset
+     - During cfg reset
+   * - ``l2_req_ready``, ``l2_wdat_ready``
+     - low
+     - unaffected
+   * - ``l2_rsp_valid``, ``sch_cmd_valid``, ``txN_valid``
+     - low
+     - unaffected
+   * - read lanes
+     - beats dropped
+     - unaffected
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``
+     - low
+     - low
+   * - ``axi_bvalid``, ``axi_rvalid``
+     - a response still owed is given, before or after the reset ends
+     - low
+
+After a core reset ``l2_req_ready`` rises once both lanes have left reset and
+the 64-cycle tag sweep is done. ``STATUS.ready`` shows the same state. A
+request presented in the first cycle with ``l2_req_ready`` high is accepted. The credit count is
+16 again, and the registers and counters have their reset values.
+
+A core reset abandons the accepted requests, which get no response. The L2
+must abandon them too, drop the unsent beats of accepted writes and not send
+the rest of a burst after the reset. An AXI access accepted before a core
+reset gets its OKAY response but takes no effect after the reset ends, and
+a read answered during the reset returns either the old value or 0.
+
+A cfg reset abandons an AXI transaction in progress without a response. It
+writes no register, changes no counter and does not disturb L2 or scheduler
+traffic. After the release, an access presented when the AXI readies first
+rise is accepted and completed normally.
+
+Meeting requests
+================
+
+This table gives, for each place where requests can meet on one address or
+resource, the outcome seen at the ports, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Two requests to the same line
+     - Served in acceptance order. A read sees the size and data of all
+       earlier writes to the line and of no later one.
+   * - Requests to different lines of one entry
+     - Served in acceptance order at the metadata. Their commands keep
+       acceptance order only where they share a sector address.
+   * - Requests to more than four entries of one set
+     - All complete. A miss that finds no eligible way waits, and the oldest
+       waiting miss of the set takes the next way that becomes eligible. Only
+       latency changes.
+   * - Fill against hits
+     - An install has priority over all other access to the macros. A lookup
+       in the same cycle is delayed. Hits on other ways return the
+       same results as without the fill.
+   * - Writeback and fill of the same entry
+     - The writeback is issued before any later fill of that entry, and both
+       use the sector address ``meta_base + entry``. The scheduler keeps their
+       order, and the fill returns the written-back word.
+   * - Prefetch against a demand miss to the same entry
+     - Whichever looks up first issues the single fill, and the other waits
+       for it (a demand request) or is dropped (a prefetch). Only the
+       ``FILLS`` and ``PREFETCHES`` counters and the latency show which.
+   * - Write data against its request
+     - The order is free. A write's commands leave once its request has been
+       looked up and all its beats are in the write buffer.
+   * - Read data arriving for a slot
+     - Sectors of one line and of different lines may arrive in any order.
+       A read's beats leave in sector order once all its sectors have arrived and
+       all older slots have retired.
+   * - Fill data arriving
+     - The fill is installed as soon as the pair leaves the lane join and
+       waits for neither a credit nor the ROB.
+   * - Credits at zero
+     - Commands stop, and the read lanes and fills go on. Nothing is lost.
+   * - Credit pulse and command in one cycle
+     - Both count. The count stays between 0 and 16.
+   * - Back-pressure on the response port
+     - The beat is held. Requests are accepted until the ROB's 64 slots are
+       taken, and read data keep arriving into their slots. Nothing is lost.
+   * - Lane tag mismatch
+     - The pair is dropped and counted in ``TAG_MISMATCH``. The block does not
+       realign the lanes. After a lost beat the later pairs mismatch until a
+       core reset.
+   * - Unknown tag
+     - A pair whose tag names no read sector outstanding and no pending fill
+       is dropped and counted in ``UNKNOWN_TAG``. A second beat for a sector
+       that has arrived is such a pair.
+   * - FIFO overflow
+     - The beat is lost and the lane's overflow flag is set until cleared.
+       The read it belonged to does not complete, and the port stays blocked
+       until a core reset.
+   * - Core reset against traffic
+     - See `Resets at the ports`_.
+   * - cfg reset against traffic
+     - Traffic is undisturbed.
+   * - ``META_BASE`` written while fills are outstanding
+     - The new base applies to metadata commands issued after the write
+       completes (``axi_bvalid``), writebacks of entries filled from the old
+       region included. Software must change it only while the block is idle.
+       The block has no flush, and the only state with no dirty metadata is
+       after a core reset and before the first write request.
+   * - ``CTRL.prefetch_en`` written during traffic
+     - Applies to lookups after the write completes. Only rates and counters
+       change.
+   * - ``STATUS`` W1C against a new overflow
+     - The flag stays set.
+   * - Counter read during traffic
+     - Returns the value at some cycle between the acceptance of the read and
+       its response.
+
+Interface timing sheet
+======================
+
+This section gives the scheduler and PHY owner what the block needs at the
+south edge. All figures are at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Requirement
+   * - read data window
+     - ``rxN_valid``, ``rxN_tag`` and ``rxN_data`` valid from 350 ps before to
+       350 ps after each rising edge of ``rx_clkN``
+   * - ``rx_clkN``
+     - 1.0 GHz, asynchronous to ``core_clk`` and to the other lane. It must
+       run through a core reset and after it, because each lane leaves reset
+       on its own clock.
+   * - lane alignment
+     - both lanes deliver the same sequence of sector tags. The skew between
+       them uses FIFO room, and the skew allowed at full rate is to be
+       measured by the bench run rx_phase.
+   * - write data window
+     - ``txN_valid``, ``txN_tag`` and ``txN_data`` valid from 380 ps before to
+       380 ps after each rising edge of ``tx_fclkN``
+   * - ``core_clk`` duty cycle
+     - high time 48% to 52% at the block's pin, which the write window
+       depends on
+   * - command outputs
+     - ``sch_cmd_*`` valid 400 ps before the next ``core_clk`` edge (output
+       delay 400 ps against the mean clock arrival at the port registers)
+   * - credit input
+     - ``sch_credit`` arrives at most 400 ps after the ``core_clk`` edge
+       (input delay 400 ps)
+   * - credits
+     - 16 command slots after reset, one pulse per slot freed
+   * - order
+     - commands to one sector address served in issue order, others free
+   * - reset
+     - the scheduler and PHY are reset with ``core_rst_n``. No read data for
+       a command issued before the reset arrives after it.
+   * - round trip
+     - 64 slots hold full rate for uncompressed lines while the read round
+       trip at the L2 ports stays under 256 ns. The block's own share
+       (lookup, command, capture and retire) is to be measured.

@@ -1,0 +1,779 @@
+=====================================
+Mansfield-MCFE channel front end
+=====================================
+
+The block (level and top module ``mcfe``) is the front end of one x16 GDDR6
+channel of a GPU. It takes line requests from an L2 slice, looks up each
+line's compressed size in a metadata cache, and issues to the channel's
+scheduler only the 32-byte sector bursts (BL16) that the line needs. Write data
+wait in a write buffer and leave on two forwarded write lanes. Read data
+return on two forwarded read lanes, cross into ``core_clk`` and are put back in
+request order by a reorder buffer (ROB) before they go to the L2 a sector per
+beat. The die carries 24 copies, one per channel.
+
+The block is built in the ASAP7 PDK for 1.0 GHz at the SS corner (0.63 V,
+100 C). It is flat, with about 50,000 instances and 20 SRAM macros. Figures
+below are at SS unless stated otherwise. Ports, registers and the
+outcome of colliding requests are specified in the interface specification.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 44 20
+
+   * - Unit
+     - Module
+     - Function
+     - Storage
+   * - Request port
+     - ``mcfe_req_port``
+     - Port register and 2-entry skid on the L2 request port. Gives each
+       request and prefetch the next ROB slot and passes it to the
+       metadata cache as a lookup.
+     - flops
+   * - Metadata cache
+     - ``mcfe_meta*``
+     - Lookup, miss queue, fills, victim writeback, merge buffer, next-entry
+       prefetch and the tag sweep after reset.
+     - 4 x fakeram7_64x28 (tags), 4 x fakeram7_64x256 (sizes), flops
+   * - Burst trimmer
+     - ``mcfe_trim``
+     - In-order queue of work items, one command per sector, credit counter
+       and the command output register.
+     - flops
+   * - Write buffer
+     - ``mcfe_wbuf``
+     - ``l2_wdat`` port register, free list of 128 sectors, drain onto the
+       write lanes.
+     - 4 x fakeregfile_128x64
+   * - Read capture (two)
+     - ``mcfe_rx_lane``, ``mcfe_rx_fifo``
+     - 137 capture flops on ``rx_clkN``, 8-entry asynchronous FIFO into
+       ``core_clk`` with a sticky overflow flag.
+     - flops
+   * - Lane join
+     - ``mcfe_join``
+     - Pops both lane FIFOs together, checks the tags and sends a sector to
+       the ROB or a fill to the metadata cache. It never stalls.
+     - flops
+   * - Reorder buffer
+     - ``mcfe_rob*``
+     - 64 slots, in-order retire, response output stage.
+     - 8 x fakeregfile_128x64
+   * - Write lanes (two)
+     - ``mcfe_tx_lane``
+     - 137 output flops (valid, tag, data) and the forwarded clock.
+     - flops
+   * - Registers
+     - ``mcfe_axi``, ``mcfe_regs``
+     - AXI4-Lite handshake on ``cfg_clk``. Registers and counters on
+       ``core_clk``.
+     - flops
+   * - Clocks and resets
+     - ``mcfe_clocks_resets``
+     - Test clock muxes, reset synchronizers, clock gates, forwarded clock
+       inverters.
+     - wrappers
+
+SRAMs, clock gates, clock muxes, clock inverters and synchronizers are used
+only through their wrappers (``mcfe_sram_tag``, ``mcfe_sram_size``,
+``mcfe_sram_rf``, ``mcfe_clock_gate``, ``mcfe_clock_mux``,
+``mcfe_clock_invert``, ``mcfe_sync``, ``mcfe_reset_sync``). The top module
+holds instances only.
+
+Operation
+=========
+
+A line is 128 bytes, four sectors of 32 bytes. The L2 addresses a line by its
+40-bit line index. Each line has a stored size of one to four sectors, and
+only sectors 0 to size exist in the channel memory.
+
+A read is accepted, takes the next ROB slot and looks up its line's size. On a
+hit the trimmer issues one read command per stored sector. The sectors return
+on both read lanes in any order, are written into the slot's ROB words and
+leave for the L2 in slot order, sector 0 first, one beat per cycle.
+
+A write carries its own size. Its data arrive on ``l2_wdat`` as size + 1 beats
+and wait in the write buffer. The write looks up its entry, merges its new
+size into the metadata and issues one write command per sector, each with its
+data on the write lanes in the same cycle. It retires without a response
+beat.
+
+The ROB slot is the request's name inside the block and on the channel. Each
+read sector carries the tag ``{slot[5:0], sector[1:0]}``. Commands need a
+credit from the scheduler, which starts with 16.
+
+Metadata cache
+==============
+
+Address split
+-------------
+
+One metadata entry holds the sizes of 128 consecutive lines and is one 32-byte
+sector of the channel's metadata region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Field
+     - Bits of the line index
+     - Use
+   * - Entry
+     - ``addr[39:7]`` (33 bits)
+     - metadata sector address ``meta_base + entry`` (42-bit add)
+   * - Line offset
+     - ``addr[6:0]``
+     - selects the line's field in the size word
+   * - Set
+     - ``addr[12:7]`` (64 sets)
+     - address of the tag and size macros
+   * - Tag
+     - ``addr[39:13]`` (27 bits)
+     - stored as the tag word ``{valid, tag}``, exactly 28 bits
+
+The size field of a line is 2 bits and holds the number of sectors less one
+(0 for one sector, 3 for four). The size word of an entry is 256 bits, and the
+field of line offset k is ``word[2k+1:2k]``. A fill returns this word as the
+256 bits of one sector.
+
+Storage
+-------
+
+The cache is 4-way set associative with 64 sets. Each way has one tag macro
+(fakeram7_64x28) and one size macro (fakeram7_64x256). Dirty bits (256),
+pseudo-LRU state (64 sets), the pending and evicting marks, the 8-entry miss
+queue, the victim register and the four-entry merge buffer are flops. The
+macros are single-port, so installs, lookups, merged updates and victim reads
+share each macro's port. The macros hold no reset state. After each core
+reset the 64 tag words of all four ways are written invalid (the sweep, 64
+cycles).
+
+Lookup pipeline
+---------------
+
+A read reads all four tag and size macros at its set. In the next cycle the
+tags are compared, the hit way is chosen and the line's 2-bit field is
+selected, all before the following edge. The field is selected beside each
+size macro, and only 2 bits per way travel to the way select. A write needs
+no size to issue its commands. It reads the tags first and only the hit way's
+size word a cycle later. This leaves the other size macros free for merge
+buffer write-backs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step of a request that hits
+   * - 0
+     - accepted at the pins (``l2_req_valid`` and ``l2_req_ready`` high at the
+       edge), held in the port register
+   * - 1
+     - ROB slot allocated, set address to the tag and size macros
+   * - 2
+     - macro output, tag compare, way select and field select, registered
+   * - 3
+     - trimmer select, registered
+   * - 4
+     - command output register drives ``sch_cmd_*``
+
+The hit-to-command latency is 4 cycles by design and at most 5 by
+requirement, counted from the acceptance edge to the first edge at which
+``sch_cmd_valid`` is seen for that request. It is to be measured by the bench
+run workload (``hit_to_command_cycles``).
+
+Ordering and deadlock rules
+===========================
+
+These rules keep the order of requests to one line and keep the block free of
+deadlock. The RTL, the two models and the testbench all follow them.
+
+1. Each accepted request, read or write, and each prefetch takes the next
+   ROB slot in acceptance order. A read sector issued for a slot carries the
+   tag ``{slot, sector}``. A fill carries the tag ``{slot, 0}`` of the
+   request or prefetch that started it, and needs no tag of its own. A
+   slot does not have a fill and a data read outstanding at the same time,
+   which keeps the tag unambiguous. The 8-bit tag limits the ROB to 64 slots.
+
+2. Lookups run in acceptance order, and replays have priority over new
+   lookups. A request parks in the miss queue when its entry is absent, being
+   filled or being evicted, or when a request to the same entry is already
+   parked. An entry stays pending until its last parked request has
+   replayed. Parked requests replay in acceptance order. A full miss queue
+   stalls the lookup.
+
+3. The first miss on an entry picks a victim way. A way is eligible for a
+   miss when no fill is pending for it, it is not evicting, and no parked
+   request older than that miss waits on its entry. A younger request parked
+   on the victim's entry stays parked and misses again when it replays. A fill
+   is issued only while the victim register is free. A dirty victim's size
+   word is read into the victim register when the fill is issued (from the
+   merge buffer if it holds that entry, which is then cleared), its way is
+   marked as evicting, and its writeback command leaves before the fill. The
+   writeback data go straight to the write lanes' output stage and bypass
+   the write buffer.
+
+4. A miss that finds no eligible way stays parked with its fill not issued.
+   It retries whenever a way of its set becomes eligible, which happens after
+   an install and after the last replay of a way's entry. The oldest waiting
+   miss of a set has priority, and no younger miss or prefetch may take a way
+   in that set ahead of it.
+
+5. An install writes the tag and size words with priority over all other
+   access to the macros and does not wait for a credit. The lane join therefore
+   never stalls, which matters because the lanes have no ready.
+
+6. A write's new size goes into the four-entry merge buffer. Lookups and
+   victim reads of a buffered entry take the buffer's word. A buffered word is
+   written back to its way's size macro in a cycle when that macro is free,
+   or when the buffer needs room.
+
+7. A lookup at line offset 64 or more whose next entry is absent starts a
+   prefetch of that entry, while ``CTRL.prefetch_en`` is set. The prefetch
+   takes the next ROB slot ahead of the next L2 request and looks up the
+   first line of the entry. It is dropped when its entry is present or
+   pending, when the miss queue or the victim register is busy, or when its
+   set has a waiting miss (rule 4).
+
+8. After a hit or a replay, requests enter the trimmer in that order. A read
+   issues size + 1 read commands. A write issues size + 1 write commands once
+   its data are in the write buffer. The write buffer hands out sectors in
+   arrival order, and writes must enter the trimmer in acceptance order. A
+   write that hits while an older write is parked is therefore held behind
+   it. Requests to one line share an entry, so rules 2 and 3 keep their
+   order, and the scheduler keeps the order of commands to one sector
+   address.
+
+9. The ROB retires in slot order. A read retires once all its sectors have
+   arrived, a write once its size is merged, and a prefetch once its fill is
+   installed or it is dropped, the last two with no beat. A completed head
+   retires at once, and the head can advance every cycle.
+
+Throughput and reorder depth
+============================
+
+Full rate is one 32-byte sector per cycle in either direction, 32 GB/s at
+1.0 GHz. This matches an x16 channel at 16 Gb/s per pin (256 Gb/s).
+
+A slot lives from acceptance to its last beat. An uncompressed line needs four
+cycles of channel time. 64 slots hold full rate while the read round trip,
+measured at the L2 ports, stays under 64 x 4 ns = 256 ns. A read of s sectors
+per line reaches at most min(1, 64 x s / R) sectors per cycle for a round trip
+of R cycles. Compressed one-sector reads are therefore limited to 64 slots per
+round trip (0.32 sectors per cycle at 200 ns), and the block does not promise
+full rate for them.
+
+A prefetch starts at line offset 64, which gives a sequential stream 64 lines
+of lead before it reaches the next entry. For uncompressed lines this is 256
+cycles, which covers a fill round trip up to 256 ns. For one-sector lines it is
+64 cycles. A one-sector sequential write stream whose fill round trip F
+exceeds 64 cycles is expected to run at about 128 / (64 + F) sectors per cycle
+(0.48 at 200 cycles), because eight requests park and the lookup then stalls
+until the fill is installed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Goal
+     - Source
+   * - ``read_sectors_per_cycle`` (sequential, uncompressed)
+     - at least 0.99
+     - to be measured by the bench run workload
+   * - ``write_sectors_per_cycle`` (sequential, uncompressed)
+     - at least 0.99
+     - to be measured by the bench run workload
+   * - ``hit_to_command_cycles``
+     - at most 5
+     - to be measured by the bench run workload
+   * - ``compressed_write_sectors_per_cycle`` (sequential, one sector)
+     - stated when measured
+     - to be measured by the bench run scatter
+   * - ``interleaved_write_sectors_per_cycle`` (two entries)
+     - stated when measured
+     - to be measured by the bench run scatter
+   * - ``scattered_write_sectors_per_cycle`` (random entries)
+     - stated when measured
+     - to be measured by the bench run scatter
+
+Misses to scattered entries are bounded by the miss queue and the single
+victim register. Single-sector writes that alternate between entries rely on
+the merge buffer, because a size macro has no write mask.
+
+The ROB depth is the parameter ``ROB_SLOTS`` (32 or 64, four macros per 32
+slots). A depth of 96 does not fit the 6-bit slot field of the tag.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 30 20
+
+   * - Clock
+     - Source
+     - Period
+     - Distribution
+     - Targets
+   * - ``core_clk``
+     - west pin, memory PLL, master
+     - 1.0 ns
+     - trunk along the length to the centre, then a balanced tree. Macro clock
+       pins join the register tree. Clock gates only at leaf clusters.
+     - skew 80 ps, insertion 350 ps
+   * - ``cfg_clk``
+     - west pin, same PLL, 2:1, rising edges aligned with ``core_clk``
+     - 2.0 ns
+     - small tree near the west end, padded to the insertion of
+       ``core_clk``. Paths are timed both ways.
+     - skew 80 ps with ``core_clk``, insertion 350 ps
+   * - ``rx_clk0``, ``rx_clk1``
+     - south pin at the centre of the lane, from the PHY, asynchronous
+     - 1.0 ns
+     - spine along the lane to its 137 capture flops, FIFO write side on a
+       later branch
+     - skew 40 ps, insertion 180 ps
+   * - ``tx_fclk0``, ``tx_fclk1``
+     - ``core_clk`` inverted at the lane centre, forwarded
+     - 1.0 ns
+     - generated clock on the output port. The lane's output flops sit on one
+       local ``core_clk`` branch.
+     - clock to any data pin within 100 ps at SS and FF
+
+The only crossings are the two lane FIFOs and the reset synchronizers. The
+FIFO pointers cross in Gray code through two-flop synchronizers, and words are
+read only when the synchronized pointer qualifies them. ``core_clk`` and
+``cfg_clk`` are related, and the register handshake needs no synchronizer.
+
+Insertion budget of core_clk
+----------------------------
+
+The ``core_clk`` pin is on the west edge, and the farthest sinks lie about
+400 um away. Insertion is budgeted by stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Budget (ps)
+   * - trunk on M6 to the centre (double width, double spacing)
+     - 150
+   * - branches of the balanced tree
+     - 70
+   * - clock gate and leaf buffer
+     - 90
+   * - margin
+     - 40
+   * - total
+     - 350
+
+The stages sum to 310 ps. The 5% late derate on them takes about 16 ps of the
+40 ps margin. Clock buffers are LVT.
+
+Duty cycle
+----------
+
+The high time of ``core_clk`` at its pin must lie between 48% and 52% of the
+period (480 ps to 520 ps). The write lanes are the only paths that use the
+falling edge, and they are timed with the waveform at both limits (see
+`Write lane window`_).
+
+Resets, test and modes
+======================
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asserted asynchronously at
+the pins. Each goes through a synchronizer in its own domain (``mcfe_reset_sync``)
+whose asynchronous flops hold the reset while a clock is stopped and release it
+in step with the clock. Assertion as well as release then passes through a
+plain flop of the domain's clock before it reaches any flop with a synchronous
+reset. A reset asserted at any instant therefore arrives at a clock edge on a
+timed path, and it cannot leave half of a register updated for another
+domain that keeps running. Each reset must be held low for at least two cycles
+of each clock in its domain (``rx_clk0`` and ``rx_clk1`` included for
+``core_rst_n``).
+
+Functional flops with a reset reset synchronously, because the kit's
+scan flops have no asynchronous reset. Only the reset synchronizers use
+asynchronous flops, and they stay off the scan chains.
+
+Core reset alone
+----------------
+
+``core_rst_n`` resets the ``core_clk`` flops and, through one synchronizer in
+each lane, the capture flops and the FIFO write side. While the core logic is
+in reset no L2, scheduler or AXI transfer is accepted, the output valids are
+low and rx beats are dropped. The reset has these effects:
+
+* Accepted requests are abandoned and get no response.
+* The L2 port logic drops the unsent write beats of accepted writes. The L2
+  must abandon those writes as well and must not send the rest of a burst
+  after the reset. A beat presented after the reset is taken as data of a
+  write accepted after the reset.
+* Metadata that was not written back is lost.
+* The credit count returns to 16, and counters and registers return to their
+  reset values.
+
+A lane leaves reset only on ``rx_clkN`` edges. ``rx_clk0`` and ``rx_clk1``
+must therefore run through the reset and after it. Each lane's release is synchronized
+back to ``core_clk`` (``STATUS.lane0_released`` and ``lane1_released``). The
+tag sweep starts when the core logic leaves reset. ``l2_req_ready`` stays low
+until both lanes are released and the sweep is done (``STATUS.ready``).
+
+The scheduler and PHY are reset with the block. No read data for a command
+issued before the reset may arrive after it. A beat whose tag is not
+outstanding is dropped and counted.
+
+cfg reset alone
+---------------
+
+``cfg_rst_n`` resets only the AXI handshake flops on ``cfg_clk``. An AXI
+transaction in progress is abandoned without a response. No register is
+written and no counter changes because of the reset, and L2 and scheduler
+traffic carries on undisturbed. The registers and counters sit on
+``core_clk``, so a cfg reset cannot change the traffic.
+
+Scan
+----
+
+The block has 16 scan chains, each inside one clock domain: 11 on
+``core_clk``, one on ``cfg_clk`` and two in each read lane. No chain needs a
+lockup latch, and none ends on the first stage of a synchronizer. In the
+``shift`` mode all domains run on ``core_clk`` at 5.0 ns. ``scan_mode``
+selects ``core_clk`` at the roots of the ``cfg_clk`` and ``rx_clkN`` trees and
+holds the synchronized resets released. ``scan_en`` drives the scan enables
+and the clock gates' test enables.
+
+Floorplan
+=========
+
+The outline is 5:1, with the L2 slice to the north, the scheduler and PHY to
+the south and neighbouring front ends abutting the short edges. The block is
+bit-sliced along its length. The west half carries sector bits [127:0] and
+lane 0, the east half bits [255:128] and lane 1, and the centre holds the
+metadata cache, the trimmer, the ROB state and the write buffer control.
+Routing uses M1 to M7. M8 and M9 carry the top's grid.
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 10 20
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um²)
+   * - fakeram7_64x28
+     - 14.630 x 6.000
+     - 4
+     - 351.1
+   * - fakeram7_64x256
+     - 33.250 x 46.800
+     - 4
+     - 6,224.4
+   * - fakeregfile_128x64
+     - 8.360 x 33.600
+     - 12
+     - 3,370.8
+   * - total
+     -
+     - 20
+     - 9,946.3
+
+The standard cells are estimated at about 9,000 scan flops at 0.36 um²
+(3,240 um²) and 41,000 gates at 0.09 um² (3,690 um²), or 6,930 um². Macros
+and cells together take 16,876 um², so a utilization of 52% needs a core of
+16,876 / 0.52 = 32,454 um². At 5:1 the height is sqrt(32,454 / 5) = 80.6 um
+and the width 403 um. Rounded up to 299 rows of 0.27 um (80.73 um) and a
+width of 403.65 um, the core is 32,587 um² at 51.8%. The outline is
+recomputed from the first synthesized area and frozen with the RTL.
+
+Macro placement
+---------------
+
+The macros stand in one row at mid-height. Their pins are on M4 along their
+west edge. They are placed R0 or MY only, with the pin edge facing a logic
+channel. Each half holds two write buffer and four ROB macros for its
+two 64-bit columns. The centre holds the four size macros as two facing pairs
+(ways 0 and 1, ways 2 and 3) and the four tag macros between the pairs, under
+the request pins. The row's macros are 291.8 um wide in all, which leaves
+about 112 um of the length for pin channels. The size macros are 46.8 um
+tall, which leaves bands of about 17 um to the north and south.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 18
+
+   * - Edge
+     - Contents
+     - Pins
+     - Pitch (um per pin)
+   * - north
+     - L2 ports. ``l2_wdat_data[i]`` and ``l2_rsp_data[i]`` alternate bit by
+       bit above their columns. Request and response control at the centre.
+     - 580
+     - 0.70
+   * - south
+     - lane 0 group (west), ``sch_*`` at the centre, lane 1 group (east).
+       Within a group ``rxN_*`` and ``txN_*`` bits alternate in the PHY's DQ
+       order, with ``rx_clkN`` and ``tx_fclkN`` at its centre.
+     - 606
+     - 0.67
+   * - west
+     - AXI4-Lite, clocks, resets and scan
+     - 150
+     - 0.54
+
+Each pitch is many times the 0.048 um track pitch of M4 and M5. The north
+band holds the L2 port registers, and the south band holds each lane's capture
+flops, FIFO and output flops (about 2,800 flops, 1,010 um², in a band of
+about 6,900 um²).
+
+Timing budgets
+==============
+
+Setup and hold are signed off at SS, and hold at FF too, with 5% OCV, 30 ps
+setup and 8 ps hold uncertainty. The macros ship a typical view only, so
+sign-off derates them by 10% (218 ps clock to output becomes 240 ps). The
+kit's cells are about 1.4 times slower at SS than at TT, so the budgets take
+310 ps to leave room for a real SS view. At most 28% of instances may be
+SLVT. LVT is free.
+
+Read lane window
+----------------
+
+Data are valid from 350 ps before to 350 ps after each rising edge of
+``rx_clkN`` at the pins (input delay 0.35 ns to 0.65 ns against the pin).
+The capture clock reaches its flops 140 ps to 180 ps after the pin (insertion
+180 ps, skew 40 ps). With w the data wire from pin to flop:
+
+* setup slack = 1000 + 140 - 650 - 30 - w - setup time = 460 ps - w - setup
+  time
+* hold slack = 350 + w - 180 - 8 - hold time = 162 ps + w - hold time
+
+The 5% derate on the clock spine takes 7 ps from the setup slack and 9 ps
+from the hold slack. Insertion above 180 ps comes straight off the hold
+slack, which is why the lane's insertion target is tight.
+
+Write lane window
+-----------------
+
+Data are launched by the rising edge of ``core_clk``, and ``tx_fclkN`` rises
+with its falling edge. With D the delay from the ``core_clk`` pin to a data
+pin, C the delay from the ``core_clk`` pin to the ``tx_fclkN`` pin and h the
+high time, the data must be valid from 380 ps before to 380 ps after the
+``tx_fclkN`` edge at h + C:
+
+* D + 30 <= h + C - 380, so D - C <= h - 410
+* 1000 + D - 8 >= h + C + 380, so D - C >= h - 612
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - High time of core_clk
+     - Allowed D - C (ps)
+   * - 500 ps (ideal)
+     - -112 to +90
+   * - 480 ps to 520 ps (duty limit)
+     - -92 to +70
+
+The duty limit costs 20 ps on each side of the window. The allowed offset is
+therefore -92 ps to +70 ps, inside the 100 ps target, and the lane's output
+flops and clock inverter must share one local branch to stay within it.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 30
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Reference
+   * - ``l2_*``
+     - ``core_clk``
+     - 500 ps
+     - 550 ps
+     - mean clock arrival at the port registers
+   * - ``sch_*``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+     - mean clock arrival at the port registers
+   * - ``axi_*``
+     - ``cfg_clk``
+     - 1.0 ns
+     - 1.0 ns
+     - mean clock arrival at the port registers
+   * - ``rx0_*``, ``rx1_*``
+     - ``rx_clkN``
+     - 0.35 ns to 0.65 ns
+     -
+     - clock pin
+   * - ``tx0_*``, ``tx1_*``
+     - ``tx_fclkN``
+     -
+     - -0.38 ns to 0.38 ns
+     - clock pin
+
+Each of these ports is registered at the pin. Budgets that count from the
+mean clock arrival cancel the insertion, and the port registers must sit near
+that mean.
+
+Metadata SRAM cycle
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Budget (ps)
+   * - macro clock to output (budget for a real SS view)
+     - 310
+   * - tag compare
+     - 120
+   * - field and way select
+     - 150
+   * - wire
+     - 60
+   * - flop setup
+     - 30
+   * - setup uncertainty
+     - 30
+   * - total
+     - 700
+
+The path uses 700 ps of the 1,000 ps cycle. The 5% derate on the 330 ps of
+logic and wire adds about 17 ps, which leaves about 280 ps. Sign-off sees the
+macro at 240 ps. The slack it reports on this path must be at least 70 ps
+(310 - 240) for a real SS view to meet.
+
+ROB retire loop
+---------------
+
+The retire loop is one cycle. The completion of the next head is held in a
+register, and the macros' read address is registered once more, so the far
+macros are off the loop.
+
+Power
+=====
+
+M1 and M2 carry the rails, M5 and M6 the straps, and M7 straps are the
+block's top supply layer. The top's M8 and M9 straps feed the M7 straps at
+their crossings, and these feed points are the sources for the drop analysis.
+The macros get their own grid over their M4 pins.
+
+The die is a hierarchy of the top grid and this block, and their drops add.
+The 3% per rail (18.9 mV at 0.63 V) is shared out as 2% (12.6 mV) for the
+block from its M7 feed points and 1% (6.3 mV) for the top's M8 and M9 grid.
+At full rate the macros draw 4 x 2.0 + 12 x 1.2 + 4 x 0.5 = 24.4 mW, or
+38.7 mA. The standard cells' power is to be measured from the activity of the
+bench run workload.
+
+Verification
+============
+
+Two Murphi models check the ordering and replay rules before the metadata
+RTL. The message model (``model/messages.m``) covers requests, commands,
+credits, fills, writebacks and read data, and treats a message that a state
+does not expect as an error. The pipeline model (``model/pipeline.m``) follows
+the metadata pipeline cycle by cycle with its tables (tags, pending and
+evicting marks, miss queue, victim register, merge buffer, prefetch and ROB
+slot states). Both run at the smallest size at which requests collide: five
+entries of one set, two lines of one entry, fills returned out of order and
+credits at zero.
+
+The self-checking testbench (``tb/mcfe_tb.sv``) is written from this
+specification and has these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Content
+   * - workload
+     - sequential uncompressed read and write streams across at least four
+       entries each, throughput, hit latency, activity for power
+   * - random (seeds 1 and 2)
+     - random reads and writes of one to four sectors in a few hot entries,
+       seed 2 with a long fill latency
+   * - scatter
+     - interleaved, scattered and sequential one-sector writes
+   * - evict
+     - dirty evictions and 1 MB-strided streams (six or more entries per set)
+   * - directed
+     - the sequences of the review cases that can be shown at the ports
+   * - backpressure
+     - ``l2_rsp_ready`` low for long stretches, credits at zero with dirty
+       evictions and full-rate read returns
+   * - core_reset
+     - core reset alone in mid-traffic with the rx clocks paused and
+       restarted, a reset in a write burst, a request in the first ready cycle
+   * - cfg_reset
+     - cfg reset alone with AXI accesses in flight, an AXI access in the first
+       cycle after release
+   * - rx_phase
+     - rx clocks at other phases and slightly longer periods
+   * - lane_errors
+     - tag mismatch, unknown tags, FIFO overflow
+   * - registers
+     - registers, counters, byte strobes, unmapped addresses, W1C
+
+Each run prints ``BENCH PASS`` only when all its checks passed.
+
+Open points
+===========
+
+The plan left these points open, and this specification settles them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Point
+     - Rule
+   * - Duty cycle of ``core_clk``
+     - High time between 48% and 52% at the pin. The write-lane offset D - C
+       narrows from -112 to +90 ps to -92 to +70 ps.
+   * - L2 on a core reset
+     - Accepted requests and unsent write beats are abandoned on both sides.
+       The L2 must not send the rest of a burst after the reset.
+   * - Miss with no victim way
+     - It retries whenever a way of its set becomes eligible, including after
+       the last replay of a way's entry. The oldest waiting miss of a set goes
+       first, and no younger miss or prefetch takes a way of that set ahead of
+       it (rule 4).
+   * - Victim with younger parked requests
+     - A way whose entry has parked requests only younger than the miss is
+       eligible. Without this, a waiting miss and a younger request parked
+       behind it in replay order would wait on each other (rule 3).
+   * - Order of writes
+     - Writes enter the trimmer in acceptance order, because the write buffer
+       hands out sectors in arrival order (rule 8).
+   * - Reset assertion
+     - Assertion passes through a timed flop of each domain before it reaches
+       synchronously reset flops.
+   * - Compressed streams
+     - One-sector reads are limited to 64 slots per round trip. The prefetch
+       stays at line offset 64. If the rate measured by the bench run scatter
+       (``compressed_write_sectors_per_cycle``) falls short of full rate, the
+       prefetch moves to an entry's first lookup and runs two entries ahead
+       (256 cycles of lead), as an architecture change with its own review.
+   * - Base of the metadata region
+     - A new ``META_BASE`` applies to commands issued after its write
+       completes. Software changes it only while the block is idle.
