@@ -1,0 +1,974 @@
+module mcfe_meta (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         lk_valid,
+  output logic         lk_ready,
+  input  logic [1:0]   lk_kind,
+  input  logic [5:0]   lk_slot,
+  input  logic [39:0]  lk_addr,
+  input  logic [1:0]   lk_size,
+
+  output logic         pf_valid,
+  input  logic         pf_ready,
+  output logic [32:0]  pf_entry,
+
+  output logic         it_valid,
+  input  logic         it_ready,
+  output logic [1:0]   it_type,
+  output logic [5:0]   it_slot,
+  output logic [41:0]  it_addr,
+  output logic [1:0]   it_size,
+
+  input  logic         wb_sent,
+  output logic [255:0] vic_data,
+
+  input  logic         inst_valid,
+  input  logic [5:0]   inst_slot,
+  input  logic [255:0] inst_data,
+  output logic [63:0]  fill_pending,
+
+  output logic         rd_valid,
+  output logic [5:0]   rd_slot,
+  output logic [1:0]   rd_size,
+  output logic         done0_valid,
+  output logic [5:0]   done0_slot,
+  output logic         done1_valid,
+  output logic [5:0]   done1_slot,
+
+  input  logic [41:0]  meta_base,
+  input  logic         prefetch_en,
+
+  output logic         ev_hit,
+  output logic         ev_miss,
+  output logic         ev_fill,
+  output logic         ev_writeback,
+  output logic         ev_prefetch,
+  output logic         sweep_done
+);
+
+  import mcfe_pkg::*;
+
+  localparam int WAYS = 4;
+  localparam int SETS = 64;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int BUFFER_SLOTS = 4;
+  localparam int ITEM_DEPTH = 4;
+
+  localparam logic [2:0] PARK_FOLLOWER = 3'd0;
+  localparam logic [2:0] PARK_NO_VICTIM = 3'd1;
+  localparam logic [2:0] PARK_RESERVED = 3'd2;
+  localparam logic [2:0] PARK_FILLING = 3'd3;
+  localparam logic [2:0] PARK_INSTALLED = 3'd4;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  slot;
+    logic [39:0] addr;
+    logic [1:0]  size;
+    logic [2:0]  state;
+    logic [1:0]  way;
+    logic [27:0] victim;
+  } queue_entry_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  slot;
+    logic [41:0] addr;
+    logic [1:0]  size;
+  } item_t;
+
+  // tag sweep after reset
+  logic [5:0] sweep_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_address <= 6'd0;
+      sweep_done <= 1'b0;
+    end else if (!sweep_done) begin
+      sweep_address <= sweep_address + 6'd1;
+      sweep_done <= sweep_address == 6'd63;
+    end
+  end
+
+  // state flops
+  logic [WAYS-1:0]        pending [SETS];
+  logic [WAYS-1:0]        dirty [SETS];
+  logic [2:0]             plru [SETS];
+
+  queue_entry_t           queue [QUEUE_DEPTH];
+  logic [2:0]             queue_head;
+  logic [3:0]             queue_count;
+  logic                   head_busy;
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [2:0]             queue_tail;
+
+  logic                   buffer_valid [BUFFER_SLOTS];
+  logic                   buffer_loading [BUFFER_SLOTS];
+  logic                   buffer_modified [BUFFER_SLOTS];
+  logic [32:0]            buffer_entry [BUFFER_SLOTS];
+  logic [1:0]             buffer_way [BUFFER_SLOTS];
+  logic [5:0]             buffer_writer [BUFFER_SLOTS];
+  logic [6:0]             buffer_offset [BUFFER_SLOTS];
+  logic [1:0]             buffer_size [BUFFER_SLOTS];
+  logic [255:0]           buffer_data [BUFFER_SLOTS];
+  logic                   buffer_read [BUFFER_SLOTS];
+  logic                   merge_pending;
+  logic [1:0]             merge_index;
+
+  logic                   compare_valid;
+  logic                   compare_replay;
+  logic [1:0]             compare_kind;
+  logic [5:0]             compare_slot;
+  logic [39:0]            compare_addr;
+  logic [1:0]             compare_size;
+
+  logic                   install_valid;
+  logic [2:0]             install_index;
+  logic [1:0]             install_way;
+  logic [5:0]             install_set;
+  logic [255:0]           install_data;
+
+  logic                   fill_first_valid;
+  logic [2:0]             fill_first_index;
+  logic                   fill_first_writeback;
+  logic                   fill_first_from_macro;
+  logic                   fill_second_valid;
+  logic [2:0]             fill_second_index;
+
+  logic                   victim_valid;
+  logic [255:0]           victim_data;
+
+  item_t                  items [ITEM_DEPTH];
+  logic [2:0]             item_count;
+
+  logic                   prefetch_last_valid;
+  logic [32:0]            prefetch_last;
+
+  // macro ports
+  logic [WAYS-1:0]        tag_enable;
+  logic [WAYS-1:0]        tag_write;
+  logic [5:0]             tag_address [WAYS];
+  logic [27:0]            tag_write_data [WAYS];
+  logic [27:0]            tag_read [WAYS];
+  logic [WAYS-1:0]        size_enable;
+  logic [WAYS-1:0]        size_write;
+  logic [5:0]             size_address [WAYS];
+  logic [255:0]           size_write_data [WAYS];
+  logic [255:0]           size_read [WAYS];
+  logic [1:0]             way_field [WAYS];
+
+  for (genvar way = 0; way < WAYS; way++) begin : way_block
+    mcfe_meta_way macros (
+      .clk             (clk),
+      .tag_enable      (tag_enable[way]),
+      .tag_write       (tag_write[way]),
+      .tag_address     (tag_address[way]),
+      .tag_write_data  (tag_write_data[way]),
+      .tag_read_data   (tag_read[way]),
+      .size_enable     (size_enable[way]),
+      .size_write      (size_write[way]),
+      .size_address    (size_address[way]),
+      .size_write_data (size_write_data[way]),
+      .size_read_data  (size_read[way]),
+      .offset          (compare_addr[6:0]),
+      .field           (way_field[way])
+    );
+  end
+
+  // queue occupancy
+  assign queue_tail = queue_head + queue_count[2:0];
+
+  always_comb begin
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      queue_valid[j] = 3'(j - int'(queue_head)) < queue_count[2:0] || queue_count == 4'd8;
+    end
+  end
+
+  // install register
+  logic [2:0] owner_index;
+
+  always_comb begin
+    owner_index = 3'd0;
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      if (queue_valid[j] && queue[j].state == PARK_FILLING && queue[j].slot == inst_slot) begin
+        owner_index = 3'(j);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_valid <= 1'b0;
+    end else begin
+      install_valid <= inst_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    install_index <= owner_index;
+    install_way <= queue[owner_index].way;
+    install_set <= queue[owner_index].addr[12:7];
+  end
+
+  logic install_clock;
+
+  mcfe_clock_gate install_gate (
+    .clk         (clk),
+    .enable      (inst_valid),
+    .test_enable (scan_en),
+    .gated_clk   (install_clock)
+  );
+
+  always_ff @(posedge install_clock) begin
+    install_data <= inst_data;
+  end
+
+  // buffer loads, one read per edge
+  logic       load_go;
+  logic [1:0] load_index;
+  logic       loading_any;
+
+  always_comb begin
+    load_go = 1'b0;
+    load_index = 2'd0;
+    loading_any = 1'b0;
+    for (int i = BUFFER_SLOTS - 1; i >= 0; i--) begin
+      if (buffer_valid[i] && buffer_loading[i]) begin
+        loading_any = 1'b1;
+      end
+      if (buffer_valid[i] && buffer_loading[i] && !buffer_read[i] && !(install_valid && install_way == buffer_way[i])) begin
+        load_go = 1'b1;
+        load_index = 2'(i);
+      end
+    end
+  end
+
+  // fill candidate, oldest reserved miss
+  logic         fill_found;
+  logic [2:0]   fill_index;
+  logic [1:0]   fill_way;
+  logic [5:0]   fill_set;
+  logic [27:0]  fill_victim;
+  logic [32:0]  victim_entry;
+  logic         victim_buffered;
+  logic [1:0]   victim_buffer_index;
+  logic         fill_writeback;
+  logic         fill_from_macro;
+  logic         fill_ready;
+  logic         fill_go;
+  logic [3:0]   items_claimed;
+  logic         compare_write;
+  logic         writes_in_flight;
+
+  always_comb begin
+    fill_found = 1'b0;
+    fill_index = 3'd0;
+    for (int age = QUEUE_DEPTH - 1; age >= 0; age--) begin
+      if (4'(age) < queue_count && queue[3'(int'(queue_head) + age)].state == PARK_RESERVED) begin
+        fill_found = 1'b1;
+        fill_index = 3'(int'(queue_head) + age);
+      end
+    end
+  end
+
+  assign fill_way = queue[fill_index].way;
+  assign fill_set = queue[fill_index].addr[12:7];
+  assign fill_victim = queue[fill_index].victim;
+  assign victim_entry = {fill_victim[26:0], fill_set};
+
+  always_comb begin
+    victim_buffered = 1'b0;
+    victim_buffer_index = 2'd0;
+    for (int i = 0; i < BUFFER_SLOTS; i++) begin
+      if (buffer_valid[i] && !buffer_loading[i] && buffer_entry[i] == victim_entry && fill_victim[27]) begin
+        victim_buffered = 1'b1;
+        victim_buffer_index = 2'(i);
+      end
+    end
+  end
+
+  assign fill_writeback = fill_victim[27] & dirty[fill_set][fill_way];
+  assign fill_from_macro = fill_writeback & !victim_buffered;
+  assign compare_write = compare_valid & compare_kind == KIND_WRITE;
+  assign writes_in_flight = compare_write | loading_any;
+  assign items_claimed = {1'b0, item_count} + {3'd0, compare_valid} + {3'd0, fill_first_valid} + {3'd0, fill_first_valid & fill_first_writeback} + {3'd0, fill_second_valid};
+  assign fill_ready = fill_found & !victim_valid & !fill_first_valid & !fill_second_valid;
+
+  // A fill waits for writes in flight so that none can merge into its victim after the victim is read.
+  assign fill_go = fill_ready & !writes_in_flight & items_claimed <= 4'(ITEM_DEPTH - 2) & !(fill_from_macro & install_valid & install_way == fill_way);
+
+  // replay candidate, head of the queue only
+  queue_entry_t head;
+  logic         head_ready;
+
+  assign head = queue[queue_head];
+
+  always_comb begin
+    case (head.state)
+      PARK_FOLLOWER: head_ready = 1'b1;
+      PARK_INSTALLED: head_ready = 1'b1;
+      PARK_NO_VICTIM: head_ready = !(&pending[head.addr[12:7]]);
+      default: head_ready = 1'b0;
+    endcase
+  end
+
+  logic replay_wanted;
+
+  assign replay_wanted = queue_count != 4'd0 & !head_busy & head_ready;
+
+  // lookup or replay start
+  logic [1:0]  op_kind;
+  logic [5:0]  op_slot;
+  logic [39:0] op_addr;
+  logic [1:0]  op_size;
+  logic [32:0] op_entry;
+
+  assign op_kind = replay_wanted ? head.kind : lk_kind;
+  assign op_slot = replay_wanted ? head.slot : lk_slot;
+  assign op_addr = replay_wanted ? head.addr : lk_addr;
+  assign op_size = replay_wanted ? head.size : lk_size;
+  assign op_entry = op_addr[39:7];
+
+  // merge buffer room for a write, counting the slot that the write in compare takes
+  logic [32:0]             compare_entry;
+  logic [BUFFER_SLOTS-1:0] compare_buffered;
+  logic [BUFFER_SLOTS-1:0] free_slot;
+  logic [BUFFER_SLOTS-1:0] clean_slot;
+  logic [1:0]              allocate_index;
+  logic                    compare_may_allocate;
+  logic [BUFFER_SLOTS-1:0] compare_target;
+  logic [BUFFER_SLOTS-1:0] usable_slot;
+  logic [BUFFER_SLOTS-1:0] op_buffered;
+  logic [BUFFER_SLOTS-1:0] op_loading;
+  logic                    write_room;
+  logic                    hazard;
+
+  assign compare_entry = compare_addr[39:7];
+
+  always_comb begin
+    for (int i = 0; i < BUFFER_SLOTS; i++) begin
+      compare_buffered[i] = buffer_valid[i] & !buffer_loading[i] & buffer_entry[i] == compare_entry;
+      free_slot[i] = !buffer_valid[i];
+      clean_slot[i] = buffer_valid[i] & !buffer_loading[i] & !buffer_modified[i];
+      op_buffered[i] = buffer_valid[i] & !buffer_loading[i] & buffer_entry[i] == op_entry;
+      op_loading[i] = buffer_valid[i] & buffer_loading[i] & buffer_entry[i] == op_entry;
+    end
+  end
+
+  always_comb begin
+    allocate_index = 2'd0;
+    for (int i = BUFFER_SLOTS - 1; i >= 0; i--) begin
+      if (clean_slot[i]) begin
+        allocate_index = 2'(i);
+      end
+    end
+    for (int i = BUFFER_SLOTS - 1; i >= 0; i--) begin
+      if (free_slot[i]) begin
+        allocate_index = 2'(i);
+      end
+    end
+  end
+
+  assign compare_may_allocate = compare_write & !(|compare_buffered);
+
+  always_comb begin
+    for (int i = 0; i < BUFFER_SLOTS; i++) begin
+      compare_target[i] = compare_write & (compare_buffered[i] | (compare_may_allocate & allocate_index == 2'(i)));
+      usable_slot[i] = (free_slot[i] | clean_slot[i]) & !compare_target[i];
+    end
+  end
+
+  assign write_room = ((|op_buffered) & !compare_may_allocate) | (|usable_slot);
+  assign hazard = (|op_loading) | (compare_may_allocate & compare_entry == op_entry);
+
+  logic start_allowed;
+  logic queue_room;
+  logic start;
+  logic start_replay;
+  logic start_new;
+  logic start_read;
+
+  assign queue_room = {1'b0, queue_count} + {4'd0, compare_valid & !compare_replay} < 5'd8;
+
+  always_comb begin
+    start_allowed = sweep_done & !fill_ready & !(fill_first_valid & fill_first_writeback) & items_claimed < 4'(ITEM_DEPTH) & !hazard;
+    if (op_kind == KIND_READ && (install_valid || load_go)) begin
+      start_allowed = 1'b0;
+    end
+    if (op_kind == KIND_WRITE && !write_room) begin
+      start_allowed = 1'b0;
+    end
+    if (!replay_wanted && op_kind != KIND_PREFETCH && !queue_room) begin
+      start_allowed = 1'b0;
+    end
+  end
+
+  assign lk_ready = start_allowed & !replay_wanted;
+  assign start_replay = start_allowed & replay_wanted;
+  assign start_new = lk_ready & lk_valid;
+  assign start = start_replay | start_new;
+  assign start_read = start & op_kind == KIND_READ;
+
+  // buffer write-back when its size macro is free
+  logic       writeback_go;
+  logic [1:0] writeback_index;
+
+  always_comb begin
+    writeback_go = 1'b0;
+    writeback_index = 2'd0;
+    for (int i = BUFFER_SLOTS - 1; i >= 0; i--) begin
+      if (buffer_valid[i] && buffer_modified[i] && !buffer_loading[i] && !(install_valid && install_way == buffer_way[i]) && !(load_go && buffer_way[load_index] == buffer_way[i])) begin
+        writeback_go = 1'b1;
+        writeback_index = 2'(i);
+      end
+    end
+    if (fill_go || start_read) begin
+      writeback_go = 1'b0;
+    end
+  end
+
+  // macro ports
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      tag_enable[w] = !sweep_done | (fill_go & fill_way == 2'(w)) | start;
+      tag_write[w] = !sweep_done | (fill_go & fill_way == 2'(w));
+      tag_address[w] = op_addr[12:7];
+      tag_write_data[w] = {1'b1, queue[fill_index].addr[39:13]};
+      if (!sweep_done) begin
+        tag_address[w] = sweep_address;
+        tag_write_data[w] = 28'd0;
+      end else if (fill_go) begin
+        tag_address[w] = fill_set;
+      end
+
+      size_enable[w] = start_read;
+      size_write[w] = 1'b0;
+      size_address[w] = op_addr[12:7];
+      size_write_data[w] = buffer_data[writeback_index];
+      if (install_valid && install_way == 2'(w)) begin
+        size_enable[w] = 1'b1;
+        size_write[w] = 1'b1;
+        size_address[w] = install_set;
+        size_write_data[w] = install_data;
+      end else if (load_go && buffer_way[load_index] == 2'(w)) begin
+        size_enable[w] = 1'b1;
+        size_address[w] = buffer_entry[load_index][5:0];
+      end else if (fill_go && fill_from_macro && fill_way == 2'(w)) begin
+        size_enable[w] = 1'b1;
+        size_address[w] = fill_set;
+      end else if (writeback_go && buffer_way[writeback_index] == 2'(w)) begin
+        size_enable[w] = 1'b1;
+        size_write[w] = 1'b1;
+        size_address[w] = buffer_entry[writeback_index][5:0];
+      end
+    end
+  end
+
+  // compare stage
+  logic [5:0]             compare_set;
+  logic [WAYS-1:0]        way_hit;
+  logic                   hit;
+  logic [1:0]             hit_way;
+  logic [1:0]             hit_field;
+  logic [1:0]             buffer_field;
+  logic [1:0]             read_field;
+  logic [QUEUE_DEPTH-1:0] entry_parked;
+  logic                   write_parked;
+  logic                   waiting_in_set;
+  logic                   is_prefetch;
+  logic                   parks;
+  logic                   prefetch_present;
+  logic                   hits;
+  logic                   misses;
+  logic [WAYS-1:0]        way_parked;
+  logic [WAYS-1:0]        eligible;
+  logic                   queue_full;
+  logic                   takes_victim;
+  logic [1:0]             victim_way;
+  logic [1:0]             plru_way;
+  logic                   prefetch_done;
+  logic                   queue_push;
+  logic                   queue_pop;
+  logic                   head_update;
+  logic                   direct_merge;
+  logic [1:0]             direct_index;
+  logic                   allocate;
+
+  assign compare_set = compare_addr[12:7];
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_hit[w] = tag_read[w][27] & tag_read[w][26:0] == compare_addr[39:13];
+    end
+  end
+
+  assign hit = |way_hit;
+
+  always_comb begin
+    hit_way = 2'd0;
+    hit_field = 2'd0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (way_hit[w]) begin
+        hit_way = 2'(w);
+      end
+      hit_field = hit_field | (way_field[w] & {2{way_hit[w]}});
+    end
+  end
+
+  always_comb begin
+    buffer_field = 2'd0;
+    direct_index = 2'd0;
+    for (int i = 0; i < BUFFER_SLOTS; i++) begin
+      buffer_field = buffer_field | (buffer_data[i][2 * compare_addr[6:0] +: 2] & {2{compare_buffered[i]}});
+      if (compare_buffered[i]) begin
+        direct_index = 2'(i);
+      end
+    end
+  end
+
+  assign read_field = (|compare_buffered) ? buffer_field : hit_field;
+
+  always_comb begin
+    write_parked = 1'b0;
+    waiting_in_set = 1'b0;
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      entry_parked[j] = queue_valid[j] & queue[j].addr[39:7] == compare_entry;
+      if (queue_valid[j] && queue[j].kind == KIND_WRITE) begin
+        write_parked = 1'b1;
+      end
+      if (queue_valid[j] && queue[j].state == PARK_NO_VICTIM && queue[j].addr[12:7] == compare_set) begin
+        waiting_in_set = 1'b1;
+      end
+    end
+  end
+
+  // A new miss may not evict an entry that a parked request waits on. Every parked request is
+  // older than a new lookup, and none is older than the head, so a replay skips this test.
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_parked[w] = 1'b0;
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (queue_valid[j] && tag_read[w][27] && queue[j].addr[39:7] == {tag_read[w][26:0], compare_set}) begin
+          way_parked[w] = 1'b1;
+        end
+      end
+      eligible[w] = !pending[compare_set][w] & (compare_replay | !way_parked[w]);
+    end
+  end
+
+  assign is_prefetch = compare_kind == KIND_PREFETCH;
+  assign prefetch_present = is_prefetch & !compare_replay & (hit | (|entry_parked));
+  assign parks = compare_valid & !compare_replay & !is_prefetch & ((|entry_parked) | (compare_kind == KIND_WRITE & write_parked));
+  assign hits = compare_valid & !parks & !prefetch_present & hit;
+  assign misses = compare_valid & !parks & !prefetch_present & !hit;
+  assign queue_full = queue_count == 4'd8;
+  assign takes_victim = misses & !(is_prefetch & (compare_replay | queue_full | victim_valid)) & (compare_replay | !waiting_in_set) & (|eligible);
+
+  always_comb begin
+    case (plru[compare_set])
+      3'b000: plru_way = 2'd0;
+      3'b010: plru_way = 2'd1;
+      3'b100: plru_way = 2'd0;
+      3'b110: plru_way = 2'd1;
+      3'b001: plru_way = 2'd2;
+      3'b011: plru_way = 2'd2;
+      3'b101: plru_way = 2'd3;
+      default: plru_way = 2'd3;
+    endcase
+  end
+
+  // victim: an empty way first, then the pseudo-LRU way, then any eligible way
+  always_comb begin
+    victim_way = plru_way;
+    if (!eligible[plru_way]) begin
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        if (eligible[w]) begin
+          victim_way = 2'(w);
+        end
+      end
+    end
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (eligible[w] && !tag_read[w][27]) begin
+        victim_way = 2'(w);
+      end
+    end
+  end
+
+  assign prefetch_done = compare_valid & is_prefetch & (prefetch_present | hits | (misses & !takes_victim) | (misses & compare_replay));
+  assign queue_push = compare_valid & !compare_replay & (parks | (misses & !is_prefetch) | (misses & is_prefetch & takes_victim));
+  assign queue_pop = compare_valid & compare_replay & (hits | is_prefetch);
+  assign head_update = compare_valid & compare_replay & misses & !is_prefetch;
+  assign direct_merge = hits & compare_kind == KIND_WRITE & (|compare_buffered);
+  assign allocate = hits & compare_kind == KIND_WRITE & !(|compare_buffered);
+
+  logic [2:0] new_state;
+
+  assign new_state = parks ? PARK_FOLLOWER : (takes_victim ? PARK_RESERVED : PARK_NO_VICTIM);
+
+  // miss queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= 3'd0;
+      queue_count <= 4'd0;
+      head_busy <= 1'b0;
+    end else begin
+      queue_head <= queue_head + {2'd0, queue_pop};
+      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+      if (start_replay) begin
+        head_busy <= 1'b1;
+      end else if (compare_valid && compare_replay) begin
+        head_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_tail].kind <= compare_kind;
+      queue[queue_tail].slot <= compare_slot;
+      queue[queue_tail].addr <= compare_addr;
+      queue[queue_tail].size <= compare_size;
+      queue[queue_tail].state <= new_state;
+      queue[queue_tail].way <= victim_way;
+      queue[queue_tail].victim <= tag_read[victim_way];
+    end
+    if (head_update) begin
+      queue[queue_head].state <= new_state;
+      queue[queue_head].way <= victim_way;
+      queue[queue_head].victim <= tag_read[victim_way];
+    end
+    if (install_valid) begin
+      queue[install_index].state <= PARK_INSTALLED;
+    end
+    if (fill_go) begin
+      queue[fill_index].state <= PARK_FILLING;
+    end
+  end
+
+  // marks, dirty bits and pseudo-LRU
+  logic [1:0] touched_way;
+  logic       touch;
+
+  assign touch = hits | (misses & takes_victim);
+  assign touched_way = hits ? hit_way : victim_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SETS; s++) begin
+        pending[s] <= '0;
+        dirty[s] <= '0;
+        plru[s] <= 3'd0;
+      end
+    end else begin
+      if (misses && takes_victim) begin
+        pending[compare_set][victim_way] <= 1'b1;
+      end
+      if (install_valid) begin
+        pending[install_set][install_way] <= 1'b0;
+        dirty[install_set][install_way] <= 1'b0;
+      end
+      if (fill_go) begin
+        dirty[fill_set][fill_way] <= 1'b0;
+      end
+      if (hits && compare_kind == KIND_WRITE) begin
+        dirty[compare_set][hit_way] <= 1'b1;
+      end
+      if (touch) begin
+        plru[compare_set][0] <= !touched_way[1];
+        if (touched_way[1]) begin
+          plru[compare_set][2] <= !touched_way[0];
+        end else begin
+          plru[compare_set][1] <= !touched_way[0];
+        end
+      end
+    end
+  end
+
+  // merge buffer
+  logic [BUFFER_SLOTS-1:0] buffer_clock;
+  logic [BUFFER_SLOTS-1:0] buffer_data_enable;
+  logic [255:0]            merged_word [BUFFER_SLOTS];
+
+  always_comb begin
+    for (int i = 0; i < BUFFER_SLOTS; i++) begin
+      merged_word[i] = buffer_data[i];
+      merged_word[i][2 * compare_addr[6:0] +: 2] = compare_size;
+      buffer_data_enable[i] = direct_merge & direct_index == 2'(i);
+      if (merge_pending && merge_index == 2'(i)) begin
+        merged_word[i] = size_read[buffer_way[i]];
+        merged_word[i][2 * buffer_offset[i] +: 2] = buffer_size[i];
+        buffer_data_enable[i] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < BUFFER_SLOTS; slot++) begin : buffer_block
+    mcfe_clock_gate data_gate (
+      .clk         (clk),
+      .enable      (buffer_data_enable[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clock[slot])
+    );
+
+    always_ff @(posedge buffer_clock[slot]) begin
+      buffer_data[slot] <= merged_word[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_pending <= 1'b0;
+      for (int i = 0; i < BUFFER_SLOTS; i++) begin
+        buffer_valid[i] <= 1'b0;
+        buffer_loading[i] <= 1'b0;
+        buffer_modified[i] <= 1'b0;
+        buffer_read[i] <= 1'b0;
+      end
+    end else begin
+      merge_pending <= load_go;
+      if (merge_pending) begin
+        buffer_loading[merge_index] <= 1'b0;
+        buffer_read[merge_index] <= 1'b0;
+        buffer_modified[merge_index] <= 1'b1;
+      end
+      if (load_go) begin
+        buffer_read[load_index] <= 1'b1;
+      end
+      if (writeback_go) begin
+        buffer_modified[writeback_index] <= 1'b0;
+      end
+      if (direct_merge) begin
+        buffer_modified[direct_index] <= 1'b1;
+      end
+      if (allocate) begin
+        buffer_valid[allocate_index] <= 1'b1;
+        buffer_loading[allocate_index] <= 1'b1;
+        buffer_read[allocate_index] <= 1'b0;
+        buffer_modified[allocate_index] <= 1'b0;
+      end
+      if (fill_go && victim_buffered) begin
+        buffer_valid[victim_buffer_index] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_go) begin
+      merge_index <= load_index;
+    end
+    if (allocate) begin
+      buffer_entry[allocate_index] <= compare_entry;
+      buffer_way[allocate_index] <= hit_way;
+      buffer_writer[allocate_index] <= compare_slot;
+      buffer_offset[allocate_index] <= compare_addr[6:0];
+      buffer_size[allocate_index] <= compare_size;
+    end
+  end
+
+  // lookup register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      compare_replay <= start_replay;
+      compare_kind <= op_kind;
+      compare_slot <= op_slot;
+      compare_addr <= op_addr;
+      compare_size <= op_size;
+    end
+  end
+
+  // fill issue, then the writeback and the fill items
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_first_valid <= 1'b0;
+      fill_second_valid <= 1'b0;
+      victim_valid <= 1'b0;
+      fill_pending <= '0;
+    end else begin
+      fill_first_valid <= fill_go;
+      fill_second_valid <= fill_first_valid & fill_first_writeback;
+      if (fill_go && fill_writeback) begin
+        victim_valid <= 1'b1;
+      end else if (wb_sent) begin
+        victim_valid <= 1'b0;
+      end
+      for (int s = 0; s < 64; s++) begin
+        if (fill_go && queue[fill_index].slot == 6'(s)) begin
+          fill_pending[s] <= 1'b1;
+        end else if (inst_valid && inst_slot == 6'(s)) begin
+          fill_pending[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_go) begin
+      fill_first_index <= fill_index;
+      fill_first_writeback <= fill_writeback;
+      fill_first_from_macro <= fill_from_macro;
+    end
+    if (fill_first_valid) begin
+      fill_second_index <= fill_first_index;
+    end
+  end
+
+  logic         victim_clock;
+  logic         victim_load;
+  logic [255:0] victim_word;
+
+  assign victim_load = (fill_go & fill_writeback & victim_buffered) | (fill_first_valid & fill_first_from_macro);
+  assign victim_word = fill_first_valid ? size_read[queue[fill_first_index].way] : buffer_data[victim_buffer_index];
+
+  mcfe_clock_gate victim_gate (
+    .clk         (clk),
+    .enable      (victim_load),
+    .test_enable (scan_en),
+    .gated_clk   (victim_clock)
+  );
+
+  always_ff @(posedge victim_clock) begin
+    victim_data <= victim_word;
+  end
+
+  assign vic_data = victim_data;
+
+  // work items
+  logic         push_compare;
+  logic         push_first;
+  logic         push;
+  logic         pop;
+  item_t        push_item;
+  queue_entry_t first_entry;
+  queue_entry_t second_entry;
+  logic [2:0]   push_position;
+
+  assign first_entry = queue[fill_first_index];
+  assign second_entry = queue[fill_second_index];
+  assign push_compare = hits & !is_prefetch;
+  assign push_first = fill_first_valid;
+  assign push = push_compare | push_first | fill_second_valid;
+  assign pop = it_valid & it_ready;
+
+  always_comb begin
+    if (fill_second_valid) begin
+      push_item.kind = ITEM_FILL;
+      push_item.slot = second_entry.slot;
+      push_item.addr = meta_base + {9'd0, second_entry.addr[39:7]};
+      push_item.size = 2'd0;
+    end else if (push_first && fill_first_writeback) begin
+      push_item.kind = ITEM_WRITEBACK;
+      push_item.slot = first_entry.slot;
+      push_item.addr = meta_base + {9'd0, first_entry.victim[26:0], first_entry.addr[12:7]};
+      push_item.size = 2'd0;
+    end else if (push_first) begin
+      push_item.kind = ITEM_FILL;
+      push_item.slot = first_entry.slot;
+      push_item.addr = meta_base + {9'd0, first_entry.addr[39:7]};
+      push_item.size = 2'd0;
+    end else begin
+      push_item.kind = compare_kind == KIND_WRITE ? ITEM_WRITE : ITEM_READ;
+      push_item.slot = compare_slot;
+      push_item.addr = {2'd0, compare_addr};
+      push_item.size = compare_kind == KIND_WRITE ? compare_size : read_field;
+    end
+  end
+
+  assign push_position = item_count - {2'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      item_count <= 3'd0;
+    end else begin
+      item_count <= item_count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ITEM_DEPTH; i++) begin
+      if (push && push_position == 3'(i)) begin
+        items[i] <= push_item;
+      end else if (pop && i < ITEM_DEPTH - 1) begin
+        items[i] <= items[i + 1];
+      end
+    end
+  end
+
+  assign it_valid = item_count != 3'd0;
+  assign it_type = items[0].kind;
+  assign it_slot = items[0].slot;
+  assign it_addr = items[0].addr;
+  assign it_size = items[0].size;
+
+  // rob updates and events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      done0_valid <= 1'b0;
+      done1_valid <= 1'b0;
+      ev_hit <= 1'b0;
+      ev_miss <= 1'b0;
+      ev_fill <= 1'b0;
+      ev_writeback <= 1'b0;
+      ev_prefetch <= 1'b0;
+    end else begin
+      rd_valid <= hits & compare_kind == KIND_READ;
+      done0_valid <= merge_pending;
+      done1_valid <= direct_merge | prefetch_done;
+      ev_hit <= hits & !compare_replay & !is_prefetch;
+      ev_miss <= (parks | misses) & !compare_replay & !is_prefetch;
+      ev_fill <= fill_second_valid | (push_first & !fill_first_writeback);
+      ev_writeback <= push_first & fill_first_writeback;
+      ev_prefetch <= fill_go & queue[fill_index].kind == KIND_PREFETCH;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_slot <= compare_slot;
+    rd_size <= read_field;
+    done0_slot <= buffer_writer[merge_index];
+    done1_slot <= compare_slot;
+  end
+
+  // next-entry prefetch
+  logic [32:0] prefetch_candidate;
+  logic        prefetch_trigger;
+
+  assign prefetch_candidate = compare_entry + 33'd1;
+  assign prefetch_trigger = prefetch_en & compare_valid & !compare_replay & !is_prefetch & compare_addr[6] & !(prefetch_last_valid & prefetch_last == prefetch_candidate);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pf_valid <= 1'b0;
+      prefetch_last_valid <= 1'b0;
+    end else if (pf_valid) begin
+      pf_valid <= !pf_ready;
+    end else if (prefetch_trigger) begin
+      pf_valid <= 1'b1;
+      prefetch_last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pf_valid && prefetch_trigger) begin
+      pf_entry <= prefetch_candidate;
+      prefetch_last <= prefetch_candidate;
+    end
+  end
+
+  one_push : assert property (@(posedge clk) disable iff (!rst_n) !(push_compare && push_first) && !(push_compare && fill_second_valid) && !(push_first && fill_second_valid));
+  item_room : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && item_count == 3'(ITEM_DEPTH)));
+  queue_room_kept : assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pop && queue_count == 4'd8));
+  buffer_room_kept : assert property (@(posedge clk) disable iff (!rst_n) !(allocate && !free_slot[allocate_index] && !clean_slot[allocate_index]));
+  victim_free : assert property (@(posedge clk) disable iff (!rst_n) !(fill_go && victim_valid));
+
+endmodule
