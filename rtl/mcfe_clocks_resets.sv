@@ -14,11 +14,14 @@ module mcfe_clocks_resets (
   output logic rx_rst_sync_n0,
   output logic rx_rst_sync_n1,
   output logic lane_released0,
-  output logic lane_released1,
-  output logic core_in_reset
+  output logic lane_released1
 );
 
   logic core_async_n;
+  logic pending_n0;
+  logic pending_n1;
+  logic lane_down0;
+  logic lane_down1;
   logic lane_up0;
   logic lane_up1;
 
@@ -59,10 +62,6 @@ module mcfe_clocks_resets (
     .rst_out_n (cfg_rst_sync_n)
   );
 
-  always_ff @(posedge core_clk) begin
-    core_in_reset <= !core_rst_sync_n;
-  end
-
   // lane resets follow the core reset
   mcfe_reset_sync rx_reset_sync0 (
     .clk       (rx_clock0),
@@ -79,25 +78,45 @@ module mcfe_clocks_resets (
   );
 
   // a lane whose rx clock stops during a core reset keeps a stale released output until the clock
-  // restarts. Each lane reports its release through a flag that the core reset clears at once and
-  // that sets only on the rx edge after the lane's own reset has ended.
+  // restarts. The core reset therefore clears each lane's flag at once and marks the lane pending. The
+  // pending mark clears only once the lane has been seen in its own reset, and the flag sets only after
+  // that reset has ended.
   assign core_async_n = core_rst_n | scan_mode;
+
+  DFFASRHQNx1_ASAP7_75t_L lane_pending0 (
+    .CLK    (rx_clock0),
+    .D      (!pending_n0 & rx_rst_sync_n0),
+    .SETN   (core_async_n),
+    .RESETN (1'b1),
+    .QN     (pending_n0)
+  );
 
   DFFASRHQNx1_ASAP7_75t_L lane_flag0 (
     .CLK    (rx_clock0),
-    .D      (!rx_rst_sync_n0),
+    .D      (pending_n0 & rx_rst_sync_n0),
+    .SETN   (1'b1),
+    .RESETN (core_async_n),
+    .QN     (lane_down0)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_L lane_pending1 (
+    .CLK    (rx_clock1),
+    .D      (!pending_n1 & rx_rst_sync_n1),
     .SETN   (core_async_n),
     .RESETN (1'b1),
-    .QN     (lane_up0)
+    .QN     (pending_n1)
   );
 
   DFFASRHQNx1_ASAP7_75t_L lane_flag1 (
     .CLK    (rx_clock1),
-    .D      (!rx_rst_sync_n1),
-    .SETN   (core_async_n),
-    .RESETN (1'b1),
-    .QN     (lane_up1)
+    .D      (pending_n1 & rx_rst_sync_n1),
+    .SETN   (1'b1),
+    .RESETN (core_async_n),
+    .QN     (lane_down1)
   );
+
+  assign lane_up0 = !lane_down0;
+  assign lane_up1 = !lane_down1;
 
   mcfe_sync #(.WIDTH(2)) lane_release_sync (
     .clk   (core_clk),

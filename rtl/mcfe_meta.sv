@@ -42,8 +42,6 @@ module mcfe_meta (
 
   output logic         ev_hit,
   output logic         ev_miss,
-  output logic         ev_fill,
-  output logic         ev_writeback,
   output logic         ev_prefetch,
   output logic         sweep_done
 );
@@ -917,8 +915,6 @@ module mcfe_meta (
       done1_valid <= 1'b0;
       ev_hit <= 1'b0;
       ev_miss <= 1'b0;
-      ev_fill <= 1'b0;
-      ev_writeback <= 1'b0;
       ev_prefetch <= 1'b0;
     end else begin
       rd_valid <= hits & compare_kind == KIND_READ;
@@ -926,8 +922,6 @@ module mcfe_meta (
       done1_valid <= direct_merge | prefetch_done;
       ev_hit <= hits & !compare_replay & !is_prefetch;
       ev_miss <= (parks | misses) & !compare_replay & !is_prefetch;
-      ev_fill <= fill_second_valid | (push_first & !fill_first_writeback);
-      ev_writeback <= push_first & fill_first_writeback;
       ev_prefetch <= fill_go & queue[fill_index].kind == KIND_PREFETCH;
     end
   end
