@@ -1,0 +1,217 @@
+module mcfe_rob_state #(
+  parameter int SLOTS = 64
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         alloc_valid,
+  input  logic [5:0]   alloc_slot,
+  input  logic [1:0]   alloc_kind,
+  input  logic [7:0]   alloc_id,
+
+  input  logic         rd_valid,
+  input  logic [5:0]   rd_slot,
+  input  logic [1:0]   rd_size,
+  input  logic         done0_valid,
+  input  logic [5:0]   done0_slot,
+  input  logic         done1_valid,
+  input  logic [5:0]   done1_slot,
+
+  input  logic         rw_valid,
+  input  logic [5:0]   rw_slot,
+  input  logic [1:0]   rw_sector,
+
+  output logic [255:0] expect_tags,
+
+  input  logic         launch_hold,
+  input  logic         beat_retired,
+  output logic         launch_valid,
+  output logic [5:0]   launch_slot,
+  output logic [1:0]   launch_sector,
+  output logic [7:0]   launch_id,
+  output logic [1:0]   launch_size,
+  output logic         launch_last,
+  output logic         retire
+);
+
+  localparam logic [1:0] KIND_READ = 2'd0;
+
+  logic [SLOTS-1:0]       slot_valid;
+  logic [SLOTS-1:0][1:0]  slot_kind;
+  logic [SLOTS-1:0][7:0]  slot_id;
+  logic [SLOTS-1:0][1:0]  slot_size;
+  logic [SLOTS-1:0]       slot_sized;
+  logic [SLOTS-1:0][3:0]  slot_arrived;
+  logic [SLOTS-1:0]       slot_done;
+  logic [SLOTS-1:0]       slot_complete;
+
+  logic [5:0]  head;
+  logic [5:0]  head_plus1;
+  logic [5:0]  head_plus2;
+  logic [1:0]  beat;
+  logic        head_complete;
+  logic [1:0]  head_kind;
+  logic [7:0]  head_id;
+  logic [1:0]  head_size;
+  logic        next_complete;
+  logic [1:0]  next_kind;
+  logic [7:0]  next_id;
+  logic [1:0]  next_size;
+
+  logic [SLOTS-1:0][3:0]  slot_wanted;
+
+  logic        head_is_read;
+  logic        launch;
+  logic        advance;
+  logic [5:0]  retire_slot;
+  logic [1:0]  beats_released;
+  logic        retire_ready;
+
+  function automatic logic [3:0] sector_mask(input logic [1:0] size);
+    sector_mask = 4'hf >> (2'd3 - size);
+  endfunction
+
+  // slot table
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!rst_n) begin
+        slot_valid[slot] <= 1'b0;
+        slot_sized[slot] <= 1'b0;
+        slot_arrived[slot] <= 4'b0;
+        slot_done[slot] <= 1'b0;
+        slot_complete[slot] <= 1'b0;
+      end else begin
+        if (advance && head == 6'(slot)) begin
+          slot_valid[slot] <= 1'b0;
+        end
+        if (alloc_valid && alloc_slot == 6'(slot)) begin
+          slot_valid[slot] <= 1'b1;
+          slot_sized[slot] <= 1'b0;
+          slot_arrived[slot] <= 4'b0;
+          slot_done[slot] <= 1'b0;
+        end
+        if (rd_valid && rd_slot == 6'(slot)) begin
+          slot_sized[slot] <= 1'b1;
+        end
+        if ((done0_valid && done0_slot == 6'(slot)) || (done1_valid && done1_slot == 6'(slot))) begin
+          slot_done[slot] <= 1'b1;
+        end
+        if (rw_valid && rw_slot == 6'(slot)) begin
+          slot_arrived[slot][rw_sector] <= 1'b1;
+        end
+
+        if (slot_kind[slot] == KIND_READ) begin
+          slot_complete[slot] <= slot_valid[slot] && !(advance && head == 6'(slot)) && slot_sized[slot]
+                                 && (slot_arrived[slot] | ~slot_wanted[slot]) == 4'hf;
+        end else begin
+          slot_complete[slot] <= slot_valid[slot] && !(advance && head == 6'(slot)) && slot_done[slot];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (alloc_valid && alloc_slot == 6'(slot)) begin
+        slot_kind[slot] <= alloc_kind;
+        slot_id[slot] <= alloc_id;
+      end
+      if (rd_valid && rd_slot == 6'(slot)) begin
+        slot_size[slot] <= rd_size;
+      end
+    end
+  end
+
+  // outstanding read sectors
+  always_comb begin
+    expect_tags = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_wanted[slot] = sector_mask(slot_size[slot]);
+      for (int sector = 0; sector < 4; sector++) begin
+        expect_tags[4 * slot + sector] = slot_valid[slot] && slot_kind[slot] == KIND_READ && slot_sized[slot]
+                                    && slot_wanted[slot][sector] && !slot_arrived[slot][sector];
+      end
+    end
+  end
+
+  // retire loop
+  // head_* and next_* are registered copies of the slot table at head and head + 1, so the loop
+  // itself never passes through the 64-way selects. A copy taken one cycle early can only miss a
+  // completion, which is seen in the next cycle.
+  assign head_is_read = head_kind == KIND_READ;
+  assign launch = head_complete && head_is_read && !launch_hold;
+  assign advance = head_complete && (!head_is_read || (launch && beat == head_size));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 6'd0;
+      head_plus1 <= 6'd1;
+      head_plus2 <= 6'd2;
+      beat <= 2'd0;
+      head_complete <= 1'b0;
+      next_complete <= 1'b0;
+    end else begin
+      if (advance) begin
+        head <= head_plus1;
+        head_plus1 <= head_plus2;
+        head_plus2 <= (head_plus2 + 6'd1) & 6'(SLOTS - 1);
+        beat <= 2'd0;
+        head_complete <= next_complete;
+        next_complete <= slot_complete[head_plus2];
+      end else begin
+        if (launch) begin
+          beat <= beat + 2'd1;
+        end
+        head_complete <= slot_complete[head];
+        next_complete <= slot_complete[head_plus1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      head_kind <= next_kind;
+      head_id <= next_id;
+      head_size <= next_size;
+      next_kind <= slot_kind[head_plus2];
+      next_id <= slot_id[head_plus2];
+      next_size <= slot_size[head_plus2];
+    end else begin
+      head_kind <= slot_kind[head];
+      head_id <= slot_id[head];
+      head_size <= slot_size[head];
+      next_kind <= slot_kind[head_plus1];
+      next_id <= slot_id[head_plus1];
+      next_size <= slot_size[head_plus1];
+    end
+  end
+
+  // retire pulses, in slot order
+  // A read frees its slot only when its last beat has left the macros, because a held beat is
+  // read again. Writes behind it wait, since the port counts free slots and allocates in order.
+  assign retire_ready = retire_slot != head && (slot_kind[retire_slot] != KIND_READ || beats_released != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_slot <= 6'd0;
+      beats_released <= 2'd0;
+      retire <= 1'b0;
+    end else begin
+      retire <= retire_ready;
+      if (retire_ready) begin
+        retire_slot <= (retire_slot + 6'd1) & 6'(SLOTS - 1);
+      end
+      beats_released <= beats_released + 2'(beat_retired) - 2'(retire_ready && slot_kind[retire_slot] == KIND_READ);
+    end
+  end
+
+  beats_released_bound : assert property (@(posedge clk) disable iff (!rst_n) !(beat_retired && beats_released == 2'd3));
+
+  assign launch_valid = launch;
+  assign launch_slot = head;
+  assign launch_sector = beat;
+  assign launch_id = head_id;
+  assign launch_size = head_size;
+  assign launch_last = beat == head_size;
+
+endmodule
