@@ -4,8 +4,10 @@ Design review
 
 The plan was reviewed before any design work by readers who had no part in
 it, working concrete cases through it and recomputing its budgets. Each fault
-below was shown with a failing case and fixed in the specification. The rule
-numbers refer to the ordering and deadlock rules of the specification.
+below was shown with a failing case and fixed in the specification. Where the
+design fixed a case differently from the plan, the fix column gives the
+design's fix. The rule numbers refer to the ordering and deadlock rules of
+the specification.
 
 Findings
 ========
@@ -36,7 +38,7 @@ Findings
        the macro. The buffer later writes E's word over the new entry.
      - high
      - A victim read takes the buffer's word and clears that buffer entry
-       (rules 3 and 6).
+       (rules 5 and 7).
      - pipeline model (model/pipeline.m). bench run directed (R2 sequence):
        write, three hits in the set, a miss that evicts the written entry,
        then reads of both entries.
@@ -45,8 +47,11 @@ Findings
        between hits, merges and retires, and the install then overwrites the
        update.
      - high
-     - The victim is read when its fill is issued, its way is marked
-       evicting, and lookups of X park (rule 3).
+     - The fill issue rewrites the victim way's tag word to the new entry,
+       so X is absent from then on and its lookups miss and park. A fill
+       waits for writes in flight, so none merges into the victim after it
+       is read. X's refill waits for the victim register, which frees only
+       when the writeback has left (rule 5).
      - pipeline model (model/pipeline.m). bench run directed (R3 sequence).
        bench run random +seed=2 (long fill latency).
    * - R4
@@ -54,9 +59,11 @@ Findings
        take the ways, the fifth finds no victim, issues no fill and never
        replays, so the ROB head blocks.
      - high
-     - The miss stays parked and retries, and a way is eligible only with no
-       fill pending and no older parked request on its entry (rules 3 and 4).
-       S1 completes this fix.
+     - The miss stays parked with its fill not issued. It retries whenever
+       it is the head of the miss queue and a way of its set has no fill
+       pending, and no younger miss or prefetch takes a way of that set
+       first. A way is eligible with no fill pending and no older parked
+       request on its entry (rules 3 and 4).
      - pipeline model (model/pipeline.m). bench run evict (1 MB-strided
        streams). bench run directed (R4 sequence).
    * - R5
@@ -68,7 +75,7 @@ Findings
      - A fill is issued only while the victim register is free, the writeback
        leaves before its fill, and an install does not wait for a credit.
        The join therefore does not stall. Each lane FIFO has a sticky overflow flag
-       (rules 3 and 5).
+       (rules 5 and 6).
      - message model (model/messages.m). bench run backpressure (overflow
        flags stay clear). bench run directed (R5 sequence).
    * - R6
@@ -97,7 +104,7 @@ Findings
        fill.
      - high
      - A lookup at line offset 64 or more prefetches the next entry under its
-       own ROB slot (rules 1 and 7).
+       own ROB slot (rules 1 and 8).
      - bench run workload (``read_sectors_per_cycle`` and
        ``write_sectors_per_cycle`` at least 0.99, at least four entry
        crossings each way).
@@ -107,7 +114,7 @@ Findings
        port, so they run at 0.5 sectors per cycle.
      - medium
      - A four-entry merge buffer, and writes read only the hit way's size
-       word, which leaves the other size macros free (rule 6). The rates are
+       word, which leaves the other size macros free (rule 7). The rates are
        measured and stated.
      - bench run scatter (``interleaved_write_sectors_per_cycle`` and
        ``scattered_write_sectors_per_cycle``).
@@ -167,10 +174,9 @@ specification.
        then replay, but no install follows, so E never retries and the ROB
        head blocks.
      - high
-     - A waiting miss retries whenever a way of its set becomes eligible,
-       including after the last replay of a way's entry. The oldest waiting
-       miss of a set goes first, and no younger miss or prefetch takes a way
-       of that set ahead of it (rule 4).
+     - The fix of R4. A waiting miss retries whenever it is the head of the
+       miss queue and a way of its set has no fill pending, so it retries
+       after every install and every replay (rule 4).
      - pipeline model (model/pipeline.m). bench run directed (S1 sequence).
        bench run evict.
    * - S2
@@ -179,8 +185,10 @@ specification.
        their next value. A ``core_clk`` register can then be partly written
        while traffic goes on.
      - high
-     - Reset assertion passes through a timed flop of each domain before it
-       reaches any synchronously reset flop.
+     - Each reset synchronizer has two asynchronous-assert flops followed by
+       two plain timed flops, so an assertion reaches synchronously reset
+       flops only through timed flops. A cfg reset also leaves the register
+       request toggles and their payload alone.
      - bench run cfg_reset (registers and traffic unchanged with AXI writes
        in flight). Simulation cannot show the race itself. The timed
        assertion path is checked by sign-off timing.
@@ -199,9 +207,9 @@ specification.
        pulses. If it then sends the other two, the block takes them as the
        first beats of the next write, and all later writes are shifted.
      - high
-     - On a core reset the L2 port logic drops the unsent beats and abandons
-       accepted requests. The L2 must abandon them too and must not send the
-       rest of a burst after the reset.
+     - A core reset abandons accepted requests and empties the write buffer,
+       dropping buffered sectors and unsent beats. The L2 must abandon the
+       requests too and must not send the rest of a burst after the reset.
      - bench run core_reset (a reset in the middle of a write burst).
    * - S5
      - The write window assumes a 500 ps high phase. With a 460 ps high
@@ -213,3 +221,55 @@ specification.
        offset narrows to -92 to +70 ps.
      - clock tree script on each routed run (tx offset). Covered only after
        clock tree and routing.
+
+Model findings
+==============
+
+The two Murphi models found these cases while the ordering rules were
+written. Each was fixed before the metadata RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Parked requests replay strictly in acceptance order, and no way is
+       eligible while any request is parked on its entry. A prefetch of entry
+       0 and a write to line 2 take both ways, a read of line 3 finds no way,
+       and reads of lines 0 and 2 park behind it. Each waits on the other.
+     - high
+     - The head of the miss queue may take a way whose entry has only
+       younger parked requests, and those miss again when they replay. A new
+       miss still can't take a way whose entry has a parked request (rule 3).
+     - message model (model/messages.m), pipeline model (model/pipeline.m,
+       drain check). No bench case is written for this sequence.
+   * - M2
+     - A miss with no eligible way retries only after installs. Once the last
+       install in its set has passed, it never retries (the case of S1).
+     - high
+     - The head retries whenever a way of its set has no fill pending
+       (rule 4).
+     - message and pipeline models. bench run directed (R4 and S1
+       sequence).
+   * - M3
+     - A fill is issued while the victim register still holds a dirty
+       victim whose writeback has not left. The new victim overwrites it and
+       the dirty word is lost.
+     - high
+     - Fills wait for a free victim register (rule 5).
+     - message model. bench run backpressure (credits at zero with dirty
+       evictions). bench run directed (R5 sequence).
+   * - M4
+     - The write buffer hands out its oldest sector. A write that hits passes
+       an older write parked on a miss and is sent with the older write's
+       data.
+     - high
+     - Writes reach the trimmer in acceptance order. A new write parks
+       whenever any write is parked (rule 9).
+     - message model. bench run directed (R3 sequence, writes behind a write
+       to the entry being replaced). bench runs random.

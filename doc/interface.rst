@@ -7,8 +7,9 @@ and write data and takes responses. The scheduler and PHY to the south take
 sector commands with their write data and return read data on two forwarded
 lanes. Software reaches the registers over AXI4-Lite on the west edge, where
 the clocks, resets and scan ports also enter. Every port except the clocks,
-resets, scan ports and read lanes is registered at the pin, and the read lanes
-go straight to their capture flops.
+resets, scan ports, read lanes and ``l2_rsp_ready`` is registered at the pin.
+The read lanes go straight to their capture flops, and ``l2_rsp_ready`` acts
+in the cycle it arrives.
 
 Ports
 =====
@@ -136,7 +137,7 @@ Ports
      - in
      - ``core_clk``
      - north
-     - response beat ready
+     - response beat ready, used in the same cycle (not registered)
    * - ``l2_rsp_data``
      - 256
      - out
@@ -336,8 +337,10 @@ Valid and ready
 The L2 ports and the AXI4-Lite channels use valid and ready. A transfer takes
 place at a rising clock edge at which both are high. A source that raises
 valid holds it, with its payload stable, until the transfer. Valid must not
-wait for ready. The block's readies and valids come from flops, and neither
-depends on the other side's signals in the same cycle. The one exception to
+wait for ready. The block's readies and valids come from flops. The one
+input that acts in the cycle it arrives is ``l2_rsp_ready``, which enables the
+response output register directly, because a registered copy would hold a
+beat too long at one beat per cycle. Its 500 ps input delay covers that path. The one exception to
 holding valid is a core reset, after which the L2 drops the transfers it had
 offered (see `Resets at the ports`_).
 
@@ -357,7 +360,7 @@ waiting for a later request to be accepted or for any response.
 
 ``l2_req_ready`` is low while the core logic is in reset, until both lanes
 have left reset and the tag sweep is done, and while the skid buffer or the
-ROB is full. ``l2_wdat_ready`` is low in reset and while the write buffer has
+ROB is full. Prefetches take ROB slots as well. ``l2_wdat_ready`` is low in reset and while the write buffer has
 no free sector (it holds 128).
 
 A write of size s writes sectors 0 to s of the line and sets the line's
@@ -445,8 +448,10 @@ Sectors may return in any order, within a line and across lines. Each lane
 FIFO holds 8 beats and has no ready. A beat that finds its FIFO full is lost
 and sets the lane's sticky overflow flag (``STATUS``). Beats answer commands,
 of which at most one leaves per ``core_clk`` cycle, and the join pops a pair
-in every cycle that both FIFOs hold one. An overflow therefore means that the
-lanes drifted apart or that the PHY sent beats that were not requested.
+in every cycle that both FIFOs hold one. The two lanes must run at the same
+frequency, and a lane's beat must arrive at most 3 ns after the matching beat
+of the other lane. An overflow therefore means that the lanes drifted apart
+or that the PHY sent beats that were not requested.
 
 Write lanes
 ===========
@@ -465,12 +470,17 @@ The registers are reached through AXI4-Lite with a 12-bit byte address and
 registers and counters sit on ``core_clk``.
 
 The block takes one write and one read at a time. ``axi_awvalid`` and
-``axi_wvalid`` may come in either order or together. A write completes with
-``axi_bvalid`` after the register has been written. A read returns the value
-at the time of the access. Responses are always OKAY, and ``axi_awprot`` and
-``axi_arprot`` are ignored. Byte enables apply to all writable fields, W1C
-bits included. Unmapped addresses read 0 and ignore writes. Writes to RO
-fields are ignored, and unused bits read 0.
+``axi_wvalid`` may come in either order or together. ``axi_bvalid`` rises 3
+``cfg_clk`` cycles (6 ns) after the edge at which the later of the address
+and the data is accepted, and the register has been written by then.
+``axi_rvalid`` rises 3 ``cfg_clk`` cycles after the edge at which the read
+address is accepted, with the value at the time of the access. A new address
+is accepted only once the previous response of its direction has been taken.
+Responses are always OKAY, and ``axi_awprot`` and ``axi_arprot`` are ignored.
+Byte enables apply to all writable fields. The W1C bits of ``STATUS`` lie in
+byte 0 and are cleared only when ``axi_wstrb[0]`` is set. Unmapped addresses
+read 0 and ignore writes. Writes to RO fields are ignored, and unused bits
+read 0.
 
 .. list-table::
    :header-rows: 1
@@ -593,13 +603,16 @@ fields are ignored, and unused bits read 0.
 
 The counters are 32 bits wide, wrap at 2^32, count in ``core_clk`` and are
 cleared only by a core reset. An overflow in the same cycle as a write that
-clears its flag leaves the flag set.
+clears its flag leaves the flag set. A core reset returns every register to
+its reset value, ``CTRL`` and ``META_BASE`` included. A cfg reset by itself
+writes no register.
 
 Resets at the ports
 ===================
 
-Each reset reaches its domain's logic through a synchronizer and a flop of the
-domain's clock. A port therefore reacts a few cycles after the assertion.
+Each reset reaches its domain's logic through a synchronizer and two timed
+flops of the domain's clock. A port therefore reacts a few cycles after the
+assertion.
 Each reset must be held low for at least two cycles of each clock in its
 domain.
 
@@ -631,16 +644,23 @@ the 64-cycle tag sweep is done. ``STATUS.ready`` shows the same state. A
 request presented in the first cycle with ``l2_req_ready`` high is accepted. The credit count is
 16 again, and the registers and counters have their reset values.
 
-A core reset abandons the accepted requests, which get no response. The L2
-must abandon them too, drop the unsent beats of accepted writes and not send
-the rest of a burst after the reset. An AXI access accepted before a core
-reset gets its OKAY response but takes no effect after the reset ends, and
-a read answered during the reset returns either the old value or 0.
+A core reset abandons the accepted requests, which get no response, and
+empties the write buffer. The L2 must abandon them too, drop the unsent beats
+of accepted writes and not send the rest of a burst after the reset. An AXI
+access in progress at a core reset gets its OKAY response, and its effect is
+undone by the reset. A read answered during the reset returns either the old
+value or 0. An access accepted in the first ``cfg_clk`` cycle of a core
+reset, before the AXI readies have fallen, is answered OKAY with no effect,
+and such a read returns 0. The readies rise again within two ``cfg_clk``
+cycles after the core logic leaves reset.
 
-A cfg reset abandons an AXI transaction in progress without a response. It
-writes no register, changes no counter and does not disturb L2 or scheduler
-traffic. After the release, an access presented when the AXI readies first
-rise is accepted and completed normally.
+A cfg reset abandons an AXI transaction in progress without a response. An
+access that the AXI side had already handed to the registers still takes
+effect, so a write accepted before the reset may or may not change its
+register. The reset itself writes no register, changes no counter and does
+not disturb L2 or scheduler traffic. After the release, the AXI readies rise
+once any handed-over access has completed, and an access presented when they
+first rise is accepted and completed normally.
 
 Meeting requests
 ================
@@ -660,6 +680,16 @@ resource, the outcome seen at the ports, or states that the order is free.
    * - Requests to different lines of one entry
      - Served in acceptance order at the metadata. Their commands keep
        acceptance order only where they share a sector address.
+   * - Writes to different entries
+     - Their commands leave in acceptance order. A write waits behind an
+       older write that missed, even one to another entry, because the write
+       buffer hands out sectors in arrival order. Reads may pass requests of
+       other entries that wait for a fill.
+   * - Request to an entry that is being evicted
+     - The entry is absent from the moment its replacement fill is issued,
+       so the request misses and waits. Its own fill leaves only after the
+       evicted entry's writeback has left, so the fill returns the
+       written-back word. Only latency changes.
    * - Requests to more than four entries of one set
      - All complete. A miss that finds no eligible way waits, and the oldest
        waiting miss of the set takes the next way that becomes eligible. Only
@@ -676,6 +706,13 @@ resource, the outcome seen at the ports, or states that the order is free.
      - Whichever looks up first issues the single fill, and the other waits
        for it (a demand request) or is dropped (a prefetch). Only the
        ``FILLS`` and ``PREFETCHES`` counters and the latency show which.
+   * - Prefetch against a busy cache
+     - A prefetch is dropped, with no fill and no beat, when its entry is
+       present or has a parked request, when the miss queue is full, when the
+       victim register holds a dirty word, when its set has a miss waiting
+       for a way or when no way of its set can be taken. A second prefetch
+       asked for while one still waits for its slot is not made. Only the
+       ``PREFETCHES`` and ``FILLS`` counters and the latency change.
    * - Write data against its request
      - The order is free. A write's commands leave once its request has been
        looked up and all its beats are in the write buffer.
@@ -695,8 +732,8 @@ resource, the outcome seen at the ports, or states that the order is free.
        taken, and read data keep arriving into their slots. Nothing is lost.
    * - Lane tag mismatch
      - The pair is dropped and counted in ``TAG_MISMATCH``. The block does not
-       realign the lanes. After a lost beat the later pairs mismatch until a
-       core reset.
+       realign the lanes, so after a lost beat the later pairs keep
+       mismatching, and their reads never complete, until a core reset.
    * - Unknown tag
      - A pair whose tag names no read sector outstanding and no pending fill
        is dropped and counted in ``UNKNOWN_TAG``. A second beat for a sector
@@ -744,9 +781,9 @@ south edge. All figures are at the pins.
        run through a core reset and after it, because each lane leaves reset
        on its own clock.
    * - lane alignment
-     - both lanes deliver the same sequence of sector tags. The skew between
-       them uses FIFO room, and the skew allowed at full rate is to be
-       measured by the bench run rx_phase.
+     - both lanes deliver the same sequence of sector tags at the same
+       frequency, and each beat of one lane arrives at most 3 ns after the
+       matching beat of the other
    * - write data window
      - ``txN_valid``, ``txN_tag`` and ``txN_data`` valid from 380 ps before to
        380 ps after each rising edge of ``tx_fclkN``
@@ -760,7 +797,9 @@ south edge. All figures are at the pins.
      - ``sch_credit`` arrives at most 400 ps after the ``core_clk`` edge
        (input delay 400 ps)
    * - credits
-     - 16 command slots after reset, one pulse per slot freed
+     - 16 command slots after reset, one pulse per slot freed. A credit
+       returned in cycle c can be used by a command on the pins in cycle
+       c + 3.
    * - order
      - commands to one sector address served in issue order, others free
    * - reset

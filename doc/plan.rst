@@ -144,8 +144,9 @@ Storage
 
 The cache is 4-way set associative with 64 sets. Each way has one tag macro
 (fakeram7_64x28) and one size macro (fakeram7_64x256). Dirty bits (256),
-pseudo-LRU state (64 sets), the pending and evicting marks, the 8-entry miss
-queue, the victim register and the four-entry merge buffer are flops. The
+pseudo-LRU state (64 sets), the pending marks (one per way and set), the
+8-entry miss queue, the victim register, the four-entry merge buffer and a
+4-deep queue of work items for the trimmer are flops. The
 macros are single-port, so installs, lookups, merged updates and victim reads
 share each macro's port. The macros hold no reset state. After each core
 reset the 64 tag words of all four ways are written invalid (the sweep, 64
@@ -167,18 +168,19 @@ buffer write-backs.
    :widths: 15 85
 
    * - Cycle
-     - Step of a request that hits
+     - Step of a read that hits
    * - 0
      - accepted at the pins (``l2_req_valid`` and ``l2_req_ready`` high at the
-       edge), held in the port register
+       edge) into the port register
    * - 1
-     - ROB slot allocated, set address to the tag and size macros
+     - ROB slot allocated, tag and size macros read at the set
    * - 2
-     - macro output, tag compare, way select and field select, registered
+     - tag compare, way select and field select, registered at the head of
+       the work-item queue
    * - 3
-     - trimmer select, registered
+     - trimmer issue decision, registered in the command output register
    * - 4
-     - command output register drives ``sch_cmd_*``
+     - ``sch_cmd_valid`` seen at the pins
 
 The hit-to-command latency is 4 cycles by design and at most 5 by
 requirement, counted from the acceptance edge to the first edge at which
@@ -189,68 +191,182 @@ Ordering and deadlock rules
 ===========================
 
 These rules keep the order of requests to one line and keep the block free of
-deadlock. The RTL, the two models and the testbench all follow them.
+deadlock. The RTL and the testbench follow them, and the models check them
+(see `What the models check`_).
 
 1. Each accepted request, read or write, and each prefetch takes the next
    ROB slot in acceptance order. A read sector issued for a slot carries the
    tag ``{slot, sector}``. A fill carries the tag ``{slot, 0}`` of the
-   request or prefetch that started it, and needs no tag of its own. A
-   slot does not have a fill and a data read outstanding at the same time,
-   which keeps the tag unambiguous. The 8-bit tag limits the ROB to 64 slots.
+   request or prefetch that started it, and needs no tag of its own. A slot
+   never has a fill and a data read outstanding at the same time, which
+   keeps the tag unambiguous. The 8-bit tag limits the ROB to 64 slots.
 
-2. Lookups run in acceptance order, and replays have priority over new
-   lookups. A request parks in the miss queue when its entry is absent, being
-   filled or being evicted, or when a request to the same entry is already
-   parked. An entry stays pending until its last parked request has
-   replayed. Parked requests replay in acceptance order. A full miss queue
-   stalls the lookup.
+2. Replays have priority over new lookups, and new lookups run in
+   acceptance order. A new lookup parks in the 8-entry miss queue when it
+   misses, when a request to its entry is already parked, or when it is a
+   write and any write is parked (rule 9). An entry therefore stays pending
+   until its last parked request has replayed. Only the oldest parked request
+   (the head of the queue) replays, so replays keep acceptance order, and
+   the head can start a replay every second cycle. The head replays once its
+   entry has been installed, once the requests it parked behind have left the
+   queue, or, for a miss waiting for a victim, once a way of its set has no
+   fill pending. A full miss queue stalls new lookups.
 
-3. The first miss on an entry picks a victim way. A way is eligible for a
-   miss when no fill is pending for it, it is not evicting, and no parked
-   request older than that miss waits on its entry. A younger request parked
-   on the victim's entry stays parked and misses again when it replays. A fill
-   is issued only while the victim register is free. A dirty victim's size
-   word is read into the victim register when the fill is issued (from the
-   merge buffer if it holds that entry, which is then cleared), its way is
-   marked as evicting, and its writeback command leaves before the fill. The
-   writeback data go straight to the write lanes' output stage and bypass
-   the write buffer.
+3. The first miss on an entry chooses its victim way in the compare stage
+   and keeps it in its miss queue entry. The way is marked pending from then
+   until the install. A way is eligible when it has no fill pending and no
+   parked request older than the miss waits on its entry. Every parked
+   request is older than a new lookup, so a new miss can't take a way whose
+   entry has a parked request. No parked request is older than the head, so
+   the head's retry needs only a way with no fill pending. Younger requests
+   parked on the entry it evicts miss again when they replay. The victim is
+   an empty way if there is one, then the pseudo-LRU way, then any eligible
+   way.
 
 4. A miss that finds no eligible way stays parked with its fill not issued.
-   It retries whenever a way of its set becomes eligible, which happens after
-   an install and after the last replay of a way's entry. The oldest waiting
-   miss of a set has priority, and no younger miss or prefetch may take a way
-   in that set ahead of it.
+   It retries whenever it is the head of the queue and a way of its set has
+   no fill pending, so it retries after every install and every replay. While
+   it waits, no younger miss or prefetch takes a way in its set.
 
-5. An install writes the tag and size words with priority over all other
-   access to the macros and does not wait for a credit. The lane join therefore
-   never stalls, which matters because the lanes have no ready.
+5. Fills are issued oldest first. A fill is issued only while the victim
+   register is free, no write is in the compare stage or loading the merge
+   buffer, and the work-item queue has room for two items. The fill issue
+   rewrites the victim way's tag word to the new entry, so the evicted entry
+   is absent from the tags at once and there is no separate evicting mark.
+   Lookups of the evicted entry miss and park. A dirty victim's size word is
+   read into the victim register when the fill is issued (from the merge
+   buffer if it holds that entry, which is then cleared), and its writeback
+   item is pushed just ahead of the fill. A refill of the evicted entry can't
+   be issued before the writeback command has left and freed the victim
+   register, so the writeback always reaches the scheduler before the
+   refill. The writeback data go straight to the write lanes' output stage
+   and bypass the write buffer.
 
-6. A write's new size goes into the four-entry merge buffer. Lookups and
-   victim reads of a buffered entry take the buffer's word. A buffered word is
-   written back to its way's size macro in a cycle when that macro is free,
-   or when the buffer needs room.
+6. An install writes the tag and size words with priority over every other
+   access to the macros and does not wait for a credit. The lane join
+   therefore never stalls, which matters because the lanes have no ready.
 
-7. A lookup at line offset 64 or more whose next entry is absent starts a
-   prefetch of that entry, while ``CTRL.prefetch_en`` is set. The prefetch
-   takes the next ROB slot ahead of the next L2 request and looks up the
-   first line of the entry. It is dropped when its entry is present or
-   pending, when the miss queue or the victim register is busy, or when its
-   set has a waiting miss (rule 4).
+7. A write that hits merges its new size into the four-entry merge buffer.
+   If the buffer already holds the entry, the merge happens in the compare
+   stage. Otherwise the write takes a free buffer entry, or else a clean one,
+   loads the hit way's size word when that macro is free and merges it in the
+   next cycle. A write lookup waits while no entry is free or clean. The ROB
+   is told that the write is done when the merge happens. Lookups and victim
+   reads of a buffered entry take the buffer's word. A modified word is
+   written back to its way's size macro in a cycle when that macro is free.
 
-8. After a hit or a replay, requests enter the trimmer in that order. A read
+8. The first lookup of a read or write (not a replay) at line offset 64 or
+   more asks for a prefetch of the next entry, while ``CTRL.prefetch_en`` is
+   set, unless that entry was the last one asked for. A request for a
+   prefetch that comes while an earlier one still waits for its slot is
+   lost. The prefetch takes the next ROB slot ahead of the next L2 request
+   and does its own lookup of the first line of the entry. It is dropped,
+   and its slot completes with no beat, when its entry is present or parked,
+   when the miss queue is full, when the victim register is busy, when its
+   set has a miss waiting for a victim or when no way is eligible.
+
+9. After a hit or a replay, requests enter the trimmer in that order. A read
    issues size + 1 read commands. A write issues size + 1 write commands once
-   its data are in the write buffer. The write buffer hands out sectors in
-   arrival order, and writes must enter the trimmer in acceptance order. A
-   write that hits while an older write is parked is therefore held behind
-   it. Requests to one line share an entry, so rules 2 and 3 keep their
-   order, and the scheduler keeps the order of commands to one sector
-   address.
+   all its sectors are in the write buffer. The write buffer hands out its
+   oldest sector, so writes must reach the trimmer in acceptance order. A new
+   write therefore parks whenever any write is parked, even one to another
+   entry. Reads and prefetches may pass parked requests of other entries.
+   Requests to one line share an entry, so rules 2 to 5 keep their order,
+   and the scheduler keeps the order of commands to one sector address.
 
-9. The ROB retires in slot order. A read retires once all its sectors have
-   arrived, a write once its size is merged, and a prefetch once its fill is
-   installed or it is dropped, the last two with no beat. A completed head
-   retires at once, and the head can advance every cycle.
+10. The ROB retires in slot order. A read completes once all its sectors have
+    arrived, a write once its size is merged, and a prefetch once its fill
+    is installed or it is dropped, the last two with no beat. Slots are freed
+    to the request port in slot order. A read's slot is freed only when its
+    last beat has left the ROB macros, and a write's slot as soon as it is
+    merged and every older slot has been freed.
+
+Each tag and size macro has one port, and the accesses of one cycle are
+granted in this order of priority:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Priority
+     - Access
+     - Macros
+   * - 1
+     - install
+     - tag and size of the filled way
+   * - 2
+     - merge buffer load
+     - size of the hit way
+   * - 3
+     - fill issue
+     - tag write of the victim way, size read of a dirty victim
+   * - 4
+     - replay
+     - tags, and sizes for a read
+   * - 5
+     - new lookup
+     - tags, and sizes for a read
+   * - 6
+     - merge buffer write-back
+     - size of the buffered entry's way
+
+A read lookup is held back in a cycle with an install or a buffer load,
+because it reads every size macro. A write lookup reads only the tags, so it
+can start beside them.
+
+Burst trimmer and write buffer
+==============================
+
+The trimmer takes work items from the metadata cache in order into a 4-deep
+queue and issues one command per cycle while it holds a credit. An item
+accepted in cycle N while the queue is empty and a credit is free has its
+first command on the pins in cycle N + 1. A ``sch_credit`` pulse is
+registered at the pin, and a credit returned in cycle c can be spent by a
+command on the pins in cycle c + 3. The command output register and the
+write lanes' output flops load at the same edge, so a write command and its
+data beat leave together.
+
+The write buffer is a ring of 128 sectors. Sectors are written in the order
+of their ``l2_wdat`` beats and are taken and freed in the same order, so the
+free space is the part of the ring behind the read pointer. The trimmer
+starts a write only when all its sectors are buffered. It reads one sector
+ahead and holds it on the buffer's output, because a write command leaves in
+the cycle of its issue decision.
+
+Read lanes and lane join
+========================
+
+Each lane captures valid, tag and data (137 bits) on ``rx_clkN`` at the pins
+and writes tag and data (136 bits) into an 8-word asynchronous FIFO. Each
+FIFO word has its own clock gate. The pointers cross in Gray code through
+two-flop synchronizers. A beat reaches the outcome of the lane join 4 to 6
+``core_clk`` cycles after its ``rx_clkN`` edge at the pins.
+
+The join pops both FIFOs together whenever both hold a beat. A pair whose
+lane tags differ is dropped and counted in ``TAG_MISMATCH``. The lanes are not
+realigned, so after a lost beat the later pairs keep mismatching until a core
+reset. A beat that finds its FIFO full is lost and sets the lane's sticky
+overflow flag. The read it belonged to never completes, and a core reset is
+the only recovery. To keep the pairs aligned, the two lanes must run at the same
+frequency and stay within 3 ns of each other. The FIFO depth is sized for
+that lag in a continuous stream.
+
+Reorder buffer
+==============
+
+The slot table holds each slot's kind, identifier, size, arrived sectors and
+completion. The retire loop is one cycle. Registered copies of the table at
+the head and at the next slot keep the loop off the 64-way selects, so the
+head can advance every cycle. A read at the head launches one beat per cycle
+from the macros. Each launch reads the sector's ROB word, and a beat reaches
+the ``l2_rsp_*`` pins 4 cycles after its launch from the retire loop.
+
+Behind the macros' read stage sits a 2-beat skid buffer, then the output
+register at the pins. ``l2_rsp_ready`` enables that register directly in the
+cycle it arrives, because a registered copy would be one beat late at full
+rate. A beat that the skid can't take is read again from the macros in the
+next cycle, so a read's slot is freed only when its last beat has left the
+macros. Slots are freed to the request port in slot order.
 
 Throughput and reorder depth
 ============================
@@ -349,6 +465,11 @@ FIFO pointers cross in Gray code through two-flop synchronizers, and words are
 read only when the synchronized pointer qualifies them. ``core_clk`` and
 ``cfg_clk`` are related, and the register handshake needs no synchronizer.
 
+The test clock muxes at the roots of the ``cfg_clk`` and ``rx_clkN`` trees
+are built from an AO22 cell and an inverter, because the kit has no mux cell.
+Their select (``scan_mode``) is static in each mode, so the and-or gate can't
+glitch.
+
 Insertion budget of core_clk
 ----------------------------
 
@@ -387,19 +508,22 @@ Resets, test and modes
 ======================
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and asserted asynchronously at
-the pins. Each goes through a synchronizer in its own domain (``mcfe_reset_sync``)
-whose asynchronous flops hold the reset while a clock is stopped and release it
-in step with the clock. Assertion as well as release then passes through a
-plain flop of the domain's clock before it reaches any flop with a synchronous
-reset. A reset asserted at any instant therefore arrives at a clock edge on a
-timed path, and it cannot leave half of a register updated for another
-domain that keeps running. Each reset must be held low for at least two cycles
-of each clock in its domain (``rx_clk0`` and ``rx_clk1`` included for
-``core_rst_n``).
+the pins. Each goes through a synchronizer in its own domain
+(``mcfe_reset_sync``). Its first two flops (DFFASRHQNx1 cells of the kit) are
+set asynchronously by the reset and release it in step with the clock, so
+they hold the reset while a clock is stopped. Two plain timed flops follow,
+and the domain's synchronous resets hang off the second. An assertion can
+leave the asynchronous pair at any instant, so it reaches the domain's flops
+only through timed flops. It therefore can't leave half of a register updated
+for another domain that keeps running. Each reset must be held low for at
+least two cycles of each clock in its domain (``rx_clk0`` and ``rx_clk1``
+included for ``core_rst_n``). ``scan_mode`` holds the asynchronous inputs
+inactive and the synchronizer outputs released.
 
 Functional flops with a reset reset synchronously, because the kit's
-scan flops have no asynchronous reset. Only the reset synchronizers use
-asynchronous flops, and they stay off the scan chains.
+scan flops have no asynchronous reset. Only the reset synchronizers and the
+lane release flags below use asynchronous flops, and they stay off the scan
+chains.
 
 Core reset alone
 ----------------
@@ -410,19 +534,26 @@ in reset no L2, scheduler or AXI transfer is accepted, the output valids are
 low and rx beats are dropped. The reset has these effects:
 
 * Accepted requests are abandoned and get no response.
-* The L2 port logic drops the unsent write beats of accepted writes. The L2
-  must abandon those writes as well and must not send the rest of a burst
-  after the reset. A beat presented after the reset is taken as data of a
-  write accepted after the reset.
+* The write buffer is emptied. Buffered sectors and the unsent beats of
+  accepted writes are dropped. The L2 must abandon those writes as well and
+  must not send the rest of a burst after the reset. A beat presented after
+  the reset is taken as data of a write accepted after the reset.
 * Metadata that was not written back is lost.
-* The credit count returns to 16, and counters and registers return to their
+* The credit count returns to 16. ``CTRL``, ``META_BASE_LO``,
+  ``META_BASE_HI``, the ``STATUS`` flags and the counters return to their
   reset values.
 
-A lane leaves reset only on ``rx_clkN`` edges. ``rx_clk0`` and ``rx_clk1``
-must therefore run through the reset and after it. Each lane's release is synchronized
-back to ``core_clk`` (``STATUS.lane0_released`` and ``lane1_released``). The
-tag sweep starts when the core logic leaves reset. ``l2_req_ready`` stays low
-until both lanes are released and the sweep is done (``STATUS.ready``).
+Each lane's reset is asserted asynchronously by ``core_rst_n`` and released
+through the lane's own synchronizer on ``rx_clkN``. The core reset also
+clears the lane's release flag at once. The flag is set again only after the
+lane has been seen in its own reset since the core reset and that reset has
+ended, and it is synchronized to ``core_clk`` (``STATUS.lane0_released`` and
+``lane1_released``). A lane whose ``rx_clkN`` stopped during the core reset
+is therefore not reported released until its clock has run and reset it.
+``rx_clk0`` and ``rx_clk1`` must run through the reset and after it. The tag
+sweep starts when the core logic leaves reset. ``l2_req_ready`` stays low
+until both lanes are released and the 64-cycle sweep is done
+(``STATUS.ready``).
 
 The scheduler and PHY are reset with the block. No read data for a command
 issued before the reset may arrive after it. A beat whose tag is not
@@ -431,11 +562,26 @@ outstanding is dropped and counted.
 cfg reset alone
 ---------------
 
-``cfg_rst_n`` resets only the AXI handshake flops on ``cfg_clk``. An AXI
-transaction in progress is abandoned without a response. No register is
-written and no counter changes because of the reset, and L2 and scheduler
-traffic carries on undisturbed. The registers and counters sit on
-``core_clk``, so a cfg reset cannot change the traffic.
+``cfg_rst_n`` resets only the AXI handshake flops on ``cfg_clk``. The AXI side
+hands each access to the registers by flipping a request toggle, and the
+registers answer by flipping an acknowledge toggle. A cfg reset never resets
+the request toggles or the address and data held with them. An access that
+was handed over before the reset therefore completes at the registers, and
+the AXI readies stay low until it has been acknowledged. Its AXI response is
+lost with the rest of the transaction. L2 and scheduler traffic carries on
+undisturbed, because the registers and counters sit on ``core_clk``.
+
+Register handshake across a core reset
+--------------------------------------
+
+A core reset forces the request toggles to 0 on the cfg side and the
+acknowledge toggles to 0 on the core side, so neither side sees a request or
+an acknowledgement that the other did not send. The core side reports that
+it is in reset for two ``core_clk`` cycles past its release, one full
+``cfg_clk`` period, so the cfg side always sees the reset. While it sees it,
+the AXI readies are low. An access accepted in the first ``cfg_clk`` cycle of
+a core reset, before the readies have fallen, is answered OKAY and has no
+effect. A read answered this way returns 0.
 
 Scan
 ----
@@ -687,15 +833,112 @@ bench run workload.
 Verification
 ============
 
-Two Murphi models check the ordering and replay rules before the metadata
-RTL. The message model (``model/messages.m``) covers requests, commands,
-credits, fills, writebacks and read data, and treats a message that a state
-does not expect as an error. The pipeline model (``model/pipeline.m``) follows
-the metadata pipeline cycle by cycle with its tables (tags, pending and
-evicting marks, miss queue, victim register, merge buffer, prefetch and ROB
-slot states). Both run at the smallest size at which requests collide: five
-entries of one set, two lines of one entry, fills returned out of order and
-credits at zero.
+What the models check
+---------------------
+
+Two Murphi models checked the ordering and replay rules before the metadata
+RTL was written. Both are run outside CI. The message model is checked with
+deadlock detection for stuck states, and the pipeline model with deadlock
+detection off, because its own drain rule checks progress.
+
+The message model (``model/messages.m``) covers L2 requests and responses,
+commands, credits, fills, writebacks and read data, the ways, the miss
+queue, the victim register and the ROB. One set of a two-way cache is shared
+by three entries, and entry 0 holds two lines. A run makes four L2 requests
+and one prefetch in four ROB slots, with two credits and a miss queue and a
+trimmer queue of four each. This is the smallest size at which a miss finds
+no eligible way while both ways are held by requests parked behind it. It
+checks that an entry has one way and one owner, that the installed, victim
+and memory copies of a size word are the newest, that credits are conserved,
+that responses come in request order with the newest size and data, that
+commands to one line keep request order and that a writeback carries the
+newest word. A message that a state does not expect (read data for a free
+slot, fill data with no fill pending, a credit beyond the reset count) is an
+error, and so is a state with no step left before every request has retired.
+It leaves out the lookup pipeline, the merge buffer, the tag sweep, resets,
+lane errors and response back-pressure. A line travels as one command, one
+read beat and one response. Lookups, replays and installs are single steps,
+and parked requests replay in acceptance order within each entry. Every
+write sets its line to the size it did not have at reset, so a lost update
+of a second write to one line would go unseen. It explores about 8.3 million
+states.
+
+The pipeline model (``model/pipeline.m``) follows the metadata pipeline cycle
+by cycle, with the tags, pending marks, miss queue states, merge buffer,
+victim register, install register, fill stages and work-item queue. In each
+cycle the environment chooses a lookup or none, a returned fill or none,
+whether the trimmer takes an item and which eligible way a miss takes. One
+set of two ways is shared by three entries of two lines each. A run makes
+five lookups (reads, writes and prefetches in any mix) in four ROB slots,
+with a miss queue of three, one merge buffer entry and a work-item queue of
+two. A size is reduced to one flag per copy of a line, set while that copy
+holds the newest merged size. It checks one access per macro per edge, one
+way per entry, that the victim's entry and the buffered entry sit where they
+should, that no merged size is lost and a read sees the newest one, that
+reads and writes reach the trimmer in order, that a writeback is pushed just
+ahead of its fill, and that from every reachable state all accepted requests
+retire within 60 cycles once new lookups stop. It leaves out the tag sweep,
+the pseudo-LRU order (any eligible way may be taken), the prefetch trigger
+(prefetch lookups of any entry come from the environment), other sets, read
+data and retirement after the trimmer takes a read's item, and lookups with
+no free slot. It explores about 1.1 million states.
+
+The models found these counterexamples while the rules were written. Each
+became a rule, and each is covered by a bench run except where a gap is
+noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 10 36
+
+   * - Counterexample
+     - Model
+     - Rule
+     - Bench run
+   * - Strict acceptance-order replay, with no way eligible while any request
+       is parked on its entry, deadlocks. A prefetch of entry 0 and a write
+       to line 2 take both ways, a read of line 3 finds no way, and reads of
+       lines 0 and 2 park behind it.
+     - message
+     - 3
+     - No case is written for this sequence, which is a gap. The strided
+       streams of ``evict`` may reach such a state, but the bench does not
+       check that they do.
+   * - A miss with no eligible way that retries only after installs waits
+       forever once the last install has passed (second-review case S1).
+     - both
+     - 4
+     - ``directed`` (R4 and S1 sequence, fills returned in reverse order)
+   * - A replay that goes ahead of its entry's install reads a size word that
+       has not been written.
+     - message
+     - 2
+     - ``directed`` (R3 sequence, reads parked on an entry with a long
+       fill)
+   * - A fill issued while the victim register still holds a dirty victim
+       loses that word.
+     - message
+     - 5
+     - ``backpressure`` (credits at zero with dirty evictions), ``directed``
+       (R5 sequence)
+   * - With a write buffer that hands out its oldest sector, a write that
+       passes a parked write sends the other write's data.
+     - message
+     - 9
+     - ``directed`` (R3 sequence, writes to resident entries behind a write
+       to the entry being replaced), ``random``
+   * - A dirty victim read from its macro while the merge buffer holds a newer
+       word loses the merged size.
+     - pipeline
+     - 5, 7
+     - ``directed`` (R2 sequence)
+
+The message model's replay order and victim rule are not those of the RTL,
+which replays strictly in acceptance order with the victim rule of rule 3.
+That combination is checked by the pipeline model only.
+
+Testbench
+---------
 
 The self-checking testbench (``tb/mcfe_tb.sv``) is written from this
 specification and has these runs:
@@ -717,7 +960,9 @@ specification and has these runs:
    * - evict
      - dirty evictions and 1 MB-strided streams (six or more entries per set)
    * - directed
-     - the sequences of the review cases that can be shown at the ports
+     - the sequences of R1 to R5 and S1, one line rewritten with other sizes,
+       write data well ahead of and behind their requests, and a sequential
+       one-sector write stream
    * - backpressure
      - ``l2_rsp_ready`` low for long stretches, credits at zero with dirty
        evictions and full-rate read returns
@@ -730,7 +975,8 @@ specification and has these runs:
    * - rx_phase
      - rx clocks at other phases and slightly longer periods
    * - lane_errors
-     - tag mismatch, unknown tags, FIFO overflow
+     - tag mismatch, unknown tags, FIFO overflow on each lane, each overflow
+       followed by a core reset
    * - registers
      - registers, counters, byte strobes, unmapped addresses, W1C
 
@@ -754,20 +1000,23 @@ The plan left these points open, and this specification settles them.
      - Accepted requests and unsent write beats are abandoned on both sides.
        The L2 must not send the rest of a burst after the reset.
    * - Miss with no victim way
-     - It retries whenever a way of its set becomes eligible, including after
-       the last replay of a way's entry. The oldest waiting miss of a set goes
-       first, and no younger miss or prefetch takes a way of that set ahead of
-       it (rule 4).
-   * - Victim with younger parked requests
-     - A way whose entry has parked requests only younger than the miss is
-       eligible. Without this, a waiting miss and a younger request parked
-       behind it in replay order would wait on each other (rule 3).
+     - It retries whenever it is the head of the miss queue and a way of its
+       set has no fill pending. No younger miss or prefetch takes a way of
+       that set ahead of it (rule 4).
+   * - Victim with parked requests
+     - A new miss can't take a way whose entry has a parked request, but the
+       head of the queue can, and the younger requests on that entry miss
+       again when they replay (rule 3).
+   * - Entry being evicted
+     - The fill issue rewrites the victim's tag word, so the evicted entry
+       simply misses. Its refill waits for the victim register, which frees
+       only when the writeback has left (rule 5).
    * - Order of writes
      - Writes enter the trimmer in acceptance order, because the write buffer
-       hands out sectors in arrival order (rule 8).
+       hands out its oldest sector (rule 9).
    * - Reset assertion
-     - Assertion passes through a timed flop of each domain before it reaches
-       synchronously reset flops.
+     - Assertion passes through two timed flops of each domain before it
+       reaches synchronously reset flops.
    * - Compressed streams
      - One-sector reads are limited to 64 slots per round trip. The prefetch
        stays at line offset 64. If the rate measured by the bench run scatter
