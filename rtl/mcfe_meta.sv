@@ -689,15 +689,25 @@ module mcfe_meta (
   logic [BUFFER_SLOTS-1:0] buffer_data_enable;
   logic [255:0]            merged_word [BUFFER_SLOTS];
 
+  // fields are written through a compare per field rather than a variable part-select, which some
+  // simulators misread once it is flattened into shifts
   always_comb begin
     for (int i = 0; i < BUFFER_SLOTS; i++) begin
-      merged_word[i] = buffer_data[i];
-      merged_word[i][2 * compare_addr[6:0] +: 2] = compare_size;
       buffer_data_enable[i] = direct_merge & direct_index == 2'(i);
       if (merge_pending && merge_index == 2'(i)) begin
-        merged_word[i] = size_read[buffer_way[i]];
-        merged_word[i][2 * buffer_offset[i] +: 2] = buffer_size[i];
         buffer_data_enable[i] = 1'b1;
+      end
+      for (int field = 0; field < 128; field++) begin
+        merged_word[i][2 * field +: 2] = buffer_data[i][2 * field +: 2];
+        if (compare_addr[6:0] == 7'(field)) begin
+          merged_word[i][2 * field +: 2] = compare_size;
+        end
+        if (merge_pending && merge_index == 2'(i)) begin
+          merged_word[i][2 * field +: 2] = size_read[buffer_way[i]][2 * field +: 2];
+          if (buffer_offset[i] == 7'(field)) begin
+            merged_word[i][2 * field +: 2] = buffer_size[i];
+          end
+        end
       end
     end
   end
