@@ -1,0 +1,27 @@
+# floorplan
+set core_utilization 0.52
+set core_aspect 5.0
+set core_margin 2.16
+set macro_halo 1.08
+set size_channel 14.0
+set tag_channel 8.0
+set regfile_channel 5.0
+set centre_gap 4.0
+set tap_distance 25
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set macro_orientations {R0 MY}
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
+set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
+set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
+set m7_cut_pitch 0.078
+
+# placement
+set placement_density 0.62
+set min_routing_layer M2
+set max_routing_layer M7
