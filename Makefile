@@ -42,7 +42,7 @@ export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan clean
+.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan clean model bench function ci picture
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -79,6 +79,45 @@ early: $(BUILD_DIR)/place.def
 check-floorplan: $(BUILD_DIR)/place.def
 	STAGE=floorplan $(call layout,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_floorplan.log,$(THREADS))
 	STAGE=place $(call layout,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_place.log,$(THREADS))
+
+# layout picture of the placed block
+picture: $(BUILD_DIR)/place.png
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || (tail -20 $(BUILD_DIR)/picture.log; exit 1)
+
+# protocol models, outside CI: each must finish within five minutes
+MODEL_DIR = build/model
+MODEL_THREADS = 4
+
+model: $(MODEL_DIR)/messages.log $(MODEL_DIR)/pipeline.log
+
+$(MODEL_DIR)/messages.log: model/messages.m
+	mkdir -p $(MODEL_DIR)
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $(MODEL_DIR)/messages.c $<
+	cc -O2 -mcx16 -pthread -o $(MODEL_DIR)/messages $(MODEL_DIR)/messages.c
+	timeout 300 $(MODEL_DIR)/messages > $@.tmp 2>&1 || (tail -40 $@.tmp; exit 1)
+	mv $@.tmp $@
+
+# the pipeline model checks progress with its own drain rule, so the built-in deadlock search is off
+$(MODEL_DIR)/pipeline.log: model/pipeline.m
+	mkdir -p $(MODEL_DIR)
+	rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $(MODEL_DIR)/pipeline.c $<
+	cc -O2 -mcx16 -pthread -o $(MODEL_DIR)/pipeline $(MODEL_DIR)/pipeline.c
+	timeout 300 $(MODEL_DIR)/pipeline > $@.tmp 2>&1 || (tail -40 $@.tmp; exit 1)
+	mv $@.tmp $@
+
+# testbench on the RTL, then the mutation runs
+SIGNOFF_CORES = 8
+
+bench:
+	signoff run signoff/mcfe.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
+
+function:
+	signoff run signoff/mcfe.toml --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# the checks of every landing
+ci: function place eqcheck early check-floorplan
 
 clean:
 	rm -rf $(BUILD_DIR)
