@@ -10,6 +10,7 @@ BUILD_DIR = build/flow
 THREADS = 4
 PLACE_THREADS = 8
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR = $(PLATFORM_DIR)/lef
