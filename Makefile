@@ -86,6 +86,7 @@ picture: $(BUILD_DIR)/place.png
 
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || (tail -20 $(BUILD_DIR)/picture.log; exit 1)
+	convert $@ -resize 1000x -colors 64 $@
 
 # protocol models, outside CI: each must finish within five minutes
 MODEL_DIR = build/model
