@@ -247,7 +247,7 @@ written. Each was fixed before the metadata RTL.
        younger parked requests, and those miss again when they replay. A new
        miss still can't take a way whose entry has a parked request (rule 3).
      - message model (model/messages.m), pipeline model (model/pipeline.m,
-       drain check). No bench case is written for this sequence.
+       drain check); bench run directed (M1 sequence).
    * - M2
      - A miss with no eligible way retries only after installs. Once the last
        install in its set has passed, it never retries (the case of S1).

@@ -35,7 +35,7 @@ Ports
      - in
      -
      - west
-     - 500 MHz, rising edges aligned with ``core_clk``
+     - 500 MHz, rising edges aligned with ``core_clk``, any duty cycle
    * - ``core_rst_n``
      - 1
      - in

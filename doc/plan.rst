@@ -502,7 +502,8 @@ Duty cycle
 The high time of ``core_clk`` at its pin must lie between 48% and 52% of the
 period (480 ps to 520 ps). The write lanes are the only paths that use the
 falling edge, and they are timed with the waveform at both limits (see
-`Write lane window`_).
+`Write lane window`_). Only the rising edges of ``cfg_clk`` are used, so its
+duty cycle is free.
 
 Resets, test and modes
 ======================
@@ -901,9 +902,9 @@ noted.
        lines 0 and 2 park behind it.
      - message
      - 3
-     - No case is written for this sequence, which is a gap. The strided
-       streams of ``evict`` may reach such a state, but the bench does not
-       check that they do.
+     - ``directed`` (M1 sequence, scaled to four ways: a prefetch and three
+       misses hold every way of one set, a fifth entry finds no way, and
+       reads of two held entries park behind it)
    * - A miss with no eligible way that retries only after installs waits
        forever once the last install has passed (second-review case S1).
      - both
