@@ -136,6 +136,7 @@ module mcfe_tb;
   real rx_period [2] = '{1.0, 1.0};
   real rx_phase [2] = '{0.23, 0.61};
   real rx_window = 0.35;
+  real cfg_high_fraction = 0.5;
   int watchdog_cycles = 100000;
   int watchdog_limit = 0;
   int initial_size_mode = -1;
@@ -169,6 +170,7 @@ module mcfe_tb;
   mcfe_ref_model reference;
 
   longint cycle = 0;
+  bit cfg_edge = 1'b0;
   logic [41:0] meta_base = '0;
   logic unknown_probe = 1'bx;
   bit four_state = 1'b0;
@@ -226,6 +228,8 @@ module mcfe_tb;
   int slot_reads [64];
   line_t slot_line [64];
   longint last_return [logic [42:0]];
+  entry_t fill_order [$];
+  longint fill_return_cycle [entry_t];
   channel_return_t pending_returns [$];
   lane_beat_t lane0_queue [$];
   lane_beat_t lane1_queue [$];
@@ -287,6 +291,9 @@ module mcfe_tb;
       "workload": begin
         initial_size_mode = 3;
       end
+      "registers": begin
+        cfg_high_fraction = 0.4;
+      end
       default: begin
       end
     endcase
@@ -336,9 +343,22 @@ module mcfe_tb;
       #(core_period / 2.0);
       cycle = cycle + 1;
       core_clk = 1'b1;
-      cfg_clk = !cfg_clk;
+      cfg_edge = !cfg_edge;
+      if (cfg_high_fraction == 0.5) begin
+        cfg_clk = cfg_edge;
+      end else if (cfg_edge) begin
+        cfg_clk = 1'b1;
+      end
       #(core_period / 2.0);
       core_clk = 1'b0;
+    end
+  end
+
+  // only the rising edges of cfg_clk are specified, and the registers run shortens its high time
+  always @(posedge cfg_clk) begin
+    if (cfg_high_fraction != 0.5) begin
+      #(2.0 * core_period * cfg_high_fraction);
+      cfg_clk = 1'b0;
     end
   end
 
@@ -653,6 +673,21 @@ module mcfe_tb;
     end
   end
 
+  // register outputs move only with cfg_clk, so they hold across a core_clk edge that has no cfg_clk edge
+  logic [39:0] axi_outputs;
+  logic [39:0] axi_outputs_seen;
+  bit axi_outputs_valid = 1'b0;
+
+  assign axi_outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp, axi_rdata};
+
+  always @(negedge core_clk) begin
+    if (axi_outputs_valid && !cfg_edge && axi_outputs !== axi_outputs_seen) begin
+      fail($sformatf("register port outputs changed from %h to %h without a cfg_clk edge", axi_outputs_seen, axi_outputs));
+    end
+    axi_outputs_seen = axi_outputs;
+    axi_outputs_valid = 1'b1;
+  end
+
   // scheduler and channel model
 
   function automatic void schedule_credit();
@@ -789,6 +824,8 @@ module mcfe_tb;
           extra = extra + fill_extra[entry];
         end
         schedule_return(tag, channel.size_word(entry), 1'b1, address, extra);
+        fill_order.push_back(entry);
+        fill_return_cycle[entry] = last_return[{1'b1, address}];
       end else begin
         data = write_lane_data(tag);
         if (!filled_entries.exists(entry)) begin
@@ -948,6 +985,116 @@ module mcfe_tb;
     if (value !== expected) begin
       fail($sformatf("register %s reads %h, expected %h", name, value, expected));
     end
+  endtask
+
+  // this master works at the falling edge of cfg_clk, clear of the rising edges that the block uses
+  logic sampled_awready;
+  logic sampled_wready;
+  logic sampled_bvalid;
+  logic [1:0] sampled_bresp;
+  bit taken_address;
+  bit taken_data;
+  bit taken_response;
+
+  task automatic sample_write_port();
+    sampled_awready = axi_awready;
+    sampled_wready = axi_wready;
+    sampled_bvalid = axi_bvalid;
+    sampled_bresp = axi_bresp;
+  endtask
+
+  task automatic write_port_cycle();
+    taken_address = axi_awvalid && sampled_awready;
+    taken_data = axi_wvalid && sampled_wready;
+    taken_response = axi_bready && sampled_bvalid;
+    @(negedge cfg_clk);
+    if (taken_response && sampled_bresp != 2'b00) begin
+      fail($sformatf("write answered %b", sampled_bresp));
+    end
+    sample_write_port();
+  endtask
+
+  // the next write's data wait on the W channel while the previous write is still open
+  task automatic overlapped_write(logic [11:0] first_address, logic [31:0] first_data, logic [11:0] second_address, logic [31:0] second_data);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    int waited;
+    wait (!axi_busy && !axi_request);
+    @(negedge cfg_clk);
+    sample_write_port();
+    axi_awaddr = first_address;
+    axi_wdata = first_data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    while (!(address_done && data_done)) begin
+      write_port_cycle();
+      waited = waited + 1;
+      if (waited > 100) begin
+        fail("first of two overlapped writes not accepted");
+      end
+      if (taken_address) begin
+        address_done = 1'b1;
+        axi_awvalid = 1'b0;
+      end
+      if (taken_data) begin
+        data_done = 1'b1;
+        axi_wdata = second_data;
+      end
+    end
+
+    // the first response is taken late, and the second data must wait for it
+    waited = 0;
+    while (waited < 12 || !sampled_bvalid) begin
+      write_port_cycle();
+      waited = waited + 1;
+      if (waited > 100) begin
+        fail("no response to the first of two overlapped writes");
+      end
+      if (taken_data) begin
+        fail("write data taken while the previous write was open");
+      end
+    end
+    axi_bready = 1'b1;
+    write_port_cycle();
+    if (!taken_response) begin
+      fail("first write response dropped");
+    end
+    axi_awaddr = second_address;
+    axi_awvalid = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    response_done = 1'b0;
+    waited = 0;
+    while (!response_done) begin
+      write_port_cycle();
+      waited = waited + 1;
+      if (waited > 100) begin
+        fail("second of two overlapped writes not completed");
+      end
+      if (taken_address) begin
+        address_done = 1'b1;
+        axi_awvalid = 1'b0;
+      end
+      if (taken_data) begin
+        data_done = 1'b1;
+        axi_wvalid = 1'b0;
+      end
+      if (taken_response) begin
+        if (!address_done || !data_done) begin
+          fail("write response before address and data");
+        end
+        response_done = 1'b1;
+        axi_bready = 1'b0;
+      end
+    end
+    register_expect(first_address, first_data, "first overlapped write");
+    register_expect(second_address, second_data, "second overlapped write");
   endtask
 
   // stimulus
@@ -1445,9 +1592,20 @@ module mcfe_tb;
     finish_run();
   endtask
 
+  task automatic wait_cycle(longint target);
+    while (cycle < target) begin
+      @(posedge core_clk);
+    end
+  endtask
+
   task automatic test_directed();
     entry_t ways [$];
     entry_t extra;
+    line_t lines [$];
+    logic [31:0] prefetches;
+    int first_fill;
+    int waiting_fill;
+    int younger_fill;
     watchdog_cycles = 60000;
     read_latency = 80;
     read_jitter = 0;
@@ -1548,6 +1706,87 @@ module mcfe_tb;
     cycles(400);
     credit_hold = 1'b0;
     wait_idle();
+
+    // a younger miss to the set never takes a way ahead of the oldest miss waiting for one
+    phase_name = "waiting miss order";
+    for (int round = 0; round < 8; round++) begin
+      ways.delete();
+      for (int k = 0; k < 6; k++) begin
+        ways.push_back(entry_at('h1930 + round + 64 * k));
+      end
+      for (int k = 0; k < 4; k++) begin
+        fill_extra[ways[k]] = 60 * (4 - k);
+      end
+      first_fill = fill_order.size();
+      for (int k = 0; k < 5; k++) begin
+        push_read(line_of(ways[k], 6));
+      end
+      while (!fill_return_cycle.exists(ways[0])) begin
+        @(posedge core_clk);
+      end
+      wait_cycle(fill_return_cycle[ways[0]] + longint'(2 * round));
+      push_read(line_of(ways[5], 6));
+      wait_idle();
+      waiting_fill = -1;
+      younger_fill = -1;
+      for (int i = first_fill; i < fill_order.size(); i++) begin
+        if (fill_order[i] == ways[4] && waiting_fill < 0) begin
+          waiting_fill = i;
+        end
+        if (fill_order[i] == ways[5] && younger_fill < 0) begin
+          younger_fill = i;
+        end
+      end
+      if (waiting_fill < 0 || younger_fill < waiting_fill) begin
+        fail($sformatf("fill of entry %h issued before the fill of the older waiting entry %h", ways[5], ways[4]));
+      end
+    end
+
+    // counterexample M1 at four ways: a prefetch and three misses hold every way of the set, the
+    // next miss finds no way, and requests to the pending entries park behind it
+    phase_name = "M1";
+    ways.delete();
+    for (int k = 0; k < 5; k++) begin
+      ways.push_back(entry_at('h103B + 64 * k));
+    end
+    push_read(line_of(ways[0] - 33'd1, 3));
+    wait_idle();
+    register_read(REG_PREFETCHES, prefetches);
+    for (int k = 0; k < 4; k++) begin
+      fill_extra[ways[k]] = 300;
+    end
+    push_read(line_of(ways[0] - 33'd1, 70));
+    push_write(line_of(ways[1], 2), 2'd1);
+    push_read(line_of(ways[2], 2));
+    push_read(line_of(ways[3], 2));
+    push_read(line_of(ways[4], 3));
+    push_read(line_of(ways[0], 0));
+    push_read(line_of(ways[1], 2));
+    push_read(line_of(ways[0], 1));
+    wait_idle();
+    register_expect(REG_PREFETCHES, prefetches + 32'd1, "PREFETCHES");
+
+    // a read keeps its slot while its last beat is held at the response port
+    phase_name = "held last beat";
+    lines.delete();
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 64; i++) begin
+        if (lines.size() < 66 && reference.memory.line_size(line_of(entry_at('h1A00 + k), i)) == 2'd3) begin
+          lines.push_back(line_of(entry_at('h1A00 + k), i));
+        end
+      end
+    end
+    for (int trial = 0; trial < 4; trial++) begin
+      rsp_hold_low = 1'b1;
+      foreach (lines[i]) begin
+        push_read(lines[i]);
+      end
+      cycles(800);
+      rsp_hold_low = 1'b0;
+      wait_idle();
+      push_write(line_of(entry_at('h1A20), trial), 2'd0);
+      wait_idle();
+    end
 
     // one line rewritten with other sizes, reads between
     phase_name = "same line";
@@ -1709,6 +1948,30 @@ module mcfe_tb;
       fail($sformatf("STATUS %h with only read clock 1 running", status));
     end
     rx_paused[0] = 1'b0;
+    wait_ready();
+    wait (reads_accepted == 1);
+    if (last_accept_cycle != first_ready_cycle) begin
+      fail("first request after reset not accepted in the first ready cycle");
+    end
+    wait_idle();
+    check_counters();
+
+    phase_name = "core reset, read clock 1 paused";
+    #(core_period * 0.37);
+    rx_paused[1] = 1'b1;
+    assert_core_reset();
+    cycles(20);
+    release_core_reset();
+    push_read(line_of(hot_entries[0], 18));
+    cycles(200);
+    if (first_ready_cycle >= 0 || reads_accepted != 0) begin
+      fail("request accepted with read lane 1 in reset");
+    end
+    register_read(REG_STATUS, status);
+    if (status[4:2] != 3'b010) begin
+      fail($sformatf("STATUS %h with only read clock 0 running", status));
+    end
+    rx_paused[1] = 1'b0;
     wait_ready();
     wait (reads_accepted == 1);
     if (last_accept_cycle != first_ready_cycle) begin
@@ -2020,6 +2283,10 @@ module mcfe_tb;
     register_write(REG_STATUS, 32'hFFFF_FFFF);
     register_expect(REG_STATUS, 32'h1C, "STATUS");
     register_expect(REG_CREDITS, 32'(CREDITS_RESET), "CREDITS");
+
+    phase_name = "overlapped writes";
+    overlapped_write(REG_META_BASE_LO, 32'h1357_9BDF, REG_META_BASE_HI, 32'h0000_02A5);
+    meta_base = {10'h2A5, 32'h1357_9BDF};
     finish_run();
   endtask
 
