@@ -89,7 +89,7 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/picture.tcl
 	convert $@ -resize 1000x -colors 64 $@
 
 # protocol models, outside CI: each must finish within five minutes
-MODEL_DIR = build/model
+MODEL_DIR = build/models
 MODEL_THREADS = 4
 
 model: $(MODEL_DIR)/messages.log $(MODEL_DIR)/pipeline.log

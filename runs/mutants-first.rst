@@ -41,3 +41,33 @@ Run ``mut2`` (commit ``93e6491``) then drew its mutants:
 
 The survivors are answered by sharper bench checks in a later run. The design
 was not changed for any of them.
+
+Run ``function3`` (commit ``1f90161`` with the sharper bench, ``make
+function``) caught 28 of 30 mutants of the ``all`` draw and 17 of 20 of the
+``control`` draw. The bench checks that answered the survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - 4 (ROB frees a read's slot before its last beat leaves)
+     - ``directed``: reads whose last beat is held by ``l2_rsp_ready`` while 66 more reads arrive
+   * - 12 (cfg clock mux select inverted)
+     - every run: AXI outputs may change only at ``cfg_clk`` edges; ``registers`` runs ``cfg_clk`` at 40% high time
+   * - 18 (port opens with lane 1 not released)
+     - ``core_reset``: lane 1 paused alone, the port must stay closed
+   * - 90 (pending marks not cleared by reset)
+     - ``directed``: the M1 sequence
+   * - 97 (a younger miss may take a victim ahead of the waiting one)
+     - ``directed``: five misses in one set with fills returned in reverse order and a younger miss behind them
+   * - 103 (W channel taken while ``axi_wready`` is low)
+     - ``registers``: overlapped writes with the next write's data waiting
+
+Five survivors remain, and none of them can be seen at the ports: the reset
+value of one lane's write pointer synchronizer (15) is overwritten before the
+lane is released; a toggling hold path of the write strobe register (24) is
+reloaded before every use; a re-cleared merge-buffer read flag (93) and a
+size-macro address change while that macro is disabled (105) change nothing;
+and a merge buffer that never writes back its fourth slot (99) only holds that
+slot until its entry is evicted, which shows as latency.
