@@ -121,6 +121,8 @@ module mcfe_meta (
   logic [5:0]             compare_slot;
   logic [39:0]            compare_addr;
   logic [1:0]             compare_size;
+  logic [127:0]           compare_offset_select [BUFFER_SLOTS];
+  logic [6:0]             compare_way_offset [WAYS];
 
   logic                   install_valid;
   logic [2:0]             install_index;
@@ -129,11 +131,17 @@ module mcfe_meta (
   logic [255:0]           install_data;
 
   logic                   fill_first_valid;
-  logic [2:0]             fill_first_index;
   logic                   fill_first_writeback;
   logic                   fill_first_from_macro;
+  logic                   fill_first_from_buffer;
+  logic [1:0]             fill_first_buffer_index;
+  logic [1:0]             fill_first_way;
+  logic [5:0]             fill_first_slot;
+  logic [41:0]            fill_first_address;
+  logic [41:0]            fill_first_victim_address;
   logic                   fill_second_valid;
-  logic [2:0]             fill_second_index;
+  logic [5:0]             fill_second_slot;
+  logic [41:0]            fill_second_address;
 
   logic                   victim_valid;
   logic [255:0]           victim_data;
@@ -170,7 +178,7 @@ module mcfe_meta (
       .size_address    (size_address[way]),
       .size_write_data (size_write_data[way]),
       .size_read_data  (size_read[way]),
-      .offset          (compare_addr[6:0]),
+      .offset          (compare_way_offset[way]),
       .field           (way_field[way])
     );
   end
@@ -196,11 +204,18 @@ module mcfe_meta (
     end
   end
 
+  logic [WAYS-1:0] install_select;
+
+  // one select flop per way, since each drives a whole size word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       install_valid <= 1'b0;
+      install_select <= '0;
     end else begin
       install_valid <= inst_valid;
+      for (int w = 0; w < WAYS; w++) begin
+        install_select[w] <= inst_valid & queue[owner_index].way == 2'(w);
+      end
     end
   end
 
@@ -249,6 +264,11 @@ module mcfe_meta (
   logic [1:0]   fill_way;
   logic [5:0]   fill_set;
   logic [27:0]  fill_victim;
+  logic [32:0]  fill_entry;
+  logic [5:0]   fill_slot;
+  logic [1:0]   fill_kind;
+  logic         reserved_found;
+  logic [2:0]   reserved_index;
   logic [32:0]  victim_entry;
   logic         victim_buffered;
   logic [1:0]   victim_buffer_index;
@@ -261,19 +281,36 @@ module mcfe_meta (
   logic         writes_in_flight;
 
   always_comb begin
-    fill_found = 1'b0;
-    fill_index = 3'd0;
+    reserved_found = 1'b0;
+    reserved_index = 3'd0;
     for (int age = QUEUE_DEPTH - 1; age >= 0; age--) begin
       if (4'(age) < queue_count && queue[3'(int'(queue_head) + age)].state == PARK_RESERVED) begin
-        fill_found = 1'b1;
-        fill_index = 3'(int'(queue_head) + age);
+        reserved_found = 1'b1;
+        reserved_index = 3'(int'(queue_head) + age);
       end
     end
   end
 
-  assign fill_way = queue[fill_index].way;
-  assign fill_set = queue[fill_index].addr[12:7];
-  assign fill_victim = queue[fill_index].victim;
+  // The candidate is taken from the queue one cycle late. A reserved entry keeps its fields until its
+  // fill goes, and the fill stage blocks the cycle after a fill, so the stale copy is never issued twice.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_found <= 1'b0;
+    end else begin
+      fill_found <= reserved_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_index <= reserved_index;
+    fill_way <= queue[reserved_index].way;
+    fill_set <= queue[reserved_index].addr[12:7];
+    fill_victim <= queue[reserved_index].victim;
+    fill_entry <= queue[reserved_index].addr[39:7];
+    fill_slot <= queue[reserved_index].slot;
+    fill_kind <= queue[reserved_index].kind;
+  end
+
   assign victim_entry = {fill_victim[26:0], fill_set};
 
   always_comb begin
@@ -300,8 +337,19 @@ module mcfe_meta (
   // replay candidate, head of the queue only
   queue_entry_t head;
   logic         head_ready;
+  queue_entry_t second;
+  logic         second_ready;
+  logic         replay_done;
+  logic         head_installing;
+  logic         second_installing;
+  logic         replay_wanted;
+  logic [1:0]   replay_kind;
+  logic [5:0]   replay_slot;
+  logic [39:0]  replay_addr;
+  logic [1:0]   replay_size;
 
   assign head = queue[queue_head];
+  assign second = queue[queue_head + 3'd1];
 
   always_comb begin
     case (head.state)
@@ -310,11 +358,71 @@ module mcfe_meta (
       PARK_NO_VICTIM: head_ready = !(&pending[head.addr[12:7]]);
       default: head_ready = 1'b0;
     endcase
+    case (second.state)
+      PARK_FOLLOWER: second_ready = 1'b1;
+      PARK_INSTALLED: second_ready = 1'b1;
+      PARK_NO_VICTIM: second_ready = !(&pending[second.addr[12:7]]);
+      default: second_ready = 1'b0;
+    endcase
   end
 
-  logic replay_wanted;
+  logic start_replay;
+  logic queue_pop;
 
-  assign replay_wanted = queue_count != 4'd0 & !head_busy & head_ready;
+  // The head is registered one cycle ahead of its replay. A head in replay is busy and is the only one
+  // popped or updated, so the copy cannot go stale while the flag is set. While a replay is in compare,
+  // the entry behind it is taken if the head pops, so replays can follow every other cycle, and an
+  // install in flight counts as done. A head that missed again is looked at in the next cycle. A set
+  // that fills up meanwhile only costs a replay that misses and parks again.
+  assign replay_done = compare_valid & compare_replay;
+  assign head_installing = install_valid & install_index == queue_head;
+  assign second_installing = install_valid & install_index == queue_head + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_wanted <= 1'b0;
+    end else if (replay_done) begin
+      replay_wanted <= queue_pop & queue_count > 4'd1 & (second_ready | second_installing);
+    end else begin
+      replay_wanted <= queue_count != 4'd0 & !head_busy & (head_ready | head_installing) & !start_replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_done && queue_pop) begin
+      replay_kind <= second.kind;
+      replay_slot <= second.slot;
+      replay_addr <= second.addr;
+      replay_size <= second.size;
+    end else begin
+      replay_kind <= head.kind;
+      replay_slot <= head.slot;
+      replay_addr <= head.addr;
+      replay_size <= head.size;
+    end
+  end
+
+  // held lookup
+  // lk_ready is a flop, so a lookup taken in a cycle that cannot start it waits here and the
+  // stream stops until it has started.
+  logic        hold_valid;
+  logic [1:0]  hold_kind;
+  logic [5:0]  hold_slot;
+  logic [39:0] hold_addr;
+  logic [1:0]  hold_size;
+  logic        accept;
+  logic        hold_next;
+
+  assign accept = lk_valid & lk_ready;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      hold_kind <= lk_kind;
+      hold_slot <= lk_slot;
+      hold_addr <= lk_addr;
+      hold_size <= lk_size;
+    end
+  end
 
   // lookup or replay start
   logic [1:0]  op_kind;
@@ -323,10 +431,25 @@ module mcfe_meta (
   logic [1:0]  op_size;
   logic [32:0] op_entry;
 
-  assign op_kind = replay_wanted ? head.kind : lk_kind;
-  assign op_slot = replay_wanted ? head.slot : lk_slot;
-  assign op_addr = replay_wanted ? head.addr : lk_addr;
-  assign op_size = replay_wanted ? head.size : lk_size;
+  always_comb begin
+    if (replay_wanted) begin
+      op_kind = replay_kind;
+      op_slot = replay_slot;
+      op_addr = replay_addr;
+      op_size = replay_size;
+    end else if (hold_valid) begin
+      op_kind = hold_kind;
+      op_slot = hold_slot;
+      op_addr = hold_addr;
+      op_size = hold_size;
+    end else begin
+      op_kind = lk_kind;
+      op_slot = lk_slot;
+      op_addr = lk_addr;
+      op_size = lk_size;
+    end
+  end
+
   assign op_entry = op_addr[39:7];
 
   // merge buffer room for a write, counting the slot that the write in compare takes
@@ -384,7 +507,6 @@ module mcfe_meta (
   logic start_allowed;
   logic queue_room;
   logic start;
-  logic start_replay;
   logic start_new;
   logic start_read;
 
@@ -403,24 +525,61 @@ module mcfe_meta (
     end
   end
 
-  assign lk_ready = start_allowed & !replay_wanted;
   assign start_replay = start_allowed & replay_wanted;
-  assign start_new = lk_ready & lk_valid;
+  assign start_new = start_allowed & !replay_wanted & (hold_valid | accept);
+  assign hold_next = (hold_valid | accept) & !start_new;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      lk_ready <= 1'b0;
+    end else begin
+      hold_valid <= hold_next;
+      lk_ready <= !hold_next;
+    end
+  end
   assign start = start_replay | start_new;
   assign start_read = start & op_kind == KIND_READ;
 
   // buffer write-back when its size macro is free
+  logic       writeback_found;
   logic       writeback_go;
   logic [1:0] writeback_index;
+  logic       next_writeback_found;
+  logic [1:0] next_writeback_index;
+
+  // The slot is chosen one cycle ahead from buffer state alone, which keeps every select off the write
+  // data. It is checked again when used, and waits while its way is busy.
+  always_comb begin
+    next_writeback_found = 1'b0;
+    next_writeback_index = 2'd0;
+    for (int i = BUFFER_SLOTS - 1; i >= 0; i--) begin
+      if (buffer_valid[i] && buffer_modified[i] && !buffer_loading[i] && !(writeback_go && writeback_index == 2'(i))) begin
+        next_writeback_found = 1'b1;
+        next_writeback_index = 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_found <= 1'b0;
+    end else begin
+      writeback_found <= next_writeback_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    writeback_index <= next_writeback_index;
+  end
 
   always_comb begin
-    writeback_go = 1'b0;
-    writeback_index = 2'd0;
-    for (int i = BUFFER_SLOTS - 1; i >= 0; i--) begin
-      if (buffer_valid[i] && buffer_modified[i] && !buffer_loading[i] && !(install_valid && install_way == buffer_way[i]) && !(load_go && buffer_way[load_index] == buffer_way[i])) begin
-        writeback_go = 1'b1;
-        writeback_index = 2'(i);
-      end
+    writeback_go = writeback_found & buffer_valid[writeback_index] & buffer_modified[writeback_index] & !buffer_loading[writeback_index];
+    if (install_valid && install_way == buffer_way[writeback_index]) begin
+      writeback_go = 1'b0;
+    end
+    if (load_go && buffer_way[load_index] == buffer_way[writeback_index]) begin
+      writeback_go = 1'b0;
     end
     if (fill_go || start_read) begin
       writeback_go = 1'b0;
@@ -433,7 +592,7 @@ module mcfe_meta (
       tag_enable[w] = !sweep_done | (fill_go & fill_way == 2'(w)) | start;
       tag_write[w] = !sweep_done | (fill_go & fill_way == 2'(w));
       tag_address[w] = op_addr[12:7];
-      tag_write_data[w] = {1'b1, queue[fill_index].addr[39:13]};
+      tag_write_data[w] = {1'b1, fill_entry[32:6]};
       if (!sweep_done) begin
         tag_address[w] = sweep_address;
         tag_write_data[w] = 28'd0;
@@ -445,7 +604,7 @@ module mcfe_meta (
       size_write[w] = 1'b0;
       size_address[w] = op_addr[12:7];
       size_write_data[w] = buffer_data[writeback_index];
-      if (install_valid && install_way == 2'(w)) begin
+      if (install_select[w]) begin
         size_enable[w] = 1'b1;
         size_write[w] = 1'b1;
         size_address[w] = install_set;
@@ -471,6 +630,7 @@ module mcfe_meta (
   logic [1:0]             hit_way;
   logic [1:0]             hit_field;
   logic [1:0]             buffer_field;
+  logic [1:0]             slot_field [BUFFER_SLOTS];
   logic [1:0]             read_field;
   logic [QUEUE_DEPTH-1:0] entry_parked;
   logic                   write_parked;
@@ -488,7 +648,6 @@ module mcfe_meta (
   logic [1:0]             plru_way;
   logic                   prefetch_done;
   logic                   queue_push;
-  logic                   queue_pop;
   logic                   head_update;
   logic                   direct_merge;
   logic [1:0]             direct_index;
@@ -515,11 +674,16 @@ module mcfe_meta (
     end
   end
 
+  // the offset is decoded at lookup start, so the field select here is one and-or tree
   always_comb begin
     buffer_field = 2'd0;
     direct_index = 2'd0;
     for (int i = 0; i < BUFFER_SLOTS; i++) begin
-      buffer_field = buffer_field | (buffer_data[i][2 * compare_addr[6:0] +: 2] & {2{compare_buffered[i]}});
+      slot_field[i] = 2'd0;
+      for (int field = 0; field < 128; field++) begin
+        slot_field[i] = slot_field[i] | (buffer_data[i][2 * field +: 2] & {2{compare_offset_select[i][field]}});
+      end
+      buffer_field = buffer_field | (slot_field[i] & {2{compare_buffered[i]}});
       if (compare_buffered[i]) begin
         direct_index = 2'(i);
       end
@@ -775,6 +939,18 @@ module mcfe_meta (
     end
   end
 
+  // offset copies for each buffer slot and each way
+  // They load in every cycle, since they are read only in the cycle after a start, and this keeps the
+  // start signal off several hundred enables.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BUFFER_SLOTS; i++) begin
+      compare_offset_select[i] <= 128'(1) << op_addr[6:0];
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      compare_way_offset[w] <= op_addr[6:0];
+    end
+  end
+
   // lookup register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -810,7 +986,7 @@ module mcfe_meta (
         victim_valid <= 1'b0;
       end
       for (int s = 0; s < 64; s++) begin
-        if (fill_go && queue[fill_index].slot == 6'(s)) begin
+        if (fill_go && fill_slot == 6'(s)) begin
           fill_pending[s] <= 1'b1;
         end else if (inst_valid && inst_slot == 6'(s)) begin
           fill_pending[s] <= 1'b0;
@@ -821,12 +997,18 @@ module mcfe_meta (
 
   always_ff @(posedge clk) begin
     if (fill_go) begin
-      fill_first_index <= fill_index;
       fill_first_writeback <= fill_writeback;
       fill_first_from_macro <= fill_from_macro;
+      fill_first_from_buffer <= fill_writeback & victim_buffered;
+      fill_first_buffer_index <= victim_buffer_index;
+      fill_first_way <= fill_way;
+      fill_first_slot <= fill_slot;
+      fill_first_address <= meta_base + {9'd0, fill_entry};
+      fill_first_victim_address <= meta_base + {9'd0, victim_entry};
     end
     if (fill_first_valid) begin
-      fill_second_index <= fill_first_index;
+      fill_second_slot <= fill_first_slot;
+      fill_second_address <= fill_first_address;
     end
   end
 
@@ -834,8 +1016,10 @@ module mcfe_meta (
   logic         victim_load;
   logic [255:0] victim_word;
 
-  assign victim_load = (fill_go & fill_writeback & victim_buffered) | (fill_first_valid & fill_first_from_macro);
-  assign victim_word = fill_first_valid ? size_read[queue[fill_first_index].way] : buffer_data[victim_buffer_index];
+  // A buffered victim is copied in the cycle after the fill, together with a victim from the macro.
+  // Its slot is already free then, but no data reach a free slot before a load or merge.
+  assign victim_load = fill_first_valid & (fill_first_from_macro | fill_first_from_buffer);
+  assign victim_word = fill_first_from_macro ? size_read[fill_first_way] : buffer_data[fill_first_buffer_index];
 
   mcfe_clock_gate victim_gate (
     .clk         (clk),
@@ -856,12 +1040,8 @@ module mcfe_meta (
   logic         push;
   logic         pop;
   item_t        push_item;
-  queue_entry_t first_entry;
-  queue_entry_t second_entry;
   logic [2:0]   push_position;
 
-  assign first_entry = queue[fill_first_index];
-  assign second_entry = queue[fill_second_index];
   assign push_compare = hits & !is_prefetch;
   assign push_first = fill_first_valid;
   assign push = push_compare | push_first | fill_second_valid;
@@ -870,18 +1050,18 @@ module mcfe_meta (
   always_comb begin
     if (fill_second_valid) begin
       push_item.kind = ITEM_FILL;
-      push_item.slot = second_entry.slot;
-      push_item.addr = meta_base + {9'd0, second_entry.addr[39:7]};
+      push_item.slot = fill_second_slot;
+      push_item.addr = fill_second_address;
       push_item.size = 2'd0;
     end else if (push_first && fill_first_writeback) begin
       push_item.kind = ITEM_WRITEBACK;
-      push_item.slot = first_entry.slot;
-      push_item.addr = meta_base + {9'd0, first_entry.victim[26:0], first_entry.addr[12:7]};
+      push_item.slot = fill_first_slot;
+      push_item.addr = fill_first_victim_address;
       push_item.size = 2'd0;
     end else if (push_first) begin
       push_item.kind = ITEM_FILL;
-      push_item.slot = first_entry.slot;
-      push_item.addr = meta_base + {9'd0, first_entry.addr[39:7]};
+      push_item.slot = fill_first_slot;
+      push_item.addr = fill_first_address;
       push_item.size = 2'd0;
     end else begin
       push_item.kind = compare_kind == KIND_WRITE ? ITEM_WRITE : ITEM_READ;
@@ -932,7 +1112,7 @@ module mcfe_meta (
       done1_valid <= direct_merge | prefetch_done;
       ev_hit <= hits & !compare_replay & !is_prefetch;
       ev_miss <= (parks | misses) & !compare_replay & !is_prefetch;
-      ev_prefetch <= fill_go & queue[fill_index].kind == KIND_PREFETCH;
+      ev_prefetch <= fill_go & fill_kind == KIND_PREFETCH;
     end
   end
 

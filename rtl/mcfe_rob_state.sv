@@ -67,9 +67,31 @@ module mcfe_rob_state #(
   logic [1:0]  beats_released;
   logic        retire_ready;
 
+  logic        allocation_valid;
+  logic [5:0]  allocation_slot;
+  logic [1:0]  allocation_kind;
+  logic [7:0]  allocation_id;
+
   function automatic logic [3:0] sector_mask(input logic [1:0] size);
     sector_mask = 4'hf >> (2'd3 - size);
   endfunction
+
+  // allocation register
+  // The table is written one cycle after the port allocates. The earliest event for a slot is its
+  // rd or done pulse, which follows the lookup register and the compare stage, so it always lands later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocation_valid <= 1'b0;
+    end else begin
+      allocation_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    allocation_slot <= alloc_slot;
+    allocation_kind <= alloc_kind;
+    allocation_id <= alloc_id;
+  end
 
   // slot table
   always_ff @(posedge clk) begin
@@ -84,7 +106,7 @@ module mcfe_rob_state #(
         if (advance && head == 6'(slot)) begin
           slot_valid[slot] <= 1'b0;
         end
-        if (alloc_valid && alloc_slot == 6'(slot)) begin
+        if (allocation_valid && allocation_slot == 6'(slot)) begin
           slot_valid[slot] <= 1'b1;
           slot_sized[slot] <= 1'b0;
           slot_arrived[slot] <= 4'b0;
@@ -112,9 +134,9 @@ module mcfe_rob_state #(
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (alloc_valid && alloc_slot == 6'(slot)) begin
-        slot_kind[slot] <= alloc_kind;
-        slot_id[slot] <= alloc_id;
+      if (allocation_valid && allocation_slot == 6'(slot)) begin
+        slot_kind[slot] <= allocation_kind;
+        slot_id[slot] <= allocation_id;
       end
       if (rd_valid && rd_slot == 6'(slot)) begin
         slot_size[slot] <= rd_size;
