@@ -71,3 +71,13 @@ reloaded before every use; a re-cleared merge-buffer read flag (93) and a
 size-macro address change while that macro is disabled (105) change nothing;
 and a merge buffer that never writes back its fourth slot (99) only holds that
 slot until its entry is evicted, which shows as latency.
+
+Run ``function4`` (commit ``adc8b6f``, after the timing fixes in the metadata
+cache) drew partly new mutants there and caught 28 of 30 (``all``) and 16 of
+20 (``control``). The survivors are 15 and 24 as before, the reset value of
+the pending marks (93) and the re-cleared merge-buffer read flag (95), the
+size-macro address change while the macro is disabled (108), and a new one:
+``u_meta.head_busy`` stuck at 0 (98), which lets the miss queue head be
+offered for replay while an install to it is still in flight. No bench check
+has been written for 98 yet, and it stays listed here as a weakness of the
+bench.
