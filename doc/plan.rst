@@ -638,8 +638,14 @@ The standard cells are estimated at about 9,000 scan flops at 0.36 um²
 and cells together take 16,876 um², so a utilization of 52% needs a core of
 16,876 / 0.52 = 32,454 um². At 5:1 the height is sqrt(32,454 / 5) = 80.6 um
 and the width 403 um. Rounded up to 299 rows of 0.27 um (80.73 um) and a
-width of 403.65 um, the core is 32,587 um² at 51.8%. The outline is
-recomputed from the first synthesized area and frozen with the RTL.
+width of 403.65 um, the core is 32,587 um² at 51.8%.
+
+The floorplan recomputes the outline from the synthesized area. The
+synthesized cells take 6,982.9 um² (46,341 cells at commit ``adc8b6f``), so
+macros and cells need 16,929 um² and a 52% core of 32,556 um². The die is
+5:1 with the core 2.16 um inside each edge, which gives a die of
+417.2 x 83.4 um and a core of 412.9 x 79.1 um at 51.8% (run record
+``runs/place-timing.rst``). The outline is frozen with the RTL.
 
 Macro placement
 ---------------
