@@ -30,3 +30,8 @@ timeout 600 $(SYNTHESIS) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBS)
 sed -e 's#@LIBERTY@#$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))#' tools/eqcheck.yaml > $(1)/job.yaml
 cd $$(realpath $(1)) && timeout 2400 $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
 endef
+
+# four-state simulation: the command gets a file list as $1 and a top module as $2
+SIMULATOR = poppy
+export SIMULATE = $(SIMULATOR) sim --threads 1 --build-threads 4 --seed 1 -f "$$1" --top "$$2"
+export SIMULATE_NETLIST = $(SIMULATOR) sim -nospecify --threads 1 --build-threads 4 --seed 1 -f "$$1" --top "$$2"
