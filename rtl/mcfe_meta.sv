@@ -1149,10 +1149,10 @@ module mcfe_meta (
     end
   end
 
-  one_push : assert property (@(posedge clk) disable iff (!rst_n) !(push_compare && push_first) && !(push_compare && fill_second_valid) && !(push_first && fill_second_valid));
-  item_room : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && item_count == 3'(ITEM_DEPTH)));
-  queue_room_kept : assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pop && queue_count == 4'd8));
-  buffer_room_kept : assert property (@(posedge clk) disable iff (!rst_n) !(allocate && !free_slot[allocate_index] && !clean_slot[allocate_index]));
-  victim_free : assert property (@(posedge clk) disable iff (!rst_n) !(fill_go && victim_valid));
+  one_push : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push_compare && push_first) && !(push_compare && fill_second_valid) && !(push_first && fill_second_valid));
+  item_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && item_count == 3'(ITEM_DEPTH)));
+  queue_room_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && !queue_pop && queue_count == 4'd8));
+  buffer_room_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(allocate && !free_slot[allocate_index] && !clean_slot[allocate_index]));
+  victim_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_go && victim_valid));
 
 endmodule

@@ -103,9 +103,16 @@ module mcfe_rob_out (
     l2_rsp_data <= skid_data[read_pointer];
     l2_rsp_id <= skid_id[read_pointer];
     l2_rsp_size <= skid_size[read_pointer];
-    l2_rsp_last <= skid_last[read_pointer];
   end
 
-  skid_bound : assert property (@(posedge clk) disable iff (!rst_n) !(push && skid_count == 2'd2));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_rsp_last <= 1'b0;
+    end else if (pop) begin
+      l2_rsp_last <= skid_last[read_pointer];
+    end
+  end
+
+  skid_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && skid_count == 2'd2));
 
 endmodule

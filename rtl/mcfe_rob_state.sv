@@ -227,7 +227,7 @@ module mcfe_rob_state #(
     end
   end
 
-  beats_released_bound : assert property (@(posedge clk) disable iff (!rst_n) !(beat_retired && beats_released == 2'd3));
+  beats_released_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_retired && beats_released == 2'd3));
 
   assign launch_valid = launch;
   assign launch_slot = head;
