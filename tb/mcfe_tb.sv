@@ -1893,6 +1893,9 @@ module mcfe_tb;
 
   task automatic test_core_reset();
     line_t line;
+    entry_t neighbour;
+    entry_t first;
+    entry_t second;
     bit completed;
     logic [31:0] value;
     logic [31:0] status;
@@ -2015,6 +2018,38 @@ module mcfe_tb;
     wait (reads_accepted == 1);
     if (last_accept_cycle != first_ready_cycle) begin
       fail("first request after reset not accepted in the first ready cycle");
+    end
+
+    // Misses to one set in the first cycles after a reset must each take their own way. The set
+    // starts empty, so a lost pending mark lets the second miss take the way of the first.
+    phase_name = "misses to a fresh set";
+    wait_idle();
+    for (int trial = 0; trial < 8; trial++) begin
+      assert_core_reset();
+      cycles(20);
+      release_core_reset();
+      wait_ready();
+      neighbour = entry_at('h2C3A);
+      first = entry_at('h2C3B + 128 * trial);
+      second = first + 33'd64;
+      fill_extra[first] = 300;
+      push_read(line_of(neighbour, trial));
+      wait_idle();
+      push_read(line_of(first, 1));
+      for (int k = 0; k < trial % 4; k++) begin
+        push_read(line_of(neighbour, trial));
+      end
+      if (trial < 4) begin
+        push_read(line_of(second, 1));
+      end else begin
+        push_write(line_of(second, 1), 2'd2);
+      end
+      wait_idle();
+      for (int i = 0; i < 8; i++) begin
+        push_read(line_of(second, i));
+        push_read(line_of(first, i));
+      end
+      wait_idle();
     end
 
     phase_name = "traffic after reset";
