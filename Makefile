@@ -43,7 +43,7 @@ export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan clean model bench function ci picture
+.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan clean model bench function ci picture reset-x reset-x-netlist
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -118,8 +118,15 @@ bench:
 function:
 	signoff run signoff/mcfe.toml --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
+# no control output unknown after reset, on the RTL and on the placed netlist
+reset-x:
+	scripts/reset_x_check.sh -o build/xcheck/rtl
+
+reset-x-netlist: $(BUILD_DIR)/place.def
+	scripts/reset_x_check.sh -o build/xcheck/place -n $(BUILD_DIR)/place.v
+
 # the checks of every landing
-ci: function place eqcheck early check-floorplan
+ci: function reset-x place eqcheck early check-floorplan
 
 clean:
 	rm -rf $(BUILD_DIR)
