@@ -81,3 +81,14 @@ size-macro address change while the macro is disabled (108), and a new one:
 offered for replay while an install to it is still in flight. No bench check
 has been written for 98 yet, and it stays listed here as a weakness of the
 bench.
+
+Run ``final`` (commit ``c5f34e5``) caught 28 of 30 (``all``) and 17 of 20
+(``control``). Mutant 93 is now caught by the ``core_reset`` run, whose phase
+"misses to a fresh set" sends two misses to a set that is empty after a reset,
+so that a lost pending mark lets the second take the first one's way and the
+late install shows as a wrong response size. Mutant 98 stays a survivor:
+``head_busy`` equals ``compare_valid & compare_replay`` in every cycle after
+reset, and its only reader runs when that product is 0, so forcing it to 0
+changes nothing. All twelve runs give the same figures and cycle counts with
+it as without it. A formal proof of that equality was tried and did not run,
+so only the argument and the simulations support it.

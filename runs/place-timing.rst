@@ -69,3 +69,9 @@ Both are within the 50 ps that this stage allows and are left to the clock
 tree and repair stages. The layout tool still reports 21.5% of the die above
 what detailed routing can fill, around the size macros' pins, which routing
 will have to show. Hold is not repaired at this stage.
+
+After the reset fix of the response's last flag (RTL at ``f25fbbd``), the same
+flow at commit ``c5f34e5`` placed 52,207 cells (46,339 synthesized, 9.4% SLVT)
+with func WNS -10.6 ps and TNS -16.5 ps, shift WNS +898.0 ps, hold -9.6 ps
+before repair, no global route overflow and 20.8% of the die above the
+detailed-routing estimate. The picture above is of this run.

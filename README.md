@@ -11,7 +11,7 @@ The die carries 24 copies. The block is flat (level and top module `mcfe`),
 about 46,000 cells and 20 SRAM macros, with four clocks and two forwarded
 ones, signed off in the modes `func` and `shift`.
 
-![placed block](runs/place-first.png)
+![placed block](runs/place-timing.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); the review of the plan is
@@ -24,16 +24,16 @@ block is **not signed off**: it has been placed, not routed.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Read throughput, sequential uncompressed | 0.99 sectors a cycle or more | 0.998 | bench `workload` (adc8b6f) |
-| Write throughput, sequential uncompressed | 0.99 sectors a cycle or more | 0.998 | bench `workload` (adc8b6f) |
-| Metadata hit to command | 5 cycles or fewer | 4 | bench `workload` (adc8b6f) |
-| One-sector writes, sequential / two entries / scattered | stated | 0.313 / 0.767 / 0.040 | bench `scatter` (adc8b6f) |
-| Size | about 50,000 instances | 46,341 cells (11,490 registers) synthesized | [place-timing](runs/place-timing.rst) (adc8b6f) |
-| Utilization at the floorplan | 52% | 51.8% | [place-timing](runs/place-timing.rst) (adc8b6f) |
-| SLVT share | 28% at most | 9.6% of 52,275 placed cells | [place-timing](runs/place-timing.rst) (adc8b6f) |
-| Placed setup slack at SS, func | within 50 ps of the period | -21.2 ps (TNS -29.7 ps, 5 endpoints) | [place-timing](runs/place-timing.rst) (adc8b6f) |
-| Placed setup slack at SS, shift | within 50 ps of the period | +957.1 ps | [place-timing](runs/place-timing.rst) (adc8b6f) |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | `make function` (adc8b6f), [mutants](runs/mutants-first.rst) |
+| Read throughput, sequential uncompressed | 0.99 sectors a cycle or more | 0.998 | bench `workload` (c5f34e5) |
+| Write throughput, sequential uncompressed | 0.99 sectors a cycle or more | 0.998 | bench `workload` (c5f34e5) |
+| Metadata hit to command | 5 cycles or fewer | 4 | bench `workload` (c5f34e5) |
+| One-sector writes, sequential / two entries / scattered | stated | 0.313 / 0.767 / 0.040 | bench `scatter` (c5f34e5) |
+| Size | about 50,000 instances | 46,339 cells (11,490 registers) synthesized | [place-timing](runs/place-timing.rst) (c5f34e5) |
+| Utilization at the floorplan | 52% | 51.8% | [place-timing](runs/place-timing.rst) (c5f34e5) |
+| SLVT share | 28% at most | 9.4% of 52,207 placed cells | [place-timing](runs/place-timing.rst) (c5f34e5) |
+| Placed setup slack at SS, func | within 50 ps of the period | -10.6 ps (TNS -16.5 ps) | [place-timing](runs/place-timing.rst) (c5f34e5) |
+| Placed setup slack at SS, shift | within 50 ps of the period | +898.0 ps | [place-timing](runs/place-timing.rst) (c5f34e5) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `make function` (c5f34e5), [mutants](runs/mutants-first.rst) |
 | Setup and hold at SS and FF, routed, 5% OCV | no negative slack | not run | open |
 | Clock skew and insertion, tx offset, IR drop 2% | see specification | not run | open |
 
@@ -43,7 +43,8 @@ Closed: the specification and review table, the two protocol models (`make
 model`), the RTL of every unit at full size, the self-checking testbench with
 twelve runs that all pass, constraints for both modes, and the flow through
 placement with the floorplan check, the equivalence proof of the placed
-netlist and the early sign-off run.
+netlist, the early sign-off run and the four-state reset check (`make
+reset-x`).
 
 Open: sequential one-sector writes run at 0.313 sectors a cycle where the
 specification asks for one (a prefetch two entries ahead is the planned fix),
@@ -54,7 +55,8 @@ per-lane table. Every miss that sign-off reports stands in `signoff/pending`.
 ## Building
 
 The test command is `make ci`: the testbench and its mutants on the RTL
-(`make function`), the flow through placement (`make place`), the equivalence
+(`make function`), the four-state reset check (`make reset-x`), the flow
+through placement (`make place`), the equivalence
 proof of the placed netlist (`make eqcheck`), the early sign-off run on the
 placed DEF (`make early`) and the floorplan and scan target check (`make
 check-floorplan`). `make model` runs the two protocol models outside CI, and
