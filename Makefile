@@ -43,7 +43,7 @@ export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan clean model bench function ci picture reset-x reset-x-netlist
+.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan clean model bench function ci picture reset-x reset-x-netlist stitch scan-shift
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -80,6 +80,15 @@ early: $(BUILD_DIR)/place.def
 check-floorplan: $(BUILD_DIR)/place.def
 	STAGE=floorplan $(call layout,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_floorplan.log,$(THREADS))
 	STAGE=place $(call layout,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_place.log,$(THREADS))
+
+# scan chains stitched by location on the placed database, and a shift through every chain
+stitch: $(BUILD_DIR)/stitch.def
+
+$(BUILD_DIR)/stitch.def: $(BUILD_DIR)/place.def flow/stitch.tcl $(SDC_FILES)
+	$(call layout,flow/stitch.tcl,$(BUILD_DIR)/stitch.log,$(THREADS))
+
+scan-shift: $(BUILD_DIR)/stitch.def
+	scripts/scan_shift_check.sh -o $(BUILD_DIR)/scan_shift -n $(BUILD_DIR)/stitch.v -c $(BUILD_DIR)/stitch_chains.txt
 
 # layout picture of the placed block
 picture: $(BUILD_DIR)/place.png
