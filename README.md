@@ -46,11 +46,16 @@ placement with the floorplan check, the equivalence proof of the placed
 netlist, the early sign-off run and the four-state reset check (`make
 reset-x`).
 
+Begun: 16 scan chains are stitched on the placed database and a shift
+simulation passes through all of them (`make stitch scan-shift`,
+[scan-first](runs/scan-first.rst)), but the later stages and the equivalence
+job do not use the stitched database yet.
+
 Open: sequential one-sector writes run at 0.313 sectors a cycle where the
 specification asks for one (a prefetch two entries ahead is the planned fix),
-scan stitching and the scan shift simulation, clock trees,
-routing, GDS and the full sign-off run, coverage, the hand-off views and the
-per-lane table. Every miss that sign-off reports stands in `signoff/pending`.
+clock trees, routing, GDS and the full sign-off run, coverage, RTL freeze, the
+hand-off views and the per-lane table. Every miss found so far stands in
+`signoff/pending`.
 
 ## Building
 
