@@ -90,6 +90,43 @@ $(BUILD_DIR)/stitch.def: $(BUILD_DIR)/place.def flow/stitch.tcl $(SDC_FILES)
 scan-shift: $(BUILD_DIR)/stitch.def
 	scripts/scan_shift_check.sh -o $(BUILD_DIR)/scan_shift -n $(BUILD_DIR)/stitch.v -c $(BUILD_DIR)/stitch_chains.txt
 
+# clock tree, routing and the GDS merge, outside CI for now
+
+# fast corner, for hold
+FAST_VT_LIBS = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+FAST_LIBS = $(call FAST_VT_LIBS,LVT SLVT) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export FAST_LIBS
+
+CTS_THREADS = 8
+ROUTE_THREADS = 8
+
+# the memory macros have no drawn view, so their cells stay empty in the GDS
+PYTHON_EXE ?= /opt/eda/bin/python3
+GDS_FILES = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeram7_* fakeregfile_*
+export GDS_FILES GDS_ALLOW_EMPTY
+
+.PHONY: cts route gds
+
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.def flow/cts.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES)
+	$(call layout,flow/cts.tcl,$(BUILD_DIR)/cts.log,$(CTS_THREADS))
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES)
+	$(call layout,flow/route.tcl,$(BUILD_DIR)/route.log,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/route.odb
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
+	timeout 900 $(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $@ > $(BUILD_DIR)/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/gds.log; exit 1)
+
 # layout picture of the placed block
 picture: $(BUILD_DIR)/place.png
 
