@@ -20,7 +20,8 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 ## Targets and results
 
 Figures come from the run named beside them; `runs/` holds the records. The
-block is **not signed off**: it has been placed, not routed.
+block is **not signed off**: a first route is not clean, and the full sign-off
+has not been run.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -34,7 +35,7 @@ block is **not signed off**: it has been placed, not routed.
 | Placed setup slack at SS, func | within 50 ps of the period | -10.6 ps (TNS -16.5 ps) | [place-timing](runs/place-timing.rst) (c5f34e5) |
 | Placed setup slack at SS, shift | within 50 ps of the period | +898.0 ps | [place-timing](runs/place-timing.rst) (c5f34e5) |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `make function` (c5f34e5), [mutants](runs/mutants-first.rst) |
-| Setup and hold at SS and FF, routed, 5% OCV | no negative slack | not run | open |
+| Setup and hold at SS and FF, routed, 5% OCV | no negative slack | +14.5 ps SS setup, -3.3 ps FF hold, not signed off | [route-first](runs/route-first.rst) |
 | Clock skew and insertion, tx offset, IR drop 2% | see specification | not run | open |
 
 ## Closed and open
@@ -49,7 +50,11 @@ reset-x`).
 Begun: 16 scan chains are stitched on the placed database and a shift
 simulation passes through all of them (`make stitch scan-shift`,
 [scan-first](runs/scan-first.rst)), but the later stages and the equivalence
-job do not use the stitched database yet.
+job do not use the stitched database yet. A first clock tree and route
+(`make cts route gds`, [route-first](runs/route-first.rst)) met setup at SS
+(+14.5 ps) and missed hold at FF by 3.3 ps, core_clk's skew and insertion and
+the rx lanes' targets, and left 15,176 routing violations around the size
+macros; no sign-off run has been made on it.
 
 Open: sequential one-sector writes run at 0.313 sectors a cycle where the
 specification asks for one (a prefetch two entries ahead is the planned fix),
