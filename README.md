@@ -9,7 +9,7 @@ two forwarded write lanes. Read data return on two forwarded read lanes, cross
 into `core_clk` and are put back in request order by a 64-slot reorder buffer.
 The die carries 24 copies. The block is flat (level and top module `mcfe`),
 about 46,000 cells and 20 SRAM macros, with four clocks and two forwarded
-ones, signed off in the modes `func` and `shift`.
+ones, to be signed off in the modes `func` and `shift`.
 
 ![placed block](runs/place-timing.png)
 
