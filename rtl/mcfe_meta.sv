@@ -284,9 +284,9 @@ module mcfe_meta (
     reserved_found = 1'b0;
     reserved_index = 3'd0;
     for (int age = QUEUE_DEPTH - 1; age >= 0; age--) begin
-      if (4'(age) < queue_count && queue[3'(int'(queue_head) + age)].state == PARK_RESERVED) begin
+      if (4'(age) < queue_count && queue[queue_head + 3'(age)].state == PARK_RESERVED) begin
         reserved_found = 1'b1;
-        reserved_index = 3'(int'(queue_head) + age);
+        reserved_index = queue_head + 3'(age);
       end
     end
   end
@@ -884,9 +884,15 @@ module mcfe_meta (
       .gated_clk   (buffer_clock[slot])
     );
 
+    // Each slot's word is declared in its own block, because one array written under four gated clocks reads as
+    // a memory to some tools.
+    logic [255:0] stored_word;
+
     always_ff @(posedge buffer_clock[slot]) begin
-      buffer_data[slot] <= merged_word[slot];
+      stored_word <= merged_word[slot];
     end
+
+    assign buffer_data[slot] = stored_word;
   end
 
   always_ff @(posedge clk) begin
