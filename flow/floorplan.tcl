@@ -90,11 +90,22 @@ set grid_x 0.432
 set grid_y 2.16
 set middle [expr {$core_margin + $core_height / 2}]
 
+# The pins are 36 nm wide on the macro's edge. The macro is moved off the grid by the few nanometres that put its
+# pin edge between two M5 tracks, where the router reaches each pin by an M4 stub into the channel. With a track
+# through the pins it stacks vias on them, and neighbouring pins' vias then short.
+proc pin_offset {master orientation} {
+  global dbu
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set start [expr {$orientation eq "MY" ? $width - 0.036 : 0.0}]
+  set offset [expr {fmod(0.018 - $start, 0.048)}]
+  expr {$offset < 0 ? $offset + 0.048 : $offset}
+}
+
 proc put_macro {inst x orientation} {
   global grid_x grid_y middle dbu
   set master [$inst getMaster]
   set height [expr {[$master getHeight] / double($dbu)}]
-  set x [expr {round($x / $grid_x) * $grid_x}]
+  set x [expr {round($x / $grid_x) * $grid_x + [pin_offset $master $orientation]}]
   set y [expr {round(($middle - $height / 2) / $grid_y) * $grid_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -113,18 +124,21 @@ proc put_pair {west east centre channel} {
   put_macro $east [expr {$left + [macro_width $west] + $channel}] R0
 }
 
-# centre: size pairs for ways 0 and 1, 2 and 3, with the tag macros between them under the request pins
+# Centre: the four size macros face the tag macros, each with a channel of its own on its pin side, so that no
+# channel carries two pin fields. The tag macros sit in the middle, under the request pins.
 set size_width [macro_width [dict get $sizes 0]]
 set tag_width [macro_width [dict get $tags 0]]
-set pair_width [expr {2 * $size_width + $size_channel}]
 set tag_block [expr {2 * $tag_width + $tag_channel}]
-set centre_width [expr {2 * $pair_width + $tag_block + 2 * $centre_gap}]
+set size_step [expr {$size_width + $size_channel}]
+set centre_width [expr {4 * $size_step + $tag_block}]
 set core_middle [expr {$core_margin + $core_width / 2}]
 set centre_left [expr {$core_middle - $centre_width / 2}]
 set centre_right [expr {$core_middle + $centre_width / 2}]
 
-put_pair [dict get $sizes 0] [dict get $sizes 1] [expr {$centre_left + $pair_width / 2}] $size_channel
-put_pair [dict get $sizes 2] [dict get $sizes 3] [expr {$centre_right - $pair_width / 2}] $size_channel
+put_macro [dict get $sizes 0] $centre_left MY
+put_macro [dict get $sizes 1] [expr {$centre_left + $size_step}] MY
+put_macro [dict get $sizes 2] [expr {$centre_right - 2 * $size_step + $size_channel}] R0
+put_macro [dict get $sizes 3] [expr {$centre_right - $size_width}] R0
 
 set tag_height [expr {[[[dict get $tags 0] getMaster] getHeight] / double($dbu)}]
 set tag_x [expr {round(($core_middle - $tag_block / 2) / $grid_x) * $grid_x}]
@@ -132,7 +146,8 @@ foreach {way column orientation shift} {0 0 MY 1 1 0 MY -1 2 1 R0 1 3 1 R0 -1} {
   set inst [dict get $tags $way]
   set x [expr {$tag_x + $column * ($tag_width + $tag_channel)}]
   set y [expr {round(($middle - $tag_height / 2 + $shift * ($tag_height / 2 + $grid_y / 2)) / $grid_y) * $grid_y}]
-  place_macro -macro_name [$inst getName] -location [list [expr {round($x / $grid_x) * $grid_x}] $y] -orientation $orientation -exact
+  set x [expr {round($x / $grid_x) * $grid_x + [pin_offset [$inst getMaster] $orientation]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
 

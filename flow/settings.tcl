@@ -5,7 +5,7 @@ set core_margin 2.16
 set macro_halo 1.08
 set size_channel 14.0
 set tag_channel 8.0
-set regfile_channel 5.0
+set regfile_channel 10.0
 set centre_gap 4.0
 set tap_distance 25
 set horizontal_pin_layer M4
