@@ -43,7 +43,7 @@ export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan clean model bench function ci picture reset-x reset-x-netlist stitch scan-shift
+.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan clean model bench function ci picture reset-x reset-x-netlist bench-4state stitch scan-shift scan-shift-final reset-x-final signoff
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -71,11 +71,12 @@ $(BUILD_DIR)/place.def: $(BUILD_DIR)/scan.odb flow/place.tcl $(SDC_FILES)
 $(BUILD_DIR)/place_%.rpt: $(BUILD_DIR)/place.def flow/report.tcl $(SDC_FILES)
 	MODE=$* $(call layout,flow/report.tcl,$(BUILD_DIR)/report_$*.log,$(THREADS))
 
-eqcheck: $(BUILD_DIR)/place.def
-	$(call prove,$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/place.v)
+# the stitched netlist, with the scan enable low and the scan outputs left out
+eqcheck: $(BUILD_DIR)/stitch.def
+	$(call prove,$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/stitch.v,scan_out)
 
-early: $(BUILD_DIR)/place.def
-	timeout 1800 signoff run signoff/mcfe.toml --early $(BUILD_DIR)/place.def --out $(BUILD_DIR)/early -j $(THREADS)
+early: $(BUILD_DIR)/stitch.def
+	timeout 1800 signoff run signoff/mcfe.toml --early $(BUILD_DIR)/stitch.def --out $(BUILD_DIR)/early -j $(THREADS)
 
 check-floorplan: $(BUILD_DIR)/place.def
 	STAGE=floorplan $(call layout,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_floorplan.log,$(THREADS))
@@ -110,28 +111,64 @@ GDS_FILES = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 GDS_ALLOW_EMPTY = fakeram7_* fakeregfile_*
 export GDS_FILES GDS_ALLOW_EMPTY
 
-.PHONY: cts route gds
+.PHONY: cts route eco gds final-report targets handoff
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.def flow/cts.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/stitch.def flow/cts.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES)
 	$(call layout,flow/cts.tcl,$(BUILD_DIR)/cts.log,$(CTS_THREADS))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES)
 	$(call layout,flow/route.tcl,$(BUILD_DIR)/route.log,$(ROUTE_THREADS))
 
-$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/route.odb
+# repairs on extracted wires, leftover markers and fill
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/kit.tcl $(SDC_FILES)
+	$(call layout,flow/eco.tcl,$(BUILD_DIR)/eco.log,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+
+# timing from extracted wires, a session for each mode and corner
+FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_DIR)/final_$(mode)_$(corner).rpt))
+final-report: $(FINAL_REPORTS)
+
+$(BUILD_DIR)/final_func_%.rpt: $(BUILD_DIR)/final.odb flow/report.tcl $(SDC_FILES)
+	STAGE=final MODE=func CORNER=$* $(call layout,flow/report.tcl,$(BUILD_DIR)/report_final_func_$*.log,$(THREADS))
+
+$(BUILD_DIR)/final_shift_%.rpt: $(BUILD_DIR)/final.odb flow/report.tcl $(SDC_FILES)
+	STAGE=final MODE=shift CORNER=$* $(call layout,flow/report.tcl,$(BUILD_DIR)/report_final_shift_$*.log,$(THREADS))
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
 	timeout 900 $(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $@ > $(BUILD_DIR)/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/gds.log; exit 1)
 
-# layout picture of the placed block
-picture: $(BUILD_DIR)/place.png
+# Clock, lane and Vt targets on the final database. Each corner has a session of its own, because with both
+# loaded a forwarded clock's latency mixes them. Each session also rewrites the lane table.
+targets: $(BUILD_DIR)/targets_slow.pass $(BUILD_DIR)/targets_fast.pass
 
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || (tail -20 $(BUILD_DIR)/picture.log; exit 1)
+# the stamp goes first, so that a failed run can't leave an older pass standing
+$(BUILD_DIR)/targets_%.pass: $(BUILD_DIR)/final.odb scripts/check_targets.tcl $(SDC_FILES)
+	rm -f $@
+	STAGE=final CORNER=$* $(call layout,scripts/check_targets.tcl,$(BUILD_DIR)/targets_$*.log,$(THREADS))
+	touch $@
+
+# hand-off views: GDS, LEF abstract, netlist, SPEF, SDC, and a Liberty model for each corner
+HANDOFF = $(BUILD_DIR)/handoff
+handoff: $(HANDOFF)/mcfe_slow.lib $(HANDOFF)/mcfe_fast.lib $(HANDOFF)/mcfe.gds
+
+$(HANDOFF)/mcfe_%.lib: $(BUILD_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
+	CORNER=$* $(call layout,flow/handoff.tcl,$(BUILD_DIR)/handoff_$*.log,$(THREADS))
+
+$(HANDOFF)/mcfe.gds: $(BUILD_DIR)/final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# layout pictures of the placed and the final block
+picture: $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png
+
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DEF=$< openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/picture_$*.log; exit 1)
 	convert $@ -resize 1000x -colors 64 $@
 
 # protocol models, outside CI: each must finish within five minutes
@@ -168,11 +205,33 @@ function:
 reset-x:
 	scripts/reset_x_check.sh -o build/xcheck/rtl
 
+# every bench run again in the four-state simulator, which reads sized casts as the language defines them
+bench-4state:
+	scripts/bench_4state.sh -o build/bench4 -j 4
+
 reset-x-netlist: $(BUILD_DIR)/place.def
 	scripts/reset_x_check.sh -o build/xcheck/place -n $(BUILD_DIR)/place.v
 
+# the routed netlist: a shift through every chain, and no unknown control output after reset
+scan-shift-final: $(BUILD_DIR)/final.def
+	scripts/scan_shift_check.sh -o $(BUILD_DIR)/scan_shift_final -n $(BUILD_DIR)/final.v -c $(BUILD_DIR)/stitch_chains.txt
+
+reset-x-final: $(BUILD_DIR)/final.def
+	scripts/reset_x_check.sh -o build/xcheck/final -n $(BUILD_DIR)/final.v
+
+# The whole sign-off from the sources: every stage to the GDS, the sign-off command, then the project's own
+# checks. Each runs even where an earlier one fails, and any failure fails the target.
+SIGNOFF_THREADS = 8
+OWN_CHECKS = check-floorplan targets scan-shift-final reset-x-final final-report
+
+signoff: $(BUILD_DIR)/final.gds
+	status=0; \
+	timeout 14400 signoff run signoff/mcfe.toml -j $(SIGNOFF_THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
 # the checks of every landing
-ci: function reset-x place eqcheck early check-floorplan
+ci: function bench-4state reset-x place stitch eqcheck early check-floorplan scan-shift
 
 clean:
 	rm -rf $(BUILD_DIR)

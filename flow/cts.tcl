@@ -2,16 +2,9 @@ source flow/settings.tcl
 source flow/kit.tcl
 
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(BUILD_DIR)/stitch.odb
 
-# slow corner for setup, both for hold
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
+read_corners
 read_sdc $::env(SDC_FUNC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -35,9 +28,46 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held back"
 
+# Each read lane's capture flops get a short tree of their own, built after the lane's main tree from the test
+# clock mux's output, so that they see the lane clock early and within a few picoseconds of each other. The
+# lane's FIFO write side stays on the main tree, a branch later.
+proc capture_flops {block lane} {
+  set flops {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^rx${lane}_(valid|tag|data)" [$bterm getName]]} continue
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUFx} $master]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend flops $inst
+        }
+      }
+    }
+  }
+  lsort -unique $flops
+}
+set capture {}
+foreach lane {0 1} {
+  set flops [capture_flops $block $lane]
+  if {[llength $flops] != 137} {
+    error "lane $lane has [llength $flops] capture flops, expected 137"
+  }
+  foreach inst $flops {
+    [$inst findITerm CLK] disconnect
+  }
+  dict set capture $lane $flops
+}
+
 # The tree builder does not follow case analysis, so it would hang the read lanes and the cfg registers on
 # core_clk's tree through the test clock muxes. The muxes' core_clk inputs are taken off while the trees are
-# built, which gives each functional clock a tree of its own, and are joined again at core_clk's root.
+# built, which gives each functional clock a tree of its own, and are joined again once the trees stand.
 set test_clocks {}
 foreach inst [$block getInsts] {
   if {![regexp {clock_mux[0-9]*\.mux$} [$inst getName]]} continue
@@ -49,15 +79,163 @@ if {[llength $test_clocks] != 3} {
   error "[llength $test_clocks] test clock muxes found, expected 3"
 }
 
+# each mux stands at its functional clock's pin, so that the pin reaches it without a buffer
+set core [$block getCoreArea]
+foreach entry $test_clocks {
+  set mux [[lindex $entry 0] getInst]
+  set pin [[[$mux findITerm B1] getNet] getBTerms]
+  if {[llength $pin] != 1} {
+    error "[$mux getName] has no clock pin on its B1 input"
+  }
+  set box [[lindex $pin 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
+  $mux setLocation $x $y
+  $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+  puts "cts: [$mux getName] moved to [[lindex $pin 0] getName]"
+}
+
 # LVT buffers only, so that the tree does not move with the data paths' Vt swaps
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set_cts_config -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L
+
+# Clock gates sit at the leaves. A gate whose registers spread along the length is copied for each group of
+# nearby registers, and each copy stands in the middle of its group, so that gated registers are clocked
+# from the same depth of the tree as the others.
+set gate_group 24
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $gate_master
+  set output [$inst findITerm GCLK]
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+    }
+  }
+  set groups [expr {int(ceil([llength $sinks] / double($gate_group)))}]
+  if {$groups < 2} continue
+  set sinks [lsort -real -index 0 $sinks]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {![llength $members]} continue
+    set name "[$inst getName]_leaf$group"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member member_x member_y iterm
+      $iterm disconnect
+      $iterm connect $net
+      set x [expr {$x + $member_x}]
+      set y [expr {$y + $member_y}]
+    }
+    $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  # the original gate moves to the middle of the group that it keeps
+  set x 0
+  set y 0
+  set kept [lrange $sinks 0 [expr {$size - 1}]]
+  foreach member $kept {
+    set x [expr {$x + [lindex $member 0]}]
+    set y [expr {$y + [lindex $member 1]}]
+  }
+  $inst setLocation [expr {$x / [llength $kept]}] [expr {$y / [llength $kept]}]
+}
+puts "cts: $gate_copies clock gate copies at the leaves"
+detailed_placement
+
 clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -no_inverters \
   -no_gate_clones
 
 foreach entry $test_clocks {
   lassign $entry iterm name
   $iterm connect [$block findNet $name]
+}
+
+# The tree builder sizes the muxes down and puts a buffer between each functional clock pin and its mux, where
+# the mux stands at the pin. The mux gets its strong size back and the buffer goes, which takes both delays off
+# the lanes' insertion.
+foreach entry $test_clocks {
+  set mux [[lindex $entry 0] getInst]
+  $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+  set input [$mux findITerm B1]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![regexp {^BUFx} [[$buffer getMaster] getName]] || [llength [[$input getNet] getITerms]] != 2} continue
+  set pin_net [[$buffer findITerm A] getNet]
+  if {[llength [$pin_net getBTerms]] != 1 || [llength [$pin_net getITerms]] != 1} continue
+  set old_net [$input getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $old_net
+  $input connect $pin_net
+  puts "cts: [$mux getName] driven by its pin without a buffer"
+}
+
+# capture trees: a driver in the middle of the lane, fed from the mux's output ahead of the main tree, and a
+# leaf buffer in the middle of each group of up to 24 flops along the lane
+set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set capture_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach lane {0 1} {
+  set mux ""
+  foreach entry $test_clocks {
+    if {[string match *rx_clock_mux$lane* [[[lindex $entry 0] getInst] getName]]} {
+      set mux [[lindex $entry 0] getInst]
+    }
+  }
+  set flops {}
+  foreach inst [dict get $capture $lane] {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    lappend flops [list $x $y $inst]
+  }
+  set flops [lsort -real -index 0 $flops]
+  set groups [expr {int(ceil([llength $flops] / 24.0))}]
+  set size [expr {int(ceil([llength $flops] / double($groups)))}]
+
+  set root [odb::dbInst_create $block $root_master rx${lane}_capture_root]
+  set root_net [odb::dbNet_create $block rx${lane}_capture_root_clock]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect [[$mux findITerm Y] getNet]
+  [$root findITerm Y] connect $root_net
+  set centre_x 0
+  set centre_y 0
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $flops [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set leaf [odb::dbInst_create $block $capture_master rx${lane}_capture_leaf$group]
+    set leaf_net [odb::dbNet_create $block rx${lane}_capture_leaf${group}_clock]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm Y] connect $leaf_net
+    set x 0
+    set y 0
+    foreach member $members {
+      [[lindex $member 2] findITerm CLK] connect $leaf_net
+      set x [expr {$x + [lindex $member 0]}]
+      set y [expr {$y + [lindex $member 1]}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    set centre_x [expr {$centre_x + $x}]
+    set centre_y [expr {$centre_y + $y}]
+  }
+  $root setLocation [expr {$centre_x / $groups}] [expr {$centre_y / $groups}]
+  $root setPlacementStatus PLACED
+  puts "cts: lane $lane capture tree, $groups leaves"
 }
 
 # register leaves below a net, through the tree's buffers
@@ -145,16 +323,14 @@ dict for {key iterms} $macro_pins {
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 
 # A macro's leaf buffer that still clocks it late against the registers' mean moves up the tree a level at a
 # time, because a late macro costs hold buffers on every input and setup on its read path.
-proc arrival {pin} {
+proc arrival {pin {clock core_clk}} {
   with_output_to_variable text {report_arrival -scene slow $pin}
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return ""
   }
   expr {($early + $late) / 2}
@@ -174,6 +350,48 @@ foreach entry $macro_buffers {
   set late [expr {[arrival $pin] - $register_mean}]
   puts [format "cts: [$buffer getName] %d levels up, %.1f ps after the registers' mean" $level $late]
 }
+
+# In shift the read lanes' trees take core_clk through their test clock muxes. Each mux's core_clk input is
+# tapped from a buffer of core_clk's tree near the mux, at the level whose arrival puts the lane's registers near
+# the mean of core_clk's own, so that shift paths between the domains need little hold repair. A wire from the
+# pin would be long and slow.
+set dbu [$block getDbUnitsPerMicron]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*core_clk* [$inst getName]]} {
+    lappend tree_buffers $inst
+  }
+}
+foreach entry $test_clocks {
+  lassign $entry iterm name
+  set mux [$iterm getInst]
+  if {![regexp {rx_clock_mux([01])} [$mux getName] -> lane]} continue
+  set output [arrival [get_pins [$mux getName]/Y] rx_clk$lane]
+  set mux_delay [expr {$output - [arrival [get_pins [$mux getName]/B1] rx_clk$lane]}]
+  set target [expr {$register_mean - ([mean_clock_arrival rx_clk$lane slow] - $output) - $mux_delay}]
+  lassign [$mux getLocation] mux_x mux_y
+  set best ""
+  set best_gap ""
+  foreach buffer $tree_buffers {
+    lassign [$buffer getLocation] x y
+    if {abs($x - $mux_x) + abs($y - $mux_y) > 120 * $dbu} continue
+    set tap [arrival [get_pins [$buffer getName]/Y]]
+    if {$tap eq ""} continue
+    set gap [expr {abs($tap - $target)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $buffer
+      set best_gap $gap
+      set best_tap $tap
+    }
+  }
+  if {$best eq ""} {
+    error "no core_clk tree buffer within 120 um of [$mux getName]"
+  }
+  $iterm disconnect
+  $iterm connect [[$best findITerm Y] getNet]
+  puts [format "cts: %s takes core_clk from %s at %.1f ps, aim %.1f ps" [$mux getName] [$best getName] $best_tap $target]
+}
+estimate_parasitics -placement
 
 # cfg_clk's tree is small, so delay cells after its test clock mux pad it to core_clk's insertion. Paths
 # between the two domains are then timed with about the skew of one tree.
@@ -213,6 +431,9 @@ foreach entry $test_clocks {
 foreach lane {0 1} {
   set ports [get_ports "tx${lane}_valid tx${lane}_tag* tx${lane}_data*"]
   set inverter [[[[$block findBTerm tx_fclk$lane] getNet] getFirstOutput] getInst]
+  if {[regexp {^BUFx} [[$inverter getMaster] getName]]} {
+    set inverter [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
+  }
   if {[[$inverter getMaster] getName] ne "CKINVDCx5p33_ASAP7_75t_L"} {
     error "tx_fclk$lane is driven by [$inverter getName], not by the forwarded clock inverter"
   }
@@ -227,6 +448,26 @@ foreach lane {0 1} {
     estimate_parasitics -placement
   }
 }
+
+# Wider and farther apart than the layer's own, the clock's upper nets run with half the resistance and
+# little coupling. The leaf nets keep the default rule, because their pins crowd M1 to M3.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([[$iterm getInst] isBlock] || [[[$iterm getInst] getMaster] isSequential])} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf && [llength [$net getITerms]] > 1} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+puts "cts: $trunks clock nets on the wide rule"
 
 puts "cts: tree built"
 foreach corner {slow fast} {

@@ -28,3 +28,48 @@ proc check_supplies {block} {
     error "[llength $open] supply pins are not connected, such as [lrange $open 0 4]"
   }
 }
+
+# clock nets that reach registers, macros or gates are leaves, and may use every layer
+proc free_clock_leaves {block} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ([[$iterm getInst] isBlock] || [[[$iterm getInst] getMaster] isSequential]
+          || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
+        set_net_routing -reset [get_nets [$net getName]]
+        incr freed
+        break
+      }
+    }
+  }
+  puts "clock: $freed leaf nets free to use every layer"
+}
+
+# the slow corner for setup, both for hold
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Both modes on the built trees, each at both corners, so that repairs also see the shift paths through the test
+# clock muxes. The scan enable is left free in func, so that the scan links get their hold repaired there too;
+# its setup counts only in shift, at 200 MHz.
+proc read_modes {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}

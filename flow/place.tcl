@@ -15,6 +15,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 
 global_placement -timing_driven -density $placement_density
 
+# a buffer at every port that switches, clock inputs aside
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

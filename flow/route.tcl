@@ -4,16 +4,8 @@ source flow/kit.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(BUILD_DIR)/cts.odb
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+read_corners
+read_modes
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -33,6 +25,28 @@ repair_timing -setup -setup_margin 0
 # Hold is repaired 15 ps past its limit, because the extracted wires read it about 10 ps worse than the
 # global routes do.
 repair_timing -hold -hold_margin 15
+
+# The forwarded clocks are trimmed again on the global routes, whose delays lie nearer the final ones than the
+# placement's. Each delay cell moves the forwarded edge about 25 ps later, and one goes in while the window's
+# hold slack at the slow corner exceeds its setup slack by more than that.
+set block [ord::get_db_block]
+foreach lane {0 1} {
+  set ports [get_ports "tx${lane}_valid tx${lane}_tag* tx${lane}_data*"]
+  for {set step 0} {$step < 3} {incr step} {
+    set setup [get_property [find_timing_paths -path_delay max -to $ports -corner slow] slack]
+    set hold [get_property [find_timing_paths -path_delay min -to $ports -corner slow] slack]
+    puts [format "route: tx%d forwarded clock step %d, setup %.1f hold %.1f" $lane $step $setup $hold]
+    if {$hold - $setup < 25} break
+    set inverter [[[[$block findBTerm tx_fclk$lane] getNet] getFirstOutput] getInst]
+    if {[regexp {^BUFx} [[$inverter getMaster] getName]]} {
+      set inverter [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
+    }
+    set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins [$inverter getName]/A]] \
+      -buffer_name tx${lane}_fclk_trim -net_name tx${lane}_fclk_trim_clock]
+    set_dont_touch $delay
+    estimate_parasitics -global_routing
+  }
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt
@@ -50,28 +64,6 @@ if {$antennas > 0} {
   error "$antennas antenna violations after detailed routing"
 }
 
-# fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
 global_connect
 check_supplies [ord::get_db_block]
-
-detailed_route -check_only -output_drc $::env(BUILD_DIR)/route_drc.rpt
-set report [open $::env(BUILD_DIR)/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-
 write_db $::env(BUILD_DIR)/route.odb
-write_def $::env(BUILD_DIR)/final.def
-write_verilog -remove_cells {FILLER*} $::env(BUILD_DIR)/final.v
-
-# routed timing from extracted wires, with the router's faults as warnings
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner {slow fast} {
-  report_clock_latency -corner $corner
-  report_clock_skew -corner $corner
-  puts [format "route: corner %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-}
-puts "route: drc violations $violations, antenna violations $antennas"

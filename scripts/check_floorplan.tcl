@@ -45,9 +45,11 @@ foreach inst [concat $macros $cells] {
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
+# The target is the specification's and not the setting, so that a floorplan built to a changed setting fails.
+set utilization_target 0.52
 if {$stage eq "floorplan"} {
-  judge "utilization at the floorplan" [expr {abs($utilization - $core_utilization) <= 0.01}] \
-    [format "%.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+  judge "utilization at the floorplan" [expr {abs($utilization - $utilization_target) <= 0.01}] \
+    [format "%.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
 } else {
   judge "utilization after $stage" 1 [format "%.1f%%" [expr {100 * $utilization}]]
 }

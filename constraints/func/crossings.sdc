@@ -5,7 +5,7 @@ foreach lane {0 1} {
   # the receiving synchronizer sets the hold margin, not the clocks' relation
   set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
 
-  # The read pointer and the lane's reset release go back into the lane the same way.
+  # The read pointer goes back into the lane the same way.
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
   # the receiving synchronizer sets the hold margin, not the clocks' relation
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]

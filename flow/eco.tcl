@@ -1,0 +1,76 @@
+source flow/settings.tcl
+source flow/kit.tcl
+
+set_thread_count $::env(THREADS)
+read_db $::env(BUILD_DIR)/route.odb
+
+read_corners
+read_modes
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+foreach scene {slow fast shift_slow shift_fast} {
+  puts [format "eco: before, scene %s setup wns %.1f hold wns %.1f" $scene [sta::worst_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene]]
+}
+
+# Slew and capacitance first, then setup and hold, each round rerouted and extracted again. The clock trees stay.
+repair_routed_timing -rounds 4 -setup_margin 8 -hold_margin 10 -extract_args [list -ext_model_file $rules] \
+  -route_args [list -droute_end_iter 20 -verbose 0]
+
+# the router's leftover markers
+set markers [finish_route]
+puts "eco: $markers routing markers left"
+
+extract_parasitics -for_timing -ext_model_file $rules
+foreach scene {slow fast shift_slow shift_fast} {
+  puts [format "eco: after, scene %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+}
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+check_supplies [ord::get_db_block]
+
+# Markers that the router leaves beside the macros' pins clear once their nets are routed afresh, the rest
+# staying as it is.
+proc drc_nets {file} {
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS}} {
+      lappend nets [string map {\\ {}} $name]
+    }
+  }
+  list [regexp -all -line {^\s*violation type} $text] [lsort -unique $nets]
+}
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+for {set round 0} {1} {incr round} {
+  detailed_route -check_only -output_drc $::env(BUILD_DIR)/final_drc.rpt
+  lassign [drc_nets $::env(BUILD_DIR)/final_drc.rpt] violations nets
+  puts "eco: drc violations $violations on [llength $nets] nets, round $round"
+  if {$violations == 0 || $round == 3} break
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 20 -verbose 0
+  finish_route
+}
+
+write_db $::env(BUILD_DIR)/final.odb
+write_def $::env(BUILD_DIR)/final.def
+write_verilog -remove_cells {FILLER*} $::env(BUILD_DIR)/final.v
