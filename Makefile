@@ -221,12 +221,14 @@ reset-x-final: $(BUILD_DIR)/final.def
 
 # The whole sign-off from the sources: every stage to the GDS, the sign-off command, then the project's own
 # checks. Each runs even where an earlier one fails, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_THREADS = 8
+SIGNOFF_FLAGS =
 OWN_CHECKS = check-floorplan targets scan-shift-final reset-x-final final-report
 
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
-	timeout 14400 signoff run signoff/mcfe.toml -j $(SIGNOFF_THREADS) || status=1; \
+	timeout 14400 signoff run signoff/mcfe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -273,3 +273,37 @@ written. Each was fixed before the metadata RTL.
        whenever any write is parked (rule 9).
      - message model. bench run directed (R3 sequence, writes behind a write
        to the entry being replaced). bench runs random.
+
+Layout findings
+===============
+
+The first routed layout showed two faults of the floorplan. Each is fixed in
+the specification's floorplan and covered by the routed runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The size macros stood as two facing pairs, so each 14 um channel took
+       two fields of 523 pins. Detailed routing ended with 15,176 violations,
+       most of them in those channels and on M6 above them.
+     - high
+     - Each size macro faces the tag macros with a channel of its own, and
+       the register file pairs get 10 um channels. The markers that detailed
+       routing leaves are cleared by routing their nets afresh, a round at a
+       time.
+     - runs route-first and route-second (routing check of the sign-off)
+   * - L2
+     - Where an M5 track ran through a macro's pin edge, the router stacked
+       vias on neighbouring pins, which left about 330 violations at each R0
+       register file.
+     - medium
+     - Each macro is moved off the grid by the few nanometres that put its
+       pin edge between two M5 tracks.
+     - run route-second

@@ -438,8 +438,10 @@ Clocks
    * - ``core_clk``
      - west pin, memory PLL, master
      - 1.0 ns
-     - trunk along the length to the centre, then a balanced tree. Macro clock
-       pins join the register tree. Clock gates only at leaf clusters.
+     - balanced tree from the pin, its upper levels at double width and
+       spacing. Each clock gate is copied for every group of up to 24 of its
+       registers, and each copy stands in the middle of its group. Macro clock
+       pins join the register tree.
      - skew 80 ps, insertion 350 ps
    * - ``cfg_clk``
      - west pin, same PLL, 2:1, rising edges aligned with ``core_clk``
@@ -450,8 +452,9 @@ Clocks
    * - ``rx_clk0``, ``rx_clk1``
      - south pin at the centre of the lane, from the PHY, asynchronous
      - 1.0 ns
-     - spine along the lane to its 137 capture flops, FIFO write side on a
-       later branch
+     - test clock mux at the pin. A driver in the middle of the lane and six
+       leaf buffers clock the 137 capture flops. The FIFO write side hangs on
+       the lane's main tree, a branch later.
      - skew 40 ps, insertion 180 ps
    * - ``tx_fclk0``, ``tx_fclk1``
      - ``core_clk`` inverted at the lane centre, forwarded
@@ -460,10 +463,17 @@ Clocks
        local ``core_clk`` branch.
      - clock to any data pin within 100 ps at SS and FF
 
-The only crossings are the two lane FIFOs and the reset synchronizers. The
-FIFO pointers cross in Gray code through two-flop synchronizers, and words are
-read only when the synchronized pointer qualifies them. ``core_clk`` and
+The crossings are the two lane FIFOs, the reset synchronizers, each lane's
+release flag and each lane's overflow toggle. The FIFO pointers cross in Gray
+code through two-flop synchronizers, and words are read only when the
+synchronized pointer qualifies them. The release flags and the overflow
+toggles reach ``core_clk`` through two-flop synchronizers. ``core_clk`` and
 ``cfg_clk`` are related, and the register handshake needs no synchronizer.
+
+In ``shift`` the lanes' trees take ``core_clk`` through their test clock
+muxes. Each mux's ``core_clk`` input is tapped from a buffer of the
+``core_clk`` tree near the mux, chosen so that the lane's registers see
+``core_clk`` near the mean arrival of its own registers.
 
 The test clock muxes at the roots of the ``cfg_clk`` and ``rx_clkN`` trees
 are built from an AO22 cell and an inverter, because the kit has no mux cell.
@@ -640,12 +650,12 @@ and cells together take 16,876 um², so a utilization of 52% needs a core of
 and the width 403 um. Rounded up to 299 rows of 0.27 um (80.73 um) and a
 width of 403.65 um, the core is 32,587 um² at 51.8%.
 
-The floorplan recomputes the outline from the synthesized area. The
-synthesized cells take 6,982.9 um² (46,341 cells at commit ``adc8b6f``), so
-macros and cells need 16,929 um² and a 52% core of 32,556 um². The die is
-5:1 with the core 2.16 um inside each edge, which gives a die of
-417.2 x 83.4 um and a core of 412.9 x 79.1 um at 51.8% (run record
-``runs/place-timing.rst``). The outline is frozen with the RTL.
+The floorplan recomputes the outline from the synthesized area. The frozen
+RTL synthesizes to 46,827 cells (11,602 flops) of 7,052.7 um², so macros and
+cells need 16,999 um² and a 52% core of 32,690 um². The die is 5:1 with the
+core 2.16 um inside each edge. Rounded to whole rows and sites, this gives the
+frozen outline: a die of 418.554 x 83.700 um and a core of 414.234 x 79.380 um
+at 51.7%.
 
 Macro placement
 ---------------
@@ -653,11 +663,18 @@ Macro placement
 The macros stand in one row at mid-height. Their pins are on M4 along their
 west edge. They are placed R0 or MY only, with the pin edge facing a logic
 channel. Each half holds two write buffer and four ROB macros for its
-two 64-bit columns. The centre holds the four size macros as two facing pairs
-(ways 0 and 1, ways 2 and 3) and the four tag macros between the pairs, under
-the request pins. The row's macros are 291.8 um wide in all, which leaves
-about 112 um of the length for pin channels. The size macros are 46.8 um
-tall, which leaves bands of about 17 um to the north and south.
+two 64-bit columns, as facing pairs with 10 um channels. The centre holds the
+four tag macros under the request pins, with two size macros on each side.
+Each size macro faces the centre with a 14 um channel of its own on its pin
+side, because a size macro has 523 pins and one channel can't carry two such
+fields (see the layout finding in the design review). The row's macros are
+291.8 um wide in all. The size macros are 46.8 um tall, which leaves bands of
+about 17 um to the north and south.
+
+Each macro is moved off the placement grid by the few nanometres that put its
+pin edge between two M5 tracks. The router then reaches each pin by an M4 stub
+into the channel, where a track through the pins would have it stack vias on
+neighbouring pins.
 
 Pins
 ----
