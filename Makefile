@@ -199,7 +199,7 @@ bench:
 	signoff run signoff/mcfe.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
 
 function:
-	signoff run signoff/mcfe.toml --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+	signoff run signoff/mcfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # no control output unknown after reset, on the RTL and on the placed netlist
 reset-x:
