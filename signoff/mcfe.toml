@@ -79,6 +79,11 @@ scheme = "synchroniser"
 from = ["u_rx_lane0.u_fifo.overflow_toggle_rx", "u_rx_lane1.u_fifo.overflow_toggle_rx"]
 reason = "each lane's overflow toggle holds every level for four rx cycles and reaches core_clk through a two-flop synchronizer"
 
+# read lane capture flops
+[[timing.offset]]
+name = ["u_rx_lane0.capture_*", "u_rx_lane1.capture_*"]
+reason = "each lane's 137 capture flops hang on a short tree of their own from the lane's clock pin, ahead of the lane's FIFO, so that their insertion stays within the read window's budget; their ports are timed against the pin, not the mean"
+
 # fixed axi fields
 [[allow]]
 what = "constant_output"
