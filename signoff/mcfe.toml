@@ -79,6 +79,13 @@ scheme = "synchroniser"
 from = ["u_rx_lane0.u_fifo.overflow_toggle_rx", "u_rx_lane1.u_fifo.overflow_toggle_rx"]
 reason = "each lane's overflow toggle holds every level for four rx cycles and reaches core_clk through a two-flop synchronizer"
 
+# lane chains' scan outputs
+[[crossing]]
+scheme = "other"
+from = ["u_rx_lane0.*", "u_rx_lane1.*"]
+to = ["scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]"]
+reason = "each read lane's two scan chains end on a lane flop that drives its scan output; the output carries data only in shift, where every domain runs on core_clk, and nothing samples it in func"
+
 # read lane capture flops
 [[timing.offset]]
 name = ["u_rx_lane0.capture_*", "u_rx_lane1.capture_*"]
