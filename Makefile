@@ -43,7 +43,7 @@ export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan clean model bench function ci picture reset-x reset-x-netlist bench-4state stitch scan-shift scan-shift-final reset-x-final signoff
+.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan clean model bench function ci picture reset-x reset-x-netlist bench-4state macro-views stitch scan-shift scan-shift-final reset-x-final signoff
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -75,7 +75,7 @@ $(BUILD_DIR)/place_%.rpt: $(BUILD_DIR)/place.def flow/report.tcl $(SDC_FILES)
 eqcheck: $(BUILD_DIR)/stitch.def
 	$(call prove,$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/stitch.v,scan_out)
 
-early: $(BUILD_DIR)/stitch.def
+early: $(BUILD_DIR)/stitch.def $(MACRO_VIEWS)
 	timeout 1800 signoff run signoff/mcfe.toml --early $(BUILD_DIR)/stitch.def --out $(BUILD_DIR)/early -j $(THREADS)
 
 check-floorplan: $(BUILD_DIR)/place.def
@@ -195,10 +195,19 @@ $(MODEL_DIR)/pipeline.log: model/pipeline.m
 # testbench on the RTL, then the mutation runs
 SIGNOFF_CORES = 8
 
-bench:
+bench: $(MACRO_VIEWS)
 	signoff run signoff/mcfe.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
 
-function:
+# Run-time copies of the macros' views without their own power, so that the drop analysis takes the
+# specification's figure for each macro; the sign-off configuration names them.
+MACRO_VIEWS = $(foreach macro,$(MACROS),build/macros/$(macro).lib)
+macro-views: $(MACRO_VIEWS)
+
+build/macros/%.lib: $(LIB_DIR)/%.lib scripts/macro_power_views.py
+	mkdir -p build/macros
+	scripts/macro_power_views.py $< $@
+
+function: $(MACRO_VIEWS)
 	signoff run signoff/mcfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # no control output unknown after reset, on the RTL and on the placed netlist
@@ -226,10 +235,10 @@ SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS =
 OWN_CHECKS = check-floorplan targets scan-shift-final reset-x-final final-report
 
-signoff: $(BUILD_DIR)/final.gds
+signoff: $(BUILD_DIR)/final.gds $(MACRO_VIEWS)
 	status=0; \
 	timeout 14400 signoff run signoff/mcfe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) -k $$check || status=1; done; \
 	exit $$status
 
 # the checks of every landing

@@ -20,14 +20,17 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.sv"]
+lib = "build/macros/fakeram7_64x28.lib"
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
+lib = "build/macros/fakeram7_64x256.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+lib = "build/macros/fakeregfile_128x64.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
