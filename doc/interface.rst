@@ -809,3 +809,11 @@ south edge. All figures are at the pins.
      - 64 slots hold full rate for uncompressed lines while the read round
        trip at the L2 ports stays under 256 ns. The block's own share
        (lookup, command, capture and retire) is to be measured.
+
+The lane table below gives, for each lane at SS and FF, the clock skew and
+insertion over the lane's flops, the forwarded clock to data offset of the
+write lanes and the worst setup and hold slack against each window, from the
+final layout's extracted wires. It is written by ``scripts/check_targets.tcl``
+(``make targets``) and copied here from the run named in its first line.
+
+.. include:: lane_timing.rst

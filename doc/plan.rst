@@ -847,11 +847,24 @@ block's top supply layer. The top's M8 and M9 straps feed the M7 straps at
 their crossings, and these feed points are the sources for the drop analysis.
 The macros get their own grid over their M4 pins.
 
+The block's M7 straps are 0.544 um wide at a pitch of 10.8 um for each net.
+The drop analysis assumes that the top's M8 straps run east to west over the
+block, VDD and VSS alternating every 10 um, so that each net has a strap every
+20 um, the first VDD strap 10.5 um and the first VSS strap 20.5 um above the
+die's south edge. The block is fed at each crossing of such a strap with an M7
+strap of the same net, 156 points per net (``scripts/feed_points.tcl`` prints
+them for the sign-off configuration). A top with a wider M8 pitch must feed the
+block at least as densely, or take a larger share of the drop.
+
 The die is a hierarchy of the top grid and this block, and their drops add.
 The 3% per rail (18.9 mV at 0.63 V) is shared out as 2% (12.6 mV) for the
 block from its M7 feed points and 1% (6.3 mV) for the top's M8 and M9 grid.
 At full rate the macros draw 4 x 2.0 + 12 x 1.2 + 4 x 0.5 = 24.4 mW, or
-38.7 mA. The standard cells' power is to be measured from the activity of the
+38.7 mA. The kit's macro views carry placeholder power of their own (1.345 pJ
+on each clock edge for every size, and 129 uW of leakage), which the sign-off
+would add to these figures. It therefore reads run-time copies of the views
+without that power (``scripts/macro_power_views.py``), so that each macro
+draws the figure above. The standard cells' power is to be measured from the activity of the
 bench run workload.
 
 Verification

@@ -4,3 +4,11 @@ place-first,3c6c52e,placement,-69.7,-35702,-9.6,0,,18133,place-first.rst
 place-timing,adc8b6f,placement,-21.2,-29.7,-9.6,0,,18438,place-timing.rst
 place-head,c5f34e5,placement,-10.6,-16.5,-9.6,0,,18440,place-timing.rst
 route-first,a15fe02,route,14.5,0,-3.3,0,15176,,route-first.rst
+route-second-A,ce83721,route,-21.7,-59.8,6.6,0,3295,,route-second.rst
+route-second-B,ce83721,eco,0.1,0,5.4,0,2099,,route-second.rst
+route-second-C,7b67d30,eco,0.0,0,3.6,0,71,,route-second.rst
+route-second-D,e55cb9e,eco,2.3,0,8.0,0,0,19684,route-second.rst
+route-second-E,e55cb9e,eco,2.5,0,10.1,0,0,,route-second.rst
+route-second-F,e55cb9e,eco,28.9,0,10.6,0,0,,route-second.rst
+signoff-first,e55cb9e,signoff,-1.7,-14.2,1.2,0,0,19684,signoff-first.rst
+signoff-second,3e3d927,signoff,37.8,0,4.9,0,0,19649,signoff-second.rst

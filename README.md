@@ -8,69 +8,106 @@ that the line needs. Write data wait in a 128-sector write buffer and leave on
 two forwarded write lanes. Read data return on two forwarded read lanes, cross
 into `core_clk` and are put back in request order by a 64-slot reorder buffer.
 The die carries 24 copies. The block is flat (level and top module `mcfe`),
-about 46,000 cells and 20 SRAM macros, with four clocks and two forwarded
-ones, to be signed off in the modes `func` and `shift`.
+about 47,000 cells and 20 SRAM macros, with four clocks and two forwarded
+ones, signed off in the modes `func` and `shift`.
 
-![placed block](runs/place-timing.png)
+![routed block](runs/route-second.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
-[doc/interface.rst](doc/interface.rst); the review of the plan is
+[doc/interface.rst](doc/interface.rst), whose interface timing sheet includes
+the per-lane table; the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
+
+The RTL is frozen at commit `7b67d30`, with the outline that 52% utilization
+gives: a die of 418.554 x 83.700 um and a core of 414.234 x 79.380 um.
 
 ## Targets and results
 
-Figures come from the run named beside them; `runs/` holds the records. The
-block is **not signed off**: a first route is not clean, and the full sign-off
-has not been run.
+The figures come from `make signoff` on a clean build of commit
+`3e3d927` ([signoff-second](runs/signoff-second.rst)) unless the row names
+another run. The block is **not signed off**: that run ended in SIGNOFF FAIL on
+two checks, crossings and ir, whose fixes (commits `b80ec6d` and `e4452ad`) were
+each passed the same check alone on the same layout but have not yet had a
+whole run, and two clock targets and the compressed write rate stay open.
 
-| Target | Specification | Measured | Run (commit) |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Read throughput, sequential uncompressed | 0.99 sectors a cycle or more | 0.998 | bench `workload` (c5f34e5) |
-| Write throughput, sequential uncompressed | 0.99 sectors a cycle or more | 0.998 | bench `workload` (c5f34e5) |
-| Metadata hit to command | 5 cycles or fewer | 4 | bench `workload` (c5f34e5) |
-| One-sector writes, sequential / two entries / scattered | stated | 0.313 / 0.767 / 0.040 | bench `scatter` (c5f34e5) |
-| Size | about 50,000 instances | 46,339 cells (11,490 registers) synthesized | [place-timing](runs/place-timing.rst) (c5f34e5) |
-| Utilization at the floorplan | 52% | 51.8% | [place-timing](runs/place-timing.rst) (c5f34e5) |
-| SLVT share | 28% at most | 9.4% of 52,207 placed cells | [place-timing](runs/place-timing.rst) (c5f34e5) |
-| Placed setup slack at SS, func | within 50 ps of the period | -10.6 ps (TNS -16.5 ps) | [place-timing](runs/place-timing.rst) (c5f34e5) |
-| Placed setup slack at SS, shift | within 50 ps of the period | +898.0 ps | [place-timing](runs/place-timing.rst) (c5f34e5) |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | `make function` (c5f34e5), [mutants](runs/mutants-first.rst) |
-| Setup and hold at SS and FF, routed, 5% OCV | no negative slack | +14.5 ps SS setup, -3.3 ps FF hold, not signed off | [route-first](runs/route-first.rst) |
-| Clock skew and insertion, tx offset, IR drop 2% | see specification | not run | open |
+| Read and write throughput, sequential uncompressed | 0.99 sectors a cycle or more | 0.998 and 0.998 | bench `workload` |
+| Metadata hit to command | 5 cycles or fewer | 4 | bench `workload` |
+| One-sector writes, sequential / two entries / scattered | one sector a cycle asked, rates stated | 0.313 / 0.767 / 0.040, **open** | bench `scatter` |
+| Size | about 50,000 instances | 46,807 cells synthesized, 66,742 placed with the tree, repair and buffers | sign-off size, placement |
+| Utilization at the floorplan | 52% | 51.7% | `make check-floorplan` |
+| Setup and hold, both modes, SS and FF, 5% OCV, extracted | no negative slack | func +37.8 / +4.9 ps, shift +976.7 / +4.9 ps (worst setup / hold) | sign-off slack |
+| core_clk and cfg_clk skew / insertion | 80 / 350 ps | 63.3 / 438.6 ps at SS, **insertion open**; 62.4 / 290.0 ps at FF | `make targets` |
+| Read lane capture skew / insertion | 40 / 180 ps | lane 0 11.2 / 199.0 ps at SS, **insertion open**; lane 1 12.5 / 160.1 ps; FF 10.1 to 12.1 / 93.5 to 113.1 ps | `make targets` |
+| Write lane clock to data offset | within 100 ps at SS and FF | -76.7 to +41.2 ps at SS, -44.2 to +24.2 ps at FF | `make targets` |
+| SLVT share | 28% at most | 8.9% of 66,742 cells | `make targets` |
+| Static drop per rail | 2% (the block's share of 3%) | 0.47% (VDD) and 0.54% (VSS), with the macros at the specification's power | sign-off ir alone on the same layout, commit `e4452ad`; 2.4% in the whole run, whose macros also drew their views' placeholder power |
+| Coverage, lines and branches | 90% | 100% and 100% | sign-off coverage |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off mutants |
+| Equivalence and RTL match of the final netlist | proved | proved (scan enable low, scan outputs left out) | sign-off equiv, rtl |
+| Gate-level bench, synthesized and final netlists | every run from three random starts and all ones | 24 of 24 | sign-off gatesim |
+| Routing, DRC, LVS | clean | no marker; deck and trace clean | sign-off routing, drc, lvs |
+| Scan shift through every chain, final netlist | 16 chains | pass | `make scan-shift-final` |
+| No unknown control output after reset, final netlist | none | pass | `make reset-x-final` |
+
+The lane table for the scheduler and PHY owner is in the interface timing
+sheet ([doc/lane_timing.rst](doc/lane_timing.rst)).
 
 ## Closed and open
 
 Closed: the specification and review table, the two protocol models (`make
-model`), the RTL of every unit at full size, the self-checking testbench with
-twelve runs that all pass, constraints for both modes, and the flow through
-placement with the floorplan check, the equivalence proof of the placed
-netlist, the early sign-off run and the four-state reset check (`make
-reset-x`).
+model`), the RTL of every unit at full size (frozen), the self-checking
+testbench with twelve runs that pass in both simulators with full line and
+branch coverage, constraints for both modes, and the whole flow from synthesis
+through scan stitching, clock trees, routing and a repair stage to the GDS and
+the hand-off views. The routed design meets setup and hold in both modes at
+both corners and routes without a marker, and the sign-off's logic, layout,
+DRC and LVS checks pass on it (see the table). The own checks (floorplan and
+targets, shift simulation through every chain and the reset check on the final
+netlist) run with `make signoff`, and each has been seen to fail on a bad input
+([targets-first](runs/targets-first.rst), [scan-first](runs/scan-first.rst),
+[reset-x](runs/reset-x.rst), [coverage-first](runs/coverage-first.rst) for the
+four-state bench runs).
 
-Begun: 16 scan chains are stitched on the placed database and a shift
-simulation passes through all of them (`make stitch scan-shift`,
-[scan-first](runs/scan-first.rst)), but the later stages and the equivalence
-job do not use the stitched database yet. A first clock tree and route
-(`make cts route gds`, [route-first](runs/route-first.rst)) met setup at SS
-(+14.5 ps) and missed hold at FF by 3.3 ps, core_clk's skew and insertion and
-the rx lanes' targets, and left 15,176 routing violations around the size
-macros; no sign-off run has been made on it.
+Open, each in `signoff/pending` with its figure and cause: the insertion of
+`core_clk` and `cfg_clk` at SS, lane 0's capture insertion at SS, and the rate
+of sequential one-sector writes.
 
-Open: sequential one-sector writes run at 0.313 sectors a cycle where the
-specification asks for one (a prefetch two entries ahead is the planned fix),
-clock trees, routing, GDS and the full sign-off run, coverage, RTL freeze, the
-hand-off views and the per-lane table. Every miss found so far stands in
-`signoff/pending`.
+The sign-off configuration changes since the whole run (the lane chains' scan
+outputs as a crossing, and the macros' views without their placeholder power)
+were each checked by the check they concern alone ([signoff-second](runs/signoff-second.rst));
+the next `make signoff` is to confirm them in a whole run.
+
+Weaknesses that are known and not yet tested away: the lane release flags'
+asynchronous set and clear from the raw core reset are listed as a crossing of
+scheme `other`, which the sign-off takes unverified; the 3 ns lane-to-lane lag
+of the interface sheet is not driven by any bench run; mutant 108 survives and
+is argued, not proved, unobservable; the message model checks the planned
+per-entry replay rule, while the design's head retry is checked by the pipeline
+model only; the macros have typical timing views only, so every path through
+them and the macros' share of power and drop are estimates; one set of RC
+rules serves both corners.
 
 ## Building
 
-The test command is `make ci`: the testbench and its mutants on the RTL
-(`make function`), the four-state reset check (`make reset-x`), the flow
-through placement (`make place`), the equivalence
-proof of the placed netlist (`make eqcheck`), the early sign-off run on the
-placed DEF (`make early`) and the floorplan and scan target check (`make
-check-floorplan`). `make model` runs the two protocol models outside CI, and
-`make picture` draws the placed block.
+The test command is `make ci`: the testbench with coverage and mutants on the
+RTL (`make function`), every bench run again in the four-state simulator
+(`make bench-4state`), the four-state reset check (`make reset-x`), the flow
+through placement and scan stitching (`make place stitch`), the equivalence
+proof of the stitched netlist (`make eqcheck`), the early sign-off run on the
+stitched DEF (`make early`), the floorplan and scan target check (`make
+check-floorplan`) and the shift simulation through every chain (`make
+scan-shift`).
+
+`make signoff` rebuilds everything from the sources to the GDS and runs the
+sign-off command, then the project's own checks: the floorplan check, the
+clock, lane and SLVT targets (`make targets`), the shift simulation and the
+reset check on the final netlist, and the timing reports of both modes at both
+corners (`make final-report`). `make handoff` writes the hand-off views (GDS,
+LEF, Liberty for each corner, netlist, SPEF, SDC) to `build/flow/handoff/`,
+`make model` runs the two protocol models, and `make picture` draws the placed
+and the final block.
 
 The project needs the installed `signoff` command (its sign-off), the
 synthesis, layout, simulation and equivalence tools described in
@@ -84,7 +121,7 @@ the ASAP7 platform files under `$FLOW_HOME`, and `rumur` for the models.
 | `model/` | Murphi models of the messages and of the metadata pipeline |
 | `constraints/` | SDC for `func` and `shift`, by clock and interface |
 | `flow/` | one script per layout stage |
-| `scripts/` | own checks of the placed design |
+| `scripts/` | the project's own checks and the scripts that feed them |
 | `tools/` | tool commands and versions |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `runs/` | table of runs and a record of each deciding run |
