@@ -18,6 +18,9 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 the per-lane table; the review of the plan is
 [doc/design_review.rst](doc/design_review.rst).
 
+The design is one level, so the sign-off's timing is already flat and needs
+no timing script of the project's own across levels.
+
 The RTL is frozen at commit `7b67d30`, with the outline that 52% utilization
 gives: a die of 418.554 x 83.700 um and a core of 414.234 x 79.380 um.
 
