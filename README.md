@@ -29,7 +29,7 @@ gives: a die of 418.554 x 83.700 um and a core of 414.234 x 79.380 um.
 The figures come from `make signoff` on a clean build of commit
 `3e3d927` ([signoff-second](runs/signoff-second.rst)) unless the row names
 another run. The block is **not signed off**: that run ended in SIGNOFF FAIL on
-two checks, crossings and ir, whose fixes (commits `b80ec6d` and `e4452ad`) were
+two checks, crossings and ir, whose fixes (commits `b80ec6d` and `e4452ad`)
 each passed the same check alone on the same layout but have not yet had a
 whole run, and two clock targets and the compressed write rate stay open.
 
@@ -66,7 +66,8 @@ branch coverage, constraints for both modes, and the whole flow from synthesis
 through scan stitching, clock trees, routing and a repair stage to the GDS and
 the hand-off views. The routed design meets setup and hold in both modes at
 both corners and routes without a marker, and the sign-off's logic, layout,
-DRC and LVS checks pass on it (see the table). The own checks (floorplan and
+timing, DRC and LVS checks pass on it, crossings and the drop aside (see the
+table). The own checks (floorplan and
 targets, shift simulation through every chain and the reset check on the final
 netlist) run with `make signoff`, and each has been seen to fail on a bad input
 ([targets-first](runs/targets-first.rst), [scan-first](runs/scan-first.rst),
