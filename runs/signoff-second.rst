@@ -114,7 +114,8 @@ power,ir`` on this layout then passes::
            note: static, with ideal supplies: VDD at the 156 points of power.sources; VSS at the 156 points of power.sources
    figures: power_mw=46.794
 
-with a worst drop of 3.29 mV (0.47%) on VDD and 3.79 mV (0.54%) on VSS. A
+with a worst drop of 3.29 mV (0.47%) on VDD and 3.79 mV (0.54%) on VSS. The
+same run with ``--record`` renewed the power figure in runs/signoff.csv. A
 denser M7 grid (5.4 um pitch) was routed to the end as the other fix, and was
 not taken once the power was right. Neither configuration change has had a
 whole run yet.

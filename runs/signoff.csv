@@ -14,7 +14,7 @@ mcfe,exceptions,10
 mcfe,hold_slack_ns,0.004891
 mcfe,max_delays_ns,6
 mcfe,period_ns,1
-mcfe,power_mw,135.514
+mcfe,power_mw,46.7944
 mcfe,setup_slack_ns,0.037776
 mcfe,synth_cells,46807
 mcfe,timed_endpoints,64343
