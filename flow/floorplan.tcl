@@ -26,16 +26,14 @@ foreach inst [$block getInsts] {
 
 set row_height 0.27
 set site_width 0.054
-# the die is 5:1, and the core lies inside it by the margin: (a h - 2 m) (h - 2 m) = core area
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set a $core_aspect
-set m $core_margin
-set die_height [expr {(2 * $m * ($a + 1) + sqrt(pow(2 * $m * ($a + 1), 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
-set core_height [expr {ceil(($die_height - 2 * $m) / $row_height) * $row_height}]
-set core_width [expr {ceil(($a * ($core_height + 2 * $m) - 2 * $m) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+# The outline is frozen at RTL freeze (52% at the floorplan then): the die and the core are fixed figures, and
+# the utilization is reported against them.
+set die_width $die_size_fixed_width
+set die_height $die_size_fixed_height
+set core_width [expr {round(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" $cell_area $macro_area \
+  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

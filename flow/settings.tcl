@@ -1,4 +1,7 @@
 # floorplan
+# outline frozen at RTL freeze (52% utilization at the floorplan, 5:1)
+set die_size_fixed_width 418.554
+set die_size_fixed_height 83.700
 set core_utilization 0.52
 set core_aspect 5.0
 set core_margin 2.16

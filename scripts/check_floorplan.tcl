@@ -53,6 +53,12 @@ if {$stage eq "floorplan"} {
 } else {
   judge "utilization after $stage" 1 [format "%.1f%%" [expr {100 * $utilization}]]
 }
+# the outline frozen at RTL freeze, die 418.554 x 83.700 um; the specification's die area goal is 35,035 um2
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+judge "outline as frozen" [expr {abs($die_width - 418.554) < 0.001 && abs($die_height - 83.700) < 0.001 \
+  && $die_width * $die_height <= 35035}] [format "die %.3f x %.3f um, %.0f um2 (frozen 418.554 x 83.700)" \
+  $die_width $die_height [expr {$die_width * $die_height}]]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 judge "outline aspect" [expr {abs($aspect - $core_aspect) <= 0.05}] [format "%.3f (target %.1f)" $aspect $core_aspect]
 

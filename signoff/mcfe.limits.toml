@@ -140,3 +140,8 @@ min = 0.99
 [[goal]]
 figure = "bench_hit_to_command_cycles"
 max = 5
+
+# outline at RTL freeze, from 52% utilization at the floorplan: die 418.554 x 83.700 um
+[[goal]]
+figure = "die_area_um2"
+max = 35035
