@@ -880,25 +880,43 @@ detection off, because its own drain rule checks progress.
 
 The message model (``model/messages.m``) covers L2 requests and responses,
 commands, credits, fills, writebacks and read data, the ways, the miss
-queue, the victim register and the ROB. One set of a two-way cache is shared
-by three entries, and entry 0 holds two lines. A run makes four L2 requests
-and one prefetch in four ROB slots, with two credits and a miss queue and a
-trimmer queue of four each. This is the smallest size at which a miss finds
-no eligible way while both ways are held by requests parked behind it. It
-checks that an entry has one way and one owner, that the installed, victim
-and memory copies of a size word are the newest, that credits are conserved,
-that responses come in request order with the newest size and data, that
-commands to one line keep request order and that a writeback carries the
-newest word. A message that a state does not expect (read data for a free
-slot, fill data with no fill pending, a credit beyond the reset count) is an
-error, and so is a state with no step left before every request has retired.
-It leaves out the lookup pipeline, the merge buffer, the tag sweep, resets,
-lane errors and response back-pressure. A line travels as one command, one
-read beat and one response. Lookups, replays and installs are single steps,
-and parked requests replay in acceptance order within each entry. Every
-write sets its line to the size it did not have at reset, so a lost update
-of a second write to one line would go unseen. It explores about 8.3 million
-states.
+queue, the victim register, the order of the write buffer and the ROB. Its
+miss queue works as the RTL's does. Only the head replays, a new lookup parks
+behind a parked request to its entry, and a new write parks behind any
+parked write. A miss reserves its victim way when it is looked up, the
+oldest reserved miss issues its fill, and the fill issue rewrites the way's
+tag, so the evicted entry can still hit until then. A replay chooses its
+victim without the parked-entry test of rule 3, and a prefetch parks like a
+miss and completes at its own replay. One set of a two-way cache is shared
+by four entries, and entry 0 holds two lines. A run makes four L2 requests
+and one prefetch in four ROB slots, with two credits, a miss queue of three
+and a trimmer queue of four. This is the smallest size at which the head
+finds both ways reserved by younger misses when it replays, and then evicts
+an entry on which a younger request is parked. The miss queue is one entry
+shorter than the ROB, so a full queue can hold back a new lookup.
+
+It checks that an entry has one way and one owner, that a reserved or
+filling way belongs to exactly one parked request, that no lookup hits an
+entry whose fill is outstanding, and that the installed, victim and memory
+copies of a size word are the newest. It also checks that credits are
+conserved, that responses come in request order with the newest size and
+data, that commands to one line keep request order, that each write command
+takes its own write's data from the write buffer and that a writeback
+carries the newest word. A message that a state does not expect (read data
+for a free slot, fill data with no fill pending, a credit beyond the reset
+count) is an error. So are a ready head whose replay leaves it as it was and
+a state with no step left before every request has retired.
+
+It leaves out the lookup pipeline, the merge buffer, the tag sweep, the
+pseudo-LRU order, resets, lane errors and response back-pressure. A line
+travels as one command, one read beat and one response. Lookups, replays,
+fill issues and installs are single steps that interleave freely. The RTL
+gives a ready fill and a ready replay priority over new lookups, except in
+the cycle after a reservation or an install, so the model allows more orders
+than the RTL. The prefetch is asked for by the first lookup of line 1 and
+taken at any later time, before or after further requests. Every write sets
+its line to the size it did not have at reset, so a lost update of a second
+write to one line would go unseen. It explores about 5.3 million states.
 
 The pipeline model (``model/pipeline.m``) follows the metadata pipeline cycle
 by cycle, with the tags, pending marks, miss queue states, merge buffer,
@@ -970,9 +988,12 @@ noted.
      - 5, 7
      - ``directed`` (R2 sequence)
 
-The message model's replay order and victim rule are not those of the RTL,
-which replays strictly in acceptance order with the victim rule of rule 3.
-That combination is checked by the pipeline model only.
+Both models replay strictly in acceptance order from the head of the miss
+queue, with the victim rule of rule 3. When a replay may not take a way
+whose entry has a parked request, the message model finds the first
+counterexample above in this form: the head waits for a victim, and its
+replay repeats without progress while the only way with no fill pending
+belongs to an entry on which a request is parked behind it.
 
 Testbench
 ---------
