@@ -153,16 +153,101 @@ $(BUILD_DIR)/targets_%.pass: $(BUILD_DIR)/final.odb scripts/check_targets.tcl $(
 	STAGE=final CORNER=$* $(call layout,scripts/check_targets.tcl,$(BUILD_DIR)/targets_$*.log,$(THREADS))
 	touch $@
 
-# hand-off views: GDS, LEF abstract, netlist, SPEF, SDC, and a Liberty model for each corner
+# Hand-off views: GDS, LEF abstract, netlist, an SDC for each mode, and a Liberty model and SPEF for each corner.
+# The slow session also writes the views that do not depend on the corner.
 HANDOFF = $(BUILD_DIR)/handoff
-handoff: $(HANDOFF)/mcfe_slow.lib $(HANDOFF)/mcfe_fast.lib $(HANDOFF)/mcfe.gds
+HANDOFF_CORNERS = slow typical fast
+TYPICAL_VT_LIBS = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+TYPICAL_LIBS = $(call TYPICAL_VT_LIBS,LVT SLVT) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export TYPICAL_LIBS
+HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mcfe_$(corner).lib $(HANDOFF)/mcfe_$(corner).spef) \
+  $(HANDOFF)/mcfe.lef $(HANDOFF)/mcfe.v $(HANDOFF)/mcfe_func.sdc $(HANDOFF)/mcfe_shift.sdc $(HANDOFF)/mcfe.gds
 
-$(HANDOFF)/mcfe_%.lib: $(BUILD_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
-	CORNER=$* $(call layout,flow/handoff.tcl,$(BUILD_DIR)/handoff_$*.log,$(THREADS))
+.PHONY: handoff-check handoff-check-spoiled
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/mcfe_%.lib $(HANDOFF)/mcfe_%.spef: $(BUILD_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
+	CORNER=$* MODE=func $(call layout,flow/handoff.tcl,$(BUILD_DIR)/handoff_$*.log,$(THREADS))
+
+$(HANDOFF)/mcfe.lef $(HANDOFF)/mcfe.v $(HANDOFF)/mcfe_func.sdc: $(HANDOFF)/mcfe_slow.lib
+
+$(HANDOFF)/mcfe_shift.sdc: $(BUILD_DIR)/final.odb flow/handoff.tcl $(SDC_FILES)
+	CORNER=slow MODE=shift $(call layout,flow/handoff.tcl,$(BUILD_DIR)/handoff_shift.log,$(THREADS))
 
 $(HANDOFF)/mcfe.gds: $(BUILD_DIR)/final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
+
+# The views against the block: each port's worst setup and hold slack from the Liberty model in a top of its own,
+# against flat timing of the final database, at each corner; and the abstract's pins and obstructions against the
+# layout. The tolerance is in ps.
+HANDOFF_CHECK = $(BUILD_DIR)/handoff_check
+HANDOFF_TOLERANCE = 2
+HANDOFF_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
+HANDOFF_FREE_LAYERS = M8 M9
+
+handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(corner).pass) $(HANDOFF_CHECK)/lef.pass
+
+$(HANDOFF_CHECK)/lef.pass: $(HANDOFF)/mcfe.lef $(BUILD_DIR)/final.def scripts/check_handoff.py
+	mkdir -p $(HANDOFF_CHECK)
+	rm -f $@
+	scripts/check_handoff.py lef --blocked "$(HANDOFF_BLOCKED_LAYERS)" --free "$(HANDOFF_FREE_LAYERS)" --report $(HANDOFF_CHECK)/lef.rpt $(BUILD_DIR)/final.def $<
+	touch $@
+
+$(HANDOFF_CHECK)/flat_%.txt: $(BUILD_DIR)/final.odb scripts/check_handoff.tcl $(SDC_FILES)
+	mkdir -p $(HANDOFF_CHECK)
+	CHECK_DIR=$(HANDOFF_CHECK) STEP=flat CORNER=$* $(call layout,scripts/check_handoff.tcl,$(HANDOFF_CHECK)/flat_$*.log,$(THREADS))
+
+$(HANDOFF_CHECK)/top_%.txt: $(HANDOFF)/mcfe_%.lib $(HANDOFF)/mcfe.v $(HANDOFF_CHECK)/flat_%.txt scripts/check_handoff.tcl $(SDC_FILES)
+	CHECK_DIR=$(HANDOFF_CHECK) STEP=top CORNER=$* $(call layout,scripts/check_handoff.tcl,$(HANDOFF_CHECK)/top_$*.log,$(THREADS))
+
+# the stamp goes first, so that a failed run can't leave an older pass standing
+$(HANDOFF_CHECK)/%.pass: $(HANDOFF_CHECK)/flat_%.txt $(HANDOFF_CHECK)/top_%.txt scripts/check_handoff.py
+	rm -f $@
+	scripts/check_handoff.py compare --tolerance $(HANDOFF_TOLERANCE) --report $(HANDOFF_CHECK)/$*.rpt $(filter %.txt,$^)
+	touch $@
+
+# The check must fail on a wrong view: copies of the slow model with 5 ps more on one output's arcs, and with one
+# input's checks put against another clock, and a copy of the abstract with one pin moved to M8. Each passes only
+# where the comparison fails on that port alone.
+SPOIL_delay = --port sch_cmd_valid --delay 5
+SPOIL_related = --port l2_req_valid --related-pin rx_clk0
+SPOIL_layer = --port l2_req_valid --layer M8
+
+handoff-check-spoiled: $(foreach spoil,delay related layer,$(HANDOFF_CHECK)/spoiled_$(spoil).fails)
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_$(corner).txt $(HANDOFF_CHECK)/top_$(corner).txt) \
+  $(foreach spoil,delay related,$(HANDOFF_CHECK)/spoiled_$(spoil).lib $(HANDOFF_CHECK)/top_spoiled_$(spoil).txt) \
+  $(HANDOFF_CHECK)/spoiled_layer.lef
+
+$(HANDOFF_CHECK)/spoiled_layer.lef: $(HANDOFF)/mcfe.lef scripts/check_handoff.py
+	mkdir -p $(HANDOFF_CHECK)
+	scripts/check_handoff.py spoil $(SPOIL_layer) $< $@
+
+$(HANDOFF_CHECK)/spoiled_layer.fails: $(HANDOFF_CHECK)/spoiled_layer.lef $(BUILD_DIR)/final.def scripts/check_handoff.py
+	rm -f $@ $(HANDOFF_CHECK)/spoiled_layer.rpt
+	status=0; scripts/check_handoff.py lef --blocked "$(HANDOFF_BLOCKED_LAYERS)" --free "$(HANDOFF_FREE_LAYERS)" --report $(HANDOFF_CHECK)/spoiled_layer.rpt $(BUILD_DIR)/final.def $< > /dev/null || status=$$?; test $$status -eq 1
+	grep '^FAIL' $(HANDOFF_CHECK)/spoiled_layer.rpt
+	! grep '^FAIL' $(HANDOFF_CHECK)/spoiled_layer.rpt | grep -v -F 'FAIL $(word 2,$(SPOIL_layer)):'
+	touch $@
+
+$(HANDOFF_CHECK)/spoiled_%.lib: $(HANDOFF)/mcfe_slow.lib scripts/check_handoff.py
+	mkdir -p $(HANDOFF_CHECK)
+	scripts/check_handoff.py spoil $(SPOIL_$*) $< $@
+
+$(HANDOFF_CHECK)/top_spoiled_%.txt: $(HANDOFF_CHECK)/spoiled_%.lib $(HANDOFF)/mcfe.v $(HANDOFF_CHECK)/flat_slow.txt scripts/check_handoff.tcl $(SDC_FILES)
+	CHECK_DIR=$(HANDOFF_CHECK) STEP=top CORNER=slow MODEL=$< LABEL=spoiled_$* $(call layout,scripts/check_handoff.tcl,$(HANDOFF_CHECK)/top_spoiled_$*.log,$(THREADS))
+
+$(HANDOFF_CHECK)/spoiled_%.fails: $(HANDOFF_CHECK)/flat_slow.txt $(HANDOFF_CHECK)/top_spoiled_%.txt scripts/check_handoff.py
+	rm -f $@ $(HANDOFF_CHECK)/spoiled_$*.rpt
+	status=0; scripts/check_handoff.py compare --tolerance $(HANDOFF_TOLERANCE) --report $(HANDOFF_CHECK)/spoiled_$*.rpt $(filter %.txt,$^) > /dev/null || status=$$?; test $$status -eq 1
+	grep '^FAIL' $(HANDOFF_CHECK)/spoiled_$*.rpt
+	! grep '^FAIL' $(HANDOFF_CHECK)/spoiled_$*.rpt | grep -v -F 'FAIL $(word 2,$(SPOIL_$*)) '
+	touch $@
 
 # layout pictures of the placed and the final block
 picture: $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png
