@@ -43,7 +43,7 @@ export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan clean model bench function ci picture reset-x reset-x-netlist bench-4state macro-views stitch scan-shift scan-shift-final reset-x-final signoff
+.PHONY: synth floorplan pdn scan place equivalence early check-floorplan clean model bench function ci picture reset-x reset-x-netlist bench-4state macro-views stitch scan-shift scan-shift-final reset-x-final signoff
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -72,8 +72,8 @@ $(BUILD_DIR)/place_%.rpt: $(BUILD_DIR)/place.def flow/report.tcl $(SDC_FILES)
 	MODE=$* $(call layout,flow/report.tcl,$(BUILD_DIR)/report_$*.log,$(THREADS))
 
 # the stitched netlist, with the scan enable low and the scan outputs left out
-eqcheck: $(BUILD_DIR)/stitch.def
-	$(call prove,$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/stitch.v,scan_out)
+equivalence: $(BUILD_DIR)/stitch.def
+	$(call prove,$(BUILD_DIR)/equivalence,$(BUILD_DIR)/stitch.v,scan_out)
 
 early: $(BUILD_DIR)/stitch.def $(MACRO_VIEWS)
 	timeout 1800 signoff run signoff/mcfe.toml --early $(BUILD_DIR)/stitch.def --out $(BUILD_DIR)/early -j $(THREADS)
@@ -327,7 +327,7 @@ signoff: $(BUILD_DIR)/final.gds $(MACRO_VIEWS)
 	exit $$status
 
 # the checks of every landing
-ci: function bench-4state reset-x place stitch eqcheck early check-floorplan scan-shift
+ci: function bench-4state reset-x place stitch equivalence early check-floorplan scan-shift
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -99,7 +99,7 @@ The test command is `make ci`: the testbench with coverage and mutants on the
 RTL (`make function`), every bench run again in the four-state simulator
 (`make bench-4state`), the four-state reset check (`make reset-x`), the flow
 through placement and scan stitching (`make place stitch`), the equivalence
-proof of the stitched netlist (`make eqcheck`), the early sign-off run on the
+proof of the stitched netlist (`make equivalence`), the early sign-off run on the
 stitched DEF (`make early`), the floorplan and scan target check (`make
 check-floorplan`) and the shift simulation through every chain (`make
 scan-shift`).
