@@ -764,15 +764,63 @@ resource, the outcome seen at the ports, or states that the order is free.
 Interface timing sheet
 ======================
 
-This section gives the scheduler and PHY owner what the block needs at the
-south edge. All figures are at the pins.
+This section gives the scheduler and PHY owner what the block needs and
+delivers at the south edge. All figures are at the pins.
+
+Pin order
+---------
+
+The south edge carries, from west to east, the lane 0 group, the command
+group and the lane 1 group, all on M5 at the die edge. Within a lane group the
+read and write bits alternate in the PHY's DQ order, with the lane's clocks at
+its middle, at a pitch of 0.672 um. The command group has a pitch of about
+0.8 um. Positions are measured from the west edge of a copy that is not
+mirrored. In a copy that the top mirrors (see the integration notes) the order
+along the edge is reversed and each position is 418.554 um less the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Group
+     - Pins, west to east
+     - x (um)
+   * - lane 0
+     - ``rx0_data[k]`` and ``tx0_data[k]`` alternating, k = 0 to 63
+     - 2.508 to 87.852
+   * -
+     - ``rx0_valid``, ``tx0_valid``
+     - 88.524, 89.196
+   * -
+     - ``rx0_tag[k]`` and ``tx0_tag[k]`` alternating, k = 0 to 3
+     - 89.868 to 94.572
+   * -
+     - ``rx_clk0``, ``tx_fclk0``
+     - 95.244, 95.916
+   * -
+     - ``rx0_tag[k]`` and ``tx0_tag[k]`` alternating, k = 4 to 7
+     - 96.588 to 101.292
+   * -
+     - ``rx0_data[k]`` and ``tx0_data[k]`` alternating, k = 64 to 127
+     - 101.964 to 187.356
+   * - commands
+     - ``sch_cmd_valid``, ``sch_cmd_write``, ``sch_cmd_meta``,
+       ``sch_cmd_tag[0]`` to ``sch_cmd_tag[7]``, ``sch_credit``,
+       ``sch_cmd_addr[0]`` to ``sch_cmd_addr[41]``
+     - 188.076 to 230.460
+   * - lane 1
+     - as lane 0, with ``rx1_*``, ``tx1_*``, ``rx_clk1`` and ``tx_fclk1``
+     - 231.228 to 416.076, clocks at 323.964 and 324.636
+
+Timing
+------
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Requirement
+     - Requirement or behaviour
    * - read data window
      - ``rxN_valid``, ``rxN_tag`` and ``rxN_data`` valid from 350 ps before to
        350 ps after each rising edge of ``rx_clkN``
@@ -786,13 +834,32 @@ south edge. All figures are at the pins.
        matching beat of the other
    * - write data window
      - ``txN_valid``, ``txN_tag`` and ``txN_data`` valid from 380 ps before to
-       380 ps after each rising edge of ``tx_fclkN``
+       380 ps after each rising edge of ``tx_fclkN``. They are launched by the
+       rising edge of ``core_clk`` at which the write command leaves, and the
+       PHY samples them at the next rising edge of ``tx_fclkN``, half a cycle
+       later. The offset between the forwarded clock and every data pin is
+       held within 100 ps either way at SS and FF, and the lane table gives
+       the measured range.
+   * - ``tx_fclkN``
+     - ``core_clk`` inverted at the middle of the lane and driven straight to
+       its pin. It runs whenever ``core_clk`` runs, in reset and in shift as
+       well, and its high time is the low time of ``core_clk``. Its delay
+       from the ``core_clk`` pin is the write lanes' insertion in the lane
+       table.
    * - ``core_clk`` duty cycle
      - high time 48% to 52% at the block's pin, which the write window
        depends on
    * - command outputs
      - ``sch_cmd_*`` valid 400 ps before the next ``core_clk`` edge (output
-       delay 400 ps against the mean clock arrival at the port registers)
+       delay 400 ps against the mean clock arrival at the port registers).
+       ``sch_cmd_write``, ``sch_cmd_meta``, ``sch_cmd_addr`` and
+       ``sch_cmd_tag`` are not reset and carry meaning only with
+       ``sch_cmd_valid``.
+   * - write command and data
+     - A write command and its data beat leave at the same ``core_clk`` edge,
+       with the same tag on ``sch_cmd_tag``, ``tx0_tag`` and ``tx1_tag``.
+       ``txN_tag`` and ``txN_data`` are not reset and hold their last value
+       while ``txN_valid`` is low.
    * - credit input
      - ``sch_credit`` arrives at most 400 ps after the ``core_clk`` edge
        (input delay 400 ps)
@@ -804,11 +871,38 @@ south edge. All figures are at the pins.
      - commands to one sector address served in issue order, others free
    * - reset
      - the scheduler and PHY are reset with ``core_rst_n``. No read data for
-       a command issued before the reset arrives after it.
+       a command issued before the reset arrives after it, and no credit for
+       such a command is returned after it. During the reset
+       ``sch_cmd_valid`` and ``txN_valid`` are low, read beats are dropped
+       and ``tx_fclkN`` keeps running. Each lane leaves reset on its own
+       ``rx_clkN``, and no command leaves before ``l2_req_ready`` has risen,
+       which waits for both lanes. The credit count is then 16. A cfg reset
+       has no effect at the south edge.
+   * - lane FIFO overflow
+     - A beat that finds its lane's 8-beat FIFO full is lost, and
+       ``STATUS.laneN_overflow`` is set until software clears it. The lanes
+       are then out of step. The read of the lost beat never completes, later
+       pairs carry different tags on the two lanes and are dropped and
+       counted in ``TAG_MISMATCH``, and responses stop at that read, so the
+       L2 ports stay blocked. Only a core reset, with the scheduler and PHY
+       reset with it, recovers. The block has no interrupt output.
    * - round trip
      - 64 slots hold full rate for uncompressed lines while the read round
        trip at the L2 ports stays under 256 ns. The block's own share
-       (lookup, command, capture and retire) is to be measured.
+       (lookup, command, capture and retire) is to be measured. Of that
+       share, a read that hits has its first command on the pins 4
+       ``core_clk`` cycles after its acceptance (bench run workload in
+       ``make signoff`` at commit ``3e3d927``), a read
+       beat reaches the lane join 4 to 6 ``core_clk`` cycles after its
+       ``rx_clkN`` edge, and a response beat reaches the pins 4 cycles after
+       its launch from the retire loop.
+
+The lag between the lanes is absorbed by the lane FIFOs, whose 8 beats are
+sized for 3 ns in a continuous stream (specification, Read lanes and lane
+join). A longer lag can overflow the leading lane's FIFO. No bench run
+drives the lag yet, so the 3 ns rests on that sizing.
+
+.. lane lag: name the bench run that drives it and give its result here once it lands
 
 The lane table below gives, for each lane at SS and FF, the clock skew and
 insertion over the lane's flops, the forwarded clock to data offset of the
