@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/kit.tcl
+source tools/layout_hooks.tcl
 
 set_thread_count $::env(THREADS)
 read_db $::env(BUILD_DIR)/route.odb
@@ -17,11 +18,10 @@ foreach scene {slow fast shift_slow shift_fast} {
 }
 
 # Slew and capacitance first, then setup and hold, each round rerouted and extracted again. The clock trees stay.
-repair_routed_timing -rounds 4 -setup_margin 8 -hold_margin 10 -extract_args [list -ext_model_file $rules] \
-  -route_args [list -droute_end_iter 20 -verbose 0]
+repair_on_routes 8 10 $rules
 
 # the router's leftover markers
-set markers [finish_route]
+set markers [mend_routes]
 puts "eco: $markers routing markers left"
 
 extract_parasitics -for_timing -ext_model_file $rules
@@ -68,7 +68,7 @@ for {set round 0} {1} {incr round} {
   }
   global_route -end_incremental
   detailed_route -droute_end_iter 20 -verbose 0
-  finish_route
+  mend_routes
 }
 
 write_db $::env(BUILD_DIR)/final.odb

@@ -29,23 +29,6 @@ proc check_supplies {block} {
   }
 }
 
-# clock nets that reach registers, macros or gates are leaves, and may use every layer
-proc free_clock_leaves {block} {
-  set freed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ([[$iterm getInst] isBlock] || [[[$iterm getInst] getMaster] isSequential]
-          || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
-        set_net_routing -reset [get_nets [$net getName]]
-        incr freed
-        break
-      }
-    }
-  }
-  puts "clock: $freed leaf nets free to use every layer"
-}
-
 # the slow corner for setup, both for hold
 proc read_corners {} {
   define_corners slow fast
