@@ -111,7 +111,7 @@ GDS_FILES = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 GDS_ALLOW_EMPTY = fakeram7_* fakeregfile_*
 export GDS_FILES GDS_ALLOW_EMPTY
 
-.PHONY: cts route eco gds final-report targets handoff
+.PHONY: cts route eco gds final-report targets handoff cell-growth
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
@@ -152,6 +152,12 @@ $(BUILD_DIR)/targets_%.pass: $(BUILD_DIR)/final.odb scripts/check_targets.tcl $(
 	rm -f $@
 	STAGE=final CORNER=$* $(call layout,scripts/check_targets.tcl,$(BUILD_DIR)/targets_$*.log,$(THREADS))
 	touch $@
+
+# cells added from synthesis to the final layout, by kind and by the mode and corner that caused them
+cell-growth: $(BUILD_DIR)/cell_growth_final.rpt
+
+$(BUILD_DIR)/cell_growth_%.rpt: $(BUILD_DIR)/%.odb $(BUILD_DIR)/synth.v scripts/cell_growth.tcl
+	STAGE=$* $(call layout,scripts/cell_growth.tcl,$(BUILD_DIR)/cell_growth_$*.log,$(THREADS))
 
 # Hand-off views: GDS, LEF abstract, netlist, an SDC for each mode, and a Liberty model and SPEF for each corner.
 # The slow session also writes the views that do not depend on the corner.

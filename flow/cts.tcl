@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/kit.tcl
+source flow/clock_top.tcl
 
 set_thread_count $::env(THREADS)
 read_db $::env(BUILD_DIR)/stitch.odb
@@ -81,6 +82,7 @@ if {[llength $test_clocks] != 3} {
 
 # each mux stands at its functional clock's pin, so that the pin reaches it without a buffer
 set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $test_clocks {
   set mux [[lindex $entry 0] getInst]
   set pin [[[$mux findITerm B1] getNet] getBTerms]
@@ -99,9 +101,9 @@ foreach entry $test_clocks {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set_cts_config -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L
 
-# Clock gates sit at the leaves. A gate whose registers spread along the length is copied for each group of
-# nearby registers, and each copy stands in the middle of its group, so that gated registers are clocked
-# from the same depth of the tree as the others.
+# Clock gates sit at the leaves. A gate is copied for each group of nearby registers within one tap's region,
+# and each copy stands in the middle of its group, so that gated registers are clocked from the same depth of
+# the tree as the others.
 set gate_group 24
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gate_copies 0
@@ -115,14 +117,24 @@ foreach inst [$block getInsts] {
       lappend sinks [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
     }
   }
-  set groups [expr {int(ceil([llength $sinks] / double($gate_group)))}]
-  if {$groups < 2} continue
-  set sinks [lsort -real -index 0 $sinks]
-  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
-  for {set group 1} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    if {![llength $members]} continue
-    set name "[$inst getName]_leaf$group"
+  # groups within each tap's region, at most gate_group registers each
+  set by_region {}
+  foreach sink $sinks {
+    dict lappend by_region [clock_tap_of {*}[lmap value [lrange $sink 0 1] {expr {$value / double([$block getDbUnitsPerMicron])}}]] $sink
+  }
+  set groups {}
+  foreach region [lsort [dict keys $by_region]] {
+    set members [lsort -real -index 0 [dict get $by_region $region]]
+    set count [expr {int(ceil([llength $members] / double($gate_group)))}]
+    set size [expr {int(ceil([llength $members] / double($count)))}]
+    for {set group 0} {$group < $count} {incr group} {
+      lappend groups [lrange $members [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    }
+  }
+  set index 0
+  foreach members [lrange $groups 1 end] {
+    incr index
+    set name "[$inst getName]_leaf$index"
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
@@ -146,7 +158,7 @@ foreach inst [$block getInsts] {
   # the original gate moves to the middle of the group that it keeps
   set x 0
   set y 0
-  set kept [lrange $sinks 0 [expr {$size - 1}]]
+  set kept [lindex $groups 0]
   foreach member $kept {
     set x [expr {$x + [lindex $member 0]}]
     set y [expr {$y + [lindex $member 1]}]
@@ -156,8 +168,81 @@ foreach inst [$block getInsts] {
 puts "cts: $gate_copies clock gate copies at the leaves"
 detailed_placement
 
-clock_tree_synthesis -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -no_inverters \
-  -no_gate_clones
+# Each macro gets a leaf buffer of its own beside its clock pins, hung on its region's tap like a register group.
+set macro_pins {}
+foreach entry $macro_clocks {
+  lassign $entry iterm name
+  dict lappend macro_pins [list [[$iterm getInst] getName] $name] $iterm
+}
+set macro_drivers {}
+set index 0
+dict for {key iterms} $macro_pins {
+  lassign $key macro name
+  if {$name ne "core_clk"} {
+    error "$macro is clocked by $name, not by core_clk"
+  }
+  lassign [clock_pin_at [lindex $iterms 0]] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $clock_masters macro]] macro_clock_buffer_$index]
+  set leaf [odb::dbNet_create $block macro_clock_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $iterms {
+    $iterm connect $leaf
+  }
+  clock_place $buffer [expr {$x - 0.5}] $y
+  lappend macro_drivers [list $x $y [$buffer findITerm A]]
+  incr index
+}
+
+# core_clk and cfg_clk: registers are grouped under leaf buffers, gates and inverters hang on the taps
+proc clock_top_sinks {net} {
+  set registers {}
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]] || [string match CKINV* [$master getName]]} {
+      lappend drivers [clock_pin_at $iterm]
+    } elseif {[$master isSequential]} {
+      lappend registers [clock_pin_at $iterm]
+    } else {
+      error "[[$iterm getInst] getName] ([$master getName]) on [$net getName] is no register, gate or inverter"
+    }
+  }
+  list $registers $drivers
+}
+set core_net [[$block findBTerm core_clk] getNet]
+lassign [clock_top_sinks $core_net] registers drivers
+build_clock_top core_clk $core_net $registers [concat $drivers $macro_drivers]
+set cfg_mux ""
+foreach entry $test_clocks {
+  if {[string match *cfg_clock_mux* [[[lindex $entry 0] getInst] getName]]} {
+    set cfg_mux [[lindex $entry 0] getInst]
+  }
+}
+if {$cfg_mux eq ""} {
+  error "cfg_clk test clock mux not found"
+}
+set cfg_net [[$cfg_mux findITerm Y] getNet]
+lassign [clock_top_sinks $cfg_net] registers drivers
+build_clock_top cfg_clk $cfg_net $registers $drivers
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^(core|cfg)_clk_top_} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# the read lanes' trees from their muxes, built by the tree builder
+set lane_nets {}
+foreach entry $test_clocks {
+  set mux [[lindex $entry 0] getInst]
+  if {[regexp {rx_clock_mux[01]} [$mux getName]]} {
+    lappend lane_nets [[[$mux findITerm Y] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $lane_nets -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -no_inverters -no_gate_clones
 
 foreach entry $test_clocks {
   lassign $entry iterm name
@@ -185,8 +270,8 @@ foreach entry $test_clocks {
   puts "cts: [$mux getName] driven by its pin without a buffer"
 }
 
-# capture trees: a driver in the middle of the lane, fed from the mux's output ahead of the main tree, and a
-# leaf buffer in the middle of each group of up to 24 flops along the lane
+# capture trees: a driver at the lane's clock pin, fed from the mux's output ahead of the main tree, and a
+# leaf buffer in the middle of each group of up to 24 flops along the band under the lane's pins
 set root_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set capture_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach lane {0 1} {
@@ -233,101 +318,43 @@ foreach lane {0 1} {
     set centre_x [expr {$centre_x + $x}]
     set centre_y [expr {$centre_y + $y}]
   }
-  $root setLocation [expr {$centre_x / $groups}] [expr {$centre_y / $groups}]
-  $root setPlacementStatus PLACED
+  # the root stands at the lane's clock pin, beside the mux, just above the band of capture flops
+  set pin_box [[$block findBTerm rx_clk$lane] getBBox]
+  clock_place $root [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$core yMin] / double($dbu) + 2.0}]
   puts "cts: lane $lane capture tree, $groups leaves"
 }
 
-# register leaves below a net, through the tree's buffers
-proc leaf_nets {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set flops 0
-    set buffers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[regexp {^BUFx} $name]} {
-        incr buffers
-        foreach pin [$inst getITerms] {
-          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-            lappend pending [$pin getNet]
-          }
-        }
-      } elseif {[regexp {^(SDF|DFF)} $name]} {
-        incr flops
-      }
-    }
-    if {$flops && !$buffers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc driver_location {net} {
+# Wider and farther apart than the layer's own, the clock's upper nets run with half the resistance and
+# little coupling. The leaf nets keep the default rule, because their pins crowd M1 to M3.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+    if {[$iterm isInputSignal] && ([[$iterm getInst] isBlock] || [[[$iterm getInst] getMaster] isSequential])} {
+      set leaf 1
+      break
     }
   }
-  return ""
-}
-
-# Each macro gets a leaf buffer of its own beside its clock pins, driven from the net that feeds the nearest
-# register leaf, so that it is clocked with the registers rather than a leaf and a long wire later.
-set macro_pins {}
-foreach entry $macro_clocks {
-  lassign $entry iterm name
-  dict lappend macro_pins [list [[$iterm getInst] getName] $name] $iterm
-}
-set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set macro_buffers {}
-set index 0
-dict for {key iterms} $macro_pins {
-  lassign $key macro name
-  set net [$block findNet $name]
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  set best ""
-  set distance ""
-  foreach leaf [leaf_nets $net] {
-    set location [driver_location $leaf]
-    set span [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance eq "" || $span < $distance} {
-      set distance $span
-      set best $leaf
-    }
+  if {!$leaf && [llength [$net getITerms]] > 1} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
   }
-  if {$best eq ""} {
-    set source $net
-  } else {
-    set source [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  }
-  set buffer [odb::dbInst_create $block $leaf_master macro_clock_buffer_$index]
-  set leaf [odb::dbNet_create $block macro_clock_$index]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $leaf
-  foreach iterm $iterms {
-    $iterm connect $leaf
-  }
-  $buffer setLocation [expr {$x - [$leaf_master getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
-  lappend macro_buffers [list $buffer [lindex $iterms 0]]
-  incr index
 }
-detailed_placement
+puts "cts: $trunks clock nets on the wide rule"
+# The trunk from the pin and the branches along the bands are the longest nets of the tree: three times as wide.
+create_ndr -name clock_spine -width *3 -spacing *3
+foreach net [$block getNets] {
+  if {[regexp {^(core|cfg)_clk_top_(root|centre_[a-z]+|(top|bottom)_1_[0-9]+)_clock$} [$net getName]]} {
+    assign_ndr -ndr clock_spine -net [$net getName]
+  }
+}
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
 read_modes
 estimate_parasitics -placement
 
-# A macro's leaf buffer that still clocks it late against the registers' mean moves up the tree a level at a
-# time, because a late macro costs hold buffers on every input and setup on its read path.
 proc arrival {pin {clock core_clk}} {
   with_output_to_variable text {report_arrival -scene slow $pin}
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -335,21 +362,31 @@ proc arrival {pin {clock core_clk}} {
   }
   expr {($early + $late) / 2}
 }
-set register_mean [mean_clock_arrival core_clk slow]
-foreach entry $macro_buffers {
-  lassign $entry buffer iterm
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  for {set level 0} {$level < 3} {incr level} {
-    set late [expr {[arrival $pin] - $register_mean}]
-    set input [$buffer findITerm A]
-    set driver [[[$input getNet] getFirstOutput] getInst]
-    if {$late < 20 || ![regexp {^BUFx} [[$driver getMaster] getName]]} break
-    $input connect [[$driver findITerm A] getNet]
-    estimate_parasitics -placement
+# Mean rising arrival over the registers that a clock reaches in func at the slow corner. The test clock muxes
+# let core_clk reach the lanes' and cfg_clk's registers too, since shift is loaded alongside: for core_clk those
+# are left out.
+proc register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    with_output_to_variable text {report_arrival -scene slow $pin}
+    set others 0
+    foreach other {cfg_clk rx_clk0 rx_clk1} {
+      if {$other ne $clock && [string first "($other ^)" $text] >= 0} {
+        set others 1
+      }
+    }
+    if {$others || ![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} continue
+    set sum [expr {$sum + ($early + $late) / 2}]
+    incr count
   }
-  set late [expr {[arrival $pin] - $register_mean}]
-  puts [format "cts: [$buffer getName] %d levels up, %.1f ps after the registers' mean" $level $late]
+  if {!$count} {
+    error "no register arrivals of $clock"
+  }
+  expr {$sum / $count}
 }
+set register_mean [register_mean core_clk]
+puts [format "cts: core_clk registers' mean arrival %.1f ps" $register_mean]
 
 # In shift the read lanes' trees take core_clk through their test clock muxes. Each mux's core_clk input is
 # tapped from a buffer of core_clk's tree near the mux, at the level whose arrival puts the lane's registers near
@@ -358,7 +395,7 @@ foreach entry $macro_buffers {
 set dbu [$block getDbUnitsPerMicron]
 set tree_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_*core_clk* [$inst getName]]} {
+  if {[string match core_clk_top_* [$inst getName]]} {
     lappend tree_buffers $inst
   }
 }
@@ -368,7 +405,7 @@ foreach entry $test_clocks {
   if {![regexp {rx_clock_mux([01])} [$mux getName] -> lane]} continue
   set output [arrival [get_pins [$mux getName]/Y] rx_clk$lane]
   set mux_delay [expr {$output - [arrival [get_pins [$mux getName]/B1] rx_clk$lane]}]
-  set target [expr {$register_mean - ([mean_clock_arrival rx_clk$lane slow] - $output) - $mux_delay}]
+  set target [expr {$register_mean - ([register_mean rx_clk$lane] - $output) - $mux_delay}]
   lassign [$mux getLocation] mux_x mux_y
   set best ""
   set best_gap ""
@@ -393,13 +430,10 @@ foreach entry $test_clocks {
 }
 estimate_parasitics -placement
 
-# cfg_clk's tree is small, so delay cells after its test clock mux pad it to core_clk's insertion. Paths
-# between the two domains are then timed with about the skew of one tree.
-proc mean_latency {clock} {
-  with_output_to_variable text {report_clock_latency -clock $clock -corner slow}
-  regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $text -> early late
-  expr {($early + $late) / 2}
-}
+# cfg_clk's buffers beside core_clk's drive far less, so its registers are clocked early: 36 ps before
+# core_clk's mean at SS on the extracted layout without padding (runs/clocks-designed.rst). Delay cells after its
+# test clock mux make that up. Their number is a setting, because the estimate during this stage reads the two
+# means tens of picoseconds apart from the extracted figures, in either direction.
 set cfg_mux ""
 foreach entry $test_clocks {
   set inst [[lindex $entry 0] getInst]
@@ -407,18 +441,14 @@ foreach entry $test_clocks {
     set cfg_mux $inst
   }
 }
-if {$cfg_mux eq ""} {
-  error "cfg_clk test clock mux not found"
-}
-for {set step 0} {$step < 40} {incr step} {
-  set gap [expr {[mean_latency core_clk] - [mean_latency cfg_clk]}]
-  puts [format "cts: cfg_clk padding step %d, %.1f ps behind core_clk" $step $gap]
-  if {$gap < 15} break
+for {set step 0} {$step < $cfg_clock_padding} {incr step} {
   set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[[$cfg_mux findITerm Y] getNet] getName]] \
     -buffer_name cfg_clock_delay -net_name cfg_clock_delay]
   set_dont_touch $delay
-  estimate_parasitics -placement
 }
+estimate_parasitics -placement
+puts [format "cts: %d delay cells after the cfg_clk mux; estimated means: core_clk %.1f ps, cfg_clk %.1f ps" \
+  $cfg_clock_padding $register_mean [register_mean cfg_clk]]
 
 # the muxes are clock cells, kept out of repair's Vt swaps
 foreach entry $test_clocks {
@@ -449,25 +479,6 @@ foreach lane {0 1} {
   }
 }
 
-# Wider and farther apart than the layer's own, the clock's upper nets run with half the resistance and
-# little coupling. The leaf nets keep the default rule, because their pins crowd M1 to M3.
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ([[$iterm getInst] isBlock] || [[[$iterm getInst] getMaster] isSequential])} {
-      set leaf 1
-      break
-    }
-  }
-  if {!$leaf && [llength [$net getITerms]] > 1} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunks
-  }
-}
-puts "cts: $trunks clock nets on the wide rule"
 
 puts "cts: tree built"
 foreach corner {slow fast} {
@@ -478,9 +489,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 40 -format end
 
-# timing repair, then hold at both corners
+# Timing repair, then hold at both corners. Setup keeps 10 ps in hand for routing; hold is repaired to its limit
+# only, since the global routes and the extracted wires each get a repair of their own with the margin they need.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0
 
 detailed_placement
 check_placement -verbose

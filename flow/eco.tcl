@@ -18,6 +18,8 @@ foreach scene {slow fast shift_slow shift_fast} {
 }
 
 # Slew and capacitance first, then setup and hold, each round rerouted and extracted again. The clock trees stay.
+# Hold keeps 10 ps in hand, because the sign-off's own extraction read the worst hold about 6 ps lower than this
+# stage did (4.9 against 10.6 ps at FF, runs/signoff-second.rst).
 repair_on_routes 8 10 $rules
 
 # the router's leftover markers

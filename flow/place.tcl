@@ -49,6 +49,30 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Each read lane's capture flops and their port buffers stand likewise in the first rows above their own
+# pins, so that the lane's capture tree runs along one band from the clock pin in its middle.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^rx[01]_(valid|tag|data)} [$bterm getName]]} continue
+  set x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+  set net [$bterm getNet]
+  for {set level 0} {$level < 4} {incr level} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set load [[lindex $loads 0] getInst]
+    if {[$load isFixed]} break
+    $load setLocation [expr {$x - [[$load getMaster] getWidth] / 2}] [expr {$bottom + $level * $row_height}]
+    if {[[$load getMaster] isSequential]} break
+    set output [$load findITerm Y]
+    if {$output eq "NULL"} break
+    set net [$output getNet]
+  }
+}
+
 detailed_placement
 check_placement -verbose
 

@@ -22,9 +22,9 @@ puts [format "route: global, setup wns %.1f tns %.1f hold wns %.1f" \
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-# Hold is repaired 15 ps past its limit, because the extracted wires read it about 10 ps worse than the
+# Hold is repaired 10 ps past its limit, because the extracted wires read it about 10 ps worse than the
 # global routes do.
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 
 # The forwarded clocks are trimmed again on the global routes, whose delays lie nearer the final ones than the
 # placement's. Each delay cell moves the forwarded edge about 25 ps later, and one goes in while the window's
