@@ -360,8 +360,10 @@ waiting for a later request to be accepted or for any response.
 
 ``l2_req_ready`` is low while the core logic is in reset, until both lanes
 have left reset and the tag sweep is done, and while the skid buffer or the
-ROB is full. Prefetches take ROB slots as well. ``l2_wdat_ready`` is low in reset and while the write buffer has
-no free sector (it holds 128).
+ROB is full. Prefetches take ROB slots as well, for a few cycles each, and a
+slot whose tag an outstanding prefetch fill carries is passed over until the
+fill has returned. ``l2_wdat_ready`` is low in reset and while the write
+buffer has no free sector (it holds 128).
 
 A write of size s writes sectors 0 to s of the line and sets the line's
 stored size to s. Sectors above s are left as they were and are no longer
@@ -426,8 +428,13 @@ more credits than it has received commands. The count can be read in the
 
 A read of stored size s issues s + 1 read commands for sectors 0 to s. A write
 of size s issues s + 1 write commands. A writeback always leaves before the
-fill that evicts its entry. The entry is ``addr[39:7]`` of the line index, and
-``meta_base`` is the 42-bit base in ``META_BASE_HI`` and ``META_BASE_LO``.
+fill that evicts its entry. While ``CTRL.prefetch_en`` is set, the request
+that first uses an entry E also starts fills of entries E + 1 and E + 2,
+unless they are present, already asked for or cannot be taken (see
+`Meeting requests`_). Such a fill carries the tag of its prefetch's slot,
+and no data read of that slot is issued until the fill has returned. The
+entry is ``addr[39:7]`` of the line index, and ``meta_base`` is the 42-bit
+base in ``META_BASE_HI`` and ``META_BASE_LO``.
 
 Commands to one sector address leave in the order their requests were
 accepted, and the scheduler must keep that order. Commands to different
@@ -449,7 +456,7 @@ FIFO holds 8 beats and has no ready. A beat that finds its FIFO full is lost
 and sets the lane's sticky overflow flag (``STATUS``). Beats answer commands,
 of which at most one leaves per ``core_clk`` cycle, and the join pops a pair
 in every cycle that both FIFOs hold one. The two lanes must run at the same
-frequency, and a lane's beat must arrive at most 3 ns after the matching beat
+frequency, and a lane's beat must arrive at most 2 ns after the matching beat
 of the other lane. An overflow therefore means that the lanes drifted apart
 or that the PHY sent beats that were not requested.
 
@@ -500,7 +507,7 @@ read 0.
      - ``CTRL``
      - RW
      - 0x00000001
-     - [0] ``prefetch_en``, next-entry prefetch enable
+     - [0] ``prefetch_en``, prefetch of the next two entries
    * - 0x008
      - ``META_BASE_LO``
      - RW
@@ -555,7 +562,8 @@ read 0.
      - ``PREFETCHES``
      - RO
      - 0
-     - prefetches that issued a fill
+     - prefetches whose fill was issued, one for each metadata fill that a
+       prefetch started (dropped prefetches are not counted)
    * - 0x03C
      - ``TAG_MISMATCH``
      - RO
@@ -708,11 +716,12 @@ resource, the outcome seen at the ports, or states that the order is free.
        ``FILLS`` and ``PREFETCHES`` counters and the latency show which.
    * - Prefetch against a busy cache
      - A prefetch is dropped, with no fill and no beat, when its entry is
-       present or has a parked request, when the miss queue is full, when the
-       victim register holds a dirty word, when its set has a miss waiting
-       for a way or when no way of its set can be taken. A second prefetch
-       asked for while one still waits for its slot is not made. Only the
-       ``PREFETCHES`` and ``FILLS`` counters and the latency change.
+       present or has a parked request, when the miss queue is full, when its
+       set has a miss waiting for a way or when no way of its set can be
+       taken. A pair of prefetches asked for while an earlier one still waits
+       for its slot is not made, and an entry that the last asking request
+       already asked for is not asked for again. Only the ``PREFETCHES`` and
+       ``FILLS`` counters and the latency change.
    * - Write data against its request
      - The order is free. A write's commands leave once its request has been
        looked up and all its beats are in the write buffer.
@@ -729,7 +738,8 @@ resource, the outcome seen at the ports, or states that the order is free.
      - Both count. The count stays between 0 and 16.
    * - Back-pressure on the response port
      - The beat is held. Requests are accepted until the ROB's 64 slots are
-       taken, and read data keep arriving into their slots. Nothing is lost.
+       taken, prefetches and passed slots included, and read data keep
+       arriving into their slots. Nothing is lost.
    * - Lane tag mismatch
      - The pair is dropped and counted in ``TAG_MISMATCH``. The block does not
        realign the lanes, so after a lost beat the later pairs keep
@@ -830,7 +840,7 @@ Timing
        on its own clock.
    * - lane alignment
      - both lanes deliver the same sequence of sector tags at the same
-       frequency, and each beat of one lane arrives at most 3 ns after the
+       frequency, and each beat of one lane arrives at most 2 ns after the
        matching beat of the other
    * - write data window
      - ``txN_valid``, ``txN_tag`` and ``txN_data`` valid from 380 ps before to
@@ -895,14 +905,21 @@ Timing
        ``make signoff`` at commit ``3e3d927``), a read
        beat reaches the lane join 4 to 6 ``core_clk`` cycles after its
        ``rx_clkN`` edge, and a response beat reaches the pins 4 cycles after
-       its launch from the retire loop.
+       its launch from the retire loop. A sequential stream of one-sector
+       writes keeps its rate of 0.948 sectors per cycle while the metadata
+       fill round trip, from the fill command to its beat at the read lane
+       pins, stays under about 250 ns (see the specification, Throughput and
+       reorder depth).
 
-The lag between the lanes is absorbed by the lane FIFOs, whose 8 beats are
-sized for 3 ns in a continuous stream (specification, Read lanes and lane
-join). A longer lag can overflow the leading lane's FIFO. No bench run
-drives the lag yet, so the 3 ns rests on that sizing.
-
-.. lane lag: name the bench run that drives it and give its result here once it lands
+The lanes may lag each other by up to 2 ns; the lane FIFOs absorb that lag in
+a continuous stream (specification, Read lanes and lane join). The bench run
+``lane_errors`` drives full-rate reads with either lane 2 ns behind, with the
+lanes' captures 0.40, 0.75 and 1.00 ns after ``core_clk``, and every read
+returns (reads at 1.000 sectors per cycle). Past the lag the leading lane's
+FIFO overflows: at 3 ns with the rx edges on ``core_clk`` edges, and at 5 and
+10 ns, the run sees the leading lane's overflow flag in ``STATUS``, pairs that
+mismatch in ``TAG_MISMATCH`` and reads that never complete until a core reset,
+after which traffic runs again.
 
 The lane table below gives, for each lane at SS and FF, the clock skew and
 insertion over the lane's flops, the forwarded clock to data offset of the

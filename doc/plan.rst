@@ -31,12 +31,13 @@ Units
      - ``mcfe_req_port``
      - Port register and 2-entry skid on the L2 request port. Gives each
        request and prefetch the next ROB slot and passes it to the
-       metadata cache as a lookup.
+       metadata cache as a lookup. Passes over a slot whose tag a prefetch
+       fill still holds.
      - flops
    * - Metadata cache
      - ``mcfe_meta*``
-     - Lookup, miss queue, fills, victim writeback, merge buffer, next-entry
-       prefetch and the tag sweep after reset.
+     - Lookup, miss queue, fills, victim writeback, merge buffer, prefetch
+       of the next two entries and the tag sweep after reset.
      - 4 x fakeram7_64x28 (tags), 4 x fakeram7_64x256 (sizes), flops
    * - Burst trimmer
      - ``mcfe_trim``
@@ -144,9 +145,9 @@ Storage
 
 The cache is 4-way set associative with 64 sets. Each way has one tag macro
 (fakeram7_64x28) and one size macro (fakeram7_64x256). Dirty bits (256),
-pseudo-LRU state (64 sets), the pending marks (one per way and set), the
-8-entry miss queue, the victim register, the four-entry merge buffer and a
-4-deep queue of work items for the trimmer are flops. The
+pseudo-LRU state (64 sets), the pending and prefetch marks (one each per way
+and set), the 8-entry miss queue, the victim register, the four-entry merge
+buffer and a 4-deep queue of work items for the trimmer are flops. The
 macros are single-port, so installs, lookups, merged updates and victim reads
 share each macro's port. The macros hold no reset state. After each core
 reset the 64 tag words of all four ways are written invalid (the sweep, 64
@@ -199,7 +200,13 @@ deadlock. The RTL and the testbench follow them, and the models check them
    tag ``{slot, sector}``. A fill carries the tag ``{slot, 0}`` of the
    request or prefetch that started it, and needs no tag of its own. A slot
    never has a fill and a data read outstanding at the same time, which
-   keeps the tag unambiguous. The 8-bit tag limits the ROB to 64 slots.
+   keeps the tag unambiguous. A request keeps its slot until after its own
+   fill is installed. A prefetch gives its slot back at its lookup
+   (rule 10) but holds the slot's tag from the lookup that parks it until
+   its fill is installed. The request port passes over a held slot. The
+   passed slot is entered in the ROB as complete, with no beat, and the
+   lookup of that cycle takes the slot after it, so a pass costs no lookup
+   cycle. The 8-bit tag limits the ROB to 64 slots.
 
 2. Replays have priority over new lookups, and new lookups run in
    acceptance order. A new lookup parks in the 8-entry miss queue when it
@@ -210,7 +217,11 @@ deadlock. The RTL and the testbench follow them, and the models check them
    the head can start a replay every second cycle. The head replays once its
    entry has been installed, once the requests it parked behind have left the
    queue, or, for a miss waiting for a victim, once a way of its set has no
-   fill pending. A full miss queue stalls new lookups.
+   fill pending. A full miss queue stalls new lookups. A new lookup also
+   waits in the cycle after a replay start when the request behind the head
+   can replay next. Otherwise each new request to an entry that is
+   draining parks behind the replays, and a stream that has parked stays in
+   the queue for as long as its requests keep coming.
 
 3. The first miss on an entry chooses its victim way in the compare stage
    and keeps it in its miss queue entry. The way is marked pending from then
@@ -255,15 +266,25 @@ deadlock. The RTL and the testbench follow them, and the models check them
    reads of a buffered entry take the buffer's word. A modified word is
    written back to its way's size macro in a cycle when that macro is free.
 
-8. The first lookup of a read or write (not a replay) at line offset 64 or
-   more asks for a prefetch of the next entry, while ``CTRL.prefetch_en`` is
-   set, unless that entry was the last one asked for. A request for a
-   prefetch that comes while an earlier one still waits for its slot is
-   lost. The prefetch takes the next ROB slot ahead of the next L2 request
-   and does its own lookup of the first line of the entry. It is dropped,
-   and its slot completes with no beat, when its entry is present or parked,
-   when the miss queue is full, when the victim register is busy, when its
-   set has a miss waiting for a victim or when no way is eligible.
+8. Prefetches run two entries ahead of a stream. While ``CTRL.prefetch_en``
+   is set, the first lookup of a read or write (not a replay) that is the
+   first use of its entry E asks for prefetches of entries E + 1 and E + 2.
+   A lookup is the first use of E when E is absent and no request waits on
+   it, when E was installed by a prefetch and no read or write has found it
+   since, or when only prefetches wait on E. A prefetch mark on each way is
+   set when a prefetch's fill is installed and cleared when a read or write
+   finds the entry, its replay included. An entry that the last asking
+   lookup already asked for is not asked for again. The two prefetches are
+   asked for together, E + 1 first, and a pair that comes while an earlier
+   prefetch still waits for its slot is lost. Each prefetch takes the next
+   ROB slot ahead of the next L2 request and does its own lookup of the
+   first line of its entry. It is dropped when its entry is present or
+   parked, when the miss queue is full, when its set has a miss waiting for
+   a victim or when no way is eligible. Otherwise it parks with its victim
+   way like a miss, and its fill waits for the victim register as any fill
+   does. A busy victim register does not drop a prefetch, because a
+   stream's own fill usually holds the register at that moment, so the
+   stream would lose its lead at every dirty eviction.
 
 9. After a hit or a replay, requests enter the trimmer in that order. A read
    issues size + 1 read commands. A write issues size + 1 write commands once
@@ -275,11 +296,15 @@ deadlock. The RTL and the testbench follow them, and the models check them
    and the scheduler keeps the order of commands to one sector address.
 
 10. The ROB retires in slot order. A read completes once all its sectors have
-    arrived, a write once its size is merged, and a prefetch once its fill
-    is installed or it is dropped, the last two with no beat. Slots are freed
-    to the request port in slot order. A read's slot is freed only when its
-    last beat has left the ROB macros, and a write's slot as soon as it is
-    merged and every older slot has been freed.
+    arrived, a write once its size is merged, a prefetch at its first lookup,
+    whether it was dropped or parked for its fill, and a passed slot when it
+    is entered. Only reads give beats. Slots are freed to the request port
+    in slot order. A read's slot is freed only when its last beat has left
+    the ROB macros, and a write's slot as soon as it is merged and every
+    older slot has been freed. The replay of a prefetch after its install
+    does not touch the ROB, because its slot may belong to a new request by
+    then. A prefetch therefore never holds back the slot order for a fill
+    round trip.
 
 Each tag and size macro has one port, and the accesses of one cycle are
 granted in this order of priority:
@@ -348,8 +373,10 @@ realigned, so after a lost beat the later pairs keep mismatching until a core
 reset. A beat that finds its FIFO full is lost and sets the lane's sticky
 overflow flag. The read it belonged to never completes, and a core reset is
 the only recovery. To keep the pairs aligned, the two lanes must run at the same
-frequency and stay within 3 ns of each other. The FIFO depth is sized for
-that lag in a continuous stream.
+frequency and stay within 2 ns of each other. The 8-beat FIFO holds that lag
+in a continuous stream with a cycle to spare for each pointer synchronizer;
+at 3 ns a stream whose rx edges fall on ``core_clk`` edges loses a beat (bench
+run ``lane_errors``).
 
 Reorder buffer
 ==============
@@ -382,13 +409,54 @@ of R cycles. Compressed one-sector reads are therefore limited to 64 slots per
 round trip (0.32 sectors per cycle at 200 ns), and the block does not promise
 full rate for them.
 
-A prefetch starts at line offset 64, which gives a sequential stream 64 lines
-of lead before it reaches the next entry. For uncompressed lines this is 256
-cycles, which covers a fill round trip up to 256 ns. For one-sector lines it is
-64 cycles. A one-sector sequential write stream whose fill round trip F
-exceeds 64 cycles is expected to run at about 128 / (64 + F) sectors per cycle
-(0.48 at 200 cycles), because eight requests park and the lookup then stalls
-until the fill is installed.
+A stream asks for the prefetch of entry E + 2 when it first uses entry E
+(rule 8), so the prefetch has two entries of lead. For uncompressed lines an
+entry lasts 512 cycles, which covers any fill round trip. A sequential
+one-sector write stream is bounded by the lookup stage, which starts at most
+one lookup per cycle. For each entry of L = 128 lines it spends these cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Lookup stage cycles per entry
+     - Cycles
+   * - one lookup per line (L)
+     - 128
+   * - the prefetch's own lookup (p)
+     - 1
+   * - the fill of that prefetch (f). New lookups stop while the compare
+       stage empties, and the writeback and fill items then take the input
+       of the work-item queue (rule 5). The victim is a dirty entry of the
+       stream (2 cycles with a clean victim).
+     - 3
+   * - the entry's first write loads a merge buffer entry (m). The next write
+       to the entry waits from the allocation to the merge (rule 7).
+     - 3
+   * - passed slots (rule 1)
+     - 0
+   * - total, L + p + f + m
+     - 135
+
+A sequential one-sector write stream therefore runs at r = L / (L + p + f + m)
+= 128 / 135 = 0.948 sectors per cycle. The other resources leave more room.
+The command port carries L + 2 = 130 commands per entry (the writes, the fill
+and the writeback), and each writeback beat takes its own cycle on the write
+lanes with its command. A slot whose tag a prefetch holds comes round about
+every 64 lookups and is passed, up to three times at a fill round trip of
+200 cycles, so the ROB retires at most L + 1 + 3 = 132 slots per entry, one per
+cycle. A write holds its slot for a few cycles, the miss queue holds one or
+two prefetches and the victim register frees a few cycles after each fill.
+
+The rate holds while each prefetch's fill is installed before the stream
+reaches its entry. The prefetch of E + 2 is asked for 2 (L + p + f + m) =
+270 cycles before the stream reaches E + 2. Its lookup, fill issue, command,
+read capture and install take about 20 of them, so the fill round trip, from
+the fill command to its beat at the read lane pins, may be up to about
+250 cycles. At 200 cycles the stream runs at 0.948. A longer round trip lets
+the stream catch up with its prefetches. Its requests then park behind the
+prefetch of the following entry in the miss queue, which replays only after
+its own fill, and the block does not promise a rate for that case.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +475,7 @@ until the fill is installed.
      - at most 5
      - to be measured by the bench run workload
    * - ``compressed_write_sectors_per_cycle`` (sequential, one sector)
-     - stated when measured
+     - 0.948 (derived above)
      - to be measured by the bench run scatter
    * - ``interleaved_write_sectors_per_cycle`` (two entries)
      - stated when measured
@@ -938,6 +1006,13 @@ the pseudo-LRU order (any eligible way may be taken), the prefetch trigger
 data and retirement after the trimmer takes a read's item, and lookups with
 no free slot. It explores about 1.1 million states.
 
+Neither model has the slot rules of a prefetch in rules 1 and 10. The message
+model completes a prefetch at its replay and passes no slot, and the pipeline
+model leaves retirement out. The pipeline model still drops a prefetch while
+the victim register is busy, which rule 8 does not. The wait of new lookups
+between two replays (rule 2) only removes orders that the pipeline model
+allows, since its environment may offer no lookup in any cycle.
+
 The models found these counterexamples while the rules were written. Each
 became a rule, and each is covered by a bench run except where a gap is
 noted.
@@ -958,7 +1033,10 @@ noted.
      - 3
      - ``directed`` (M1 sequence, scaled to four ways: a prefetch and three
        misses hold every way of one set, a fifth entry finds no way, and
-       reads of two held entries park behind it)
+       reads of two held entries park behind it). Gap: under rule 8 the
+       sequence's first read, a miss, asks for the prefetch of entry 0 before
+       the slow fills are set, so the prefetch no longer holds a way when the
+       fifth entry looks up, and the run's count of one prefetch fails.
    * - A miss with no eligible way that retries only after installs waits
        forever once the last install has passed (second-review case S1).
      - both
@@ -1014,7 +1092,9 @@ specification and has these runs:
      - random reads and writes of one to four sectors in a few hot entries,
        seed 2 with a long fill latency
    * - scatter
-     - interleaved, scattered and sequential one-sector writes
+     - interleaved, scattered and sequential one-sector writes, the
+       sequential ones with each fill's size word on the read lanes 200 ns
+       after its command
    * - evict
      - dirty evictions and 1 MB-strided streams (six or more entries per set)
    * - directed
@@ -1026,15 +1106,24 @@ specification and has these runs:
        evictions and full-rate read returns
    * - core_reset
      - core reset alone in mid-traffic with the rx clocks paused and
-       restarted, a reset in a write burst, a request in the first ready cycle
+       restarted, a reset in a write burst, a request in the first ready
+       cycle. Lane release with both rx clocks stopped through the reset and
+       started at eight phases of each lane, and with the reset released
+       within 5 ps of an rx edge, the port and ``STATUS`` watched throughout.
+       An access waiting at every port through a reset in mid-traffic and
+       taken in its first cycle, and register accesses at the assertion.
    * - cfg_reset
-     - cfg reset alone with AXI accesses in flight, an AXI access in the first
-       cycle after release
+     - cfg reset alone with AXI accesses in flight, an AXI read or write in
+       the first cycle after release
    * - rx_phase
      - rx clocks at other phases and slightly longer periods
    * - lane_errors
      - tag mismatch, unknown tags, FIFO overflow on each lane, each overflow
-       followed by a core reset
+       followed by a core reset. Each lane 2 ns behind the other in full-rate
+       read streams, with the captures on and off ``core_clk`` edges, and
+       past the lag 3 ns (captures on ``core_clk`` edges), 5 ns and 10 ns
+       behind, each ending in the leading lane's overflow flag or with every
+       read returned.
    * - registers
      - registers, counters, byte strobes, unmapped addresses, W1C
 
@@ -1076,11 +1165,19 @@ The plan left these points open, and this specification settles them.
      - Assertion passes through two timed flops of each domain before it
        reaches synchronously reset flops.
    * - Compressed streams
-     - One-sector reads are limited to 64 slots per round trip. The prefetch
-       stays at line offset 64. If the rate measured by the bench run scatter
-       (``compressed_write_sectors_per_cycle``) falls short of full rate, the
-       prefetch moves to an entry's first lookup and runs two entries ahead
-       (256 cycles of lead), as an architecture change with its own review.
+     - One-sector reads are limited to 64 slots per round trip. With the
+       prefetch at line offset 64, sequential one-sector writes ran at 0.313
+       sectors per cycle in the bench run scatter (commit ``f358b9e``),
+       because a prefetch held its ROB slot until its install and stopped
+       the slot supply for a fill round trip, and because a parked stream
+       never drained. This changes the
+       metadata cache's ordering. A prefetch is asked for at an entry's first
+       use and runs two entries ahead (rule 8), it gives back its ROB slot at
+       its lookup and holds only the slot's tag until its install (rules 1
+       and 10), and new lookups wait between two replays (rule 2). A
+       sequential one-sector write stream then runs at 0.948 sectors per
+       cycle while the fill round trip stays under about 250 cycles (see
+       `Throughput and reorder depth`_).
    * - Base of the metadata region
      - A new ``META_BASE`` applies to commands issued after its write
        completes. Software changes it only while the block is idle.

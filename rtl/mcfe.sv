@@ -91,6 +91,7 @@ module mcfe (
   logic         pf_valid;
   logic         pf_ready;
   logic [32:0]  pf_entry;
+  logic [63:0]  slot_held;
   logic         lk_valid;
   logic         lk_ready;
   logic [1:0]   lk_kind;
@@ -101,6 +102,8 @@ module mcfe (
   logic [5:0]   alloc_slot;
   logic [1:0]   alloc_kind;
   logic [7:0]   alloc_id;
+  logic         pass_valid;
+  logic [5:0]   pass_slot;
   logic         retire;
 
   // work items and commands
@@ -213,6 +216,7 @@ module mcfe (
     .pf_valid     (pf_valid),
     .pf_ready     (pf_ready),
     .pf_entry     (pf_entry),
+    .slot_held    (slot_held),
     .lk_valid     (lk_valid),
     .lk_ready     (lk_ready),
     .lk_kind      (lk_kind),
@@ -223,6 +227,8 @@ module mcfe (
     .alloc_slot   (alloc_slot),
     .alloc_kind   (alloc_kind),
     .alloc_id     (alloc_id),
+    .pass_valid   (pass_valid),
+    .pass_slot    (pass_slot),
     .retire       (retire),
     .ev_read      (ev_read),
     .ev_write     (ev_write)
@@ -253,6 +259,7 @@ module mcfe (
     .inst_slot    (inst_slot),
     .inst_data    (inst_data),
     .fill_pending (fill_pending),
+    .slot_held    (slot_held),
     .rd_valid     (rd_valid),
     .rd_slot      (rd_slot),
     .rd_size      (rd_size),
@@ -403,6 +410,8 @@ module mcfe (
     .alloc_slot   (alloc_slot),
     .alloc_kind   (alloc_kind),
     .alloc_id     (alloc_id),
+    .pass_valid   (pass_valid),
+    .pass_slot    (pass_slot),
     .retire       (retire),
     .rd_valid     (rd_valid),
     .rd_slot      (rd_slot),

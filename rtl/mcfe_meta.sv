@@ -28,6 +28,7 @@ module mcfe_meta (
   input  logic [5:0]   inst_slot,
   input  logic [255:0] inst_data,
   output logic [63:0]  fill_pending,
+  output logic [63:0]  slot_held,
 
   output logic         rd_valid,
   output logic [5:0]   rd_slot,
@@ -93,6 +94,7 @@ module mcfe_meta (
   // state flops
   logic [WAYS-1:0]        pending [SETS];
   logic [WAYS-1:0]        dirty [SETS];
+  logic [WAYS-1:0]        prefetched [SETS];
   logic [2:0]             plru [SETS];
 
   queue_entry_t           queue [QUEUE_DEPTH];
@@ -125,6 +127,7 @@ module mcfe_meta (
   logic [6:0]             compare_way_offset [WAYS];
 
   logic                   install_valid;
+  logic                   install_prefetch;
   logic [2:0]             install_index;
   logic [1:0]             install_way;
   logic [5:0]             install_set;
@@ -149,8 +152,11 @@ module mcfe_meta (
   item_t                  items [ITEM_DEPTH];
   logic [2:0]             item_count;
 
-  logic                   prefetch_last_valid;
-  logic [32:0]            prefetch_last;
+  logic                   pf_more;
+  logic                   prefetch_from_valid;
+  logic [32:0]            prefetch_from;
+  logic [32:0]            prefetch_from_next;
+  logic [32:0]            prefetch_from_previous;
 
   // macro ports
   logic [WAYS-1:0]        tag_enable;
@@ -221,6 +227,7 @@ module mcfe_meta (
 
   always_ff @(posedge clk) begin
     install_index <= owner_index;
+    install_prefetch <= queue[owner_index].kind == KIND_PREFETCH;
     install_way <= queue[owner_index].way;
     install_set <= queue[owner_index].addr[12:7];
   end
@@ -508,6 +515,7 @@ module mcfe_meta (
   logic queue_room;
   logic start;
   logic start_new;
+  logic replay_next;
   logic start_read;
 
   assign queue_room = {1'b0, queue_count} + {4'd0, compare_valid & !compare_replay} < 5'd8;
@@ -526,8 +534,19 @@ module mcfe_meta (
   end
 
   assign start_replay = start_allowed & replay_wanted;
-  assign start_new = start_allowed & !replay_wanted & (hold_valid | accept);
+  assign start_new = start_allowed & !replay_wanted & !replay_next & (hold_valid | accept);
   assign hold_next = (hold_valid | accept) & !start_new;
+
+  // A new lookup also waits in the cycle between two replays. Otherwise each new request to a draining
+  // entry parks behind the replays, and a stream that has parked never leaves the queue. The head only
+  // moves when its replay is in compare, so the request behind it is judged when the replay starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_next <= 1'b0;
+    end else begin
+      replay_next <= start_replay & queue_count > 4'd1 & (second_ready | second_installing);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -647,6 +666,7 @@ module mcfe_meta (
   logic [1:0]             victim_way;
   logic [1:0]             plru_way;
   logic                   prefetch_done;
+  logic                   prefetch_parks;
   logic                   queue_push;
   logic                   head_update;
   logic                   direct_merge;
@@ -726,7 +746,7 @@ module mcfe_meta (
   assign hits = compare_valid & !parks & !prefetch_present & hit;
   assign misses = compare_valid & !parks & !prefetch_present & !hit;
   assign queue_full = queue_count == 4'd8;
-  assign takes_victim = misses & !(is_prefetch & (compare_replay | queue_full | victim_valid)) & (compare_replay | !waiting_in_set) & (|eligible);
+  assign takes_victim = misses & !(is_prefetch & (compare_replay | queue_full)) & (compare_replay | !waiting_in_set) & (|eligible);
 
   always_comb begin
     case (plru[compare_set])
@@ -758,8 +778,11 @@ module mcfe_meta (
     end
   end
 
-  assign prefetch_done = compare_valid & is_prefetch & (prefetch_present | hits | (misses & !takes_victim) | (misses & compare_replay));
+  // A prefetch completes at its first lookup, whether it was dropped or parked for its fill. Its
+  // replay after the install leaves the rob alone, because the slot may have been reused by then.
+  assign prefetch_done = compare_valid & is_prefetch & !compare_replay;
   assign queue_push = compare_valid & !compare_replay & (parks | (misses & !is_prefetch) | (misses & is_prefetch & takes_victim));
+  assign prefetch_parks = compare_valid & !compare_replay & misses & is_prefetch & takes_victim;
   assign queue_pop = compare_valid & compare_replay & (hits | is_prefetch);
   assign head_update = compare_valid & compare_replay & misses & !is_prefetch;
   assign direct_merge = hits & compare_kind == KIND_WRITE & (|compare_buffered);
@@ -812,15 +835,20 @@ module mcfe_meta (
   // marks, dirty bits and pseudo-LRU
   logic [1:0] touched_way;
   logic       touch;
+  logic       mark_seen;
 
   assign touch = hits | (misses & takes_victim);
   assign touched_way = hits ? hit_way : victim_way;
+
+  // a read or write that finds the entry clears its prefetch mark
+  assign mark_seen = compare_valid & !is_prefetch & hit & (compare_replay | !(|entry_parked));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < SETS; s++) begin
         pending[s] <= '0;
         dirty[s] <= '0;
+        prefetched[s] <= '0;
         plru[s] <= 3'd0;
       end
     end else begin
@@ -830,6 +858,10 @@ module mcfe_meta (
       if (install_valid) begin
         pending[install_set][install_way] <= 1'b0;
         dirty[install_set][install_way] <= 1'b0;
+        prefetched[install_set][install_way] <= install_prefetch;
+      end
+      if (mark_seen) begin
+        prefetched[compare_set][hit_way] <= 1'b0;
       end
       if (fill_go) begin
         dirty[fill_set][fill_way] <= 1'b0;
@@ -983,6 +1015,7 @@ module mcfe_meta (
       fill_second_valid <= 1'b0;
       victim_valid <= 1'b0;
       fill_pending <= '0;
+      slot_held <= '0;
     end else begin
       fill_first_valid <= fill_go;
       fill_second_valid <= fill_first_valid & fill_first_writeback;
@@ -996,6 +1029,11 @@ module mcfe_meta (
           fill_pending[s] <= 1'b1;
         end else if (inst_valid && inst_slot == 6'(s)) begin
           fill_pending[s] <= 1'b0;
+        end
+        if (prefetch_parks && compare_slot == 6'(s)) begin
+          slot_held[s] <= 1'b1;
+        end else if (inst_valid && inst_slot == 6'(s)) begin
+          slot_held[s] <= 1'b0;
         end
       end
     end
@@ -1129,29 +1167,57 @@ module mcfe_meta (
     done1_slot <= compare_slot;
   end
 
-  // next-entry prefetch
-  logic [32:0] prefetch_candidate;
-  logic        prefetch_trigger;
+  // prefetch of the next two entries
+  // The first request to use an entry asks for the next two. The entry is then absent, or a prefetch
+  // installed it and no request has found it yet, or only prefetches wait on it. Entries that the last
+  // asking lookup named are not asked for again, and a pair that comes while a prefetch still waits
+  // for its slot is lost.
+  logic                   first_use;
+  logic [QUEUE_DEPTH-1:0] demand_parked;
+  logic                   prefetch_trigger;
+  logic [32:0]            prefetch_candidate;
+  logic [32:0]            prefetch_second;
+  logic                   first_wanted;
+  logic                   second_wanted;
 
+  always_comb begin
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      demand_parked[j] = entry_parked[j] & queue[j].kind != KIND_PREFETCH;
+    end
+  end
+
+  assign first_use = (|entry_parked) ? !(|demand_parked) : (!hit | (|(way_hit & prefetched[compare_set])));
+  assign prefetch_trigger = prefetch_en & compare_valid & !compare_replay & !is_prefetch & first_use;
   assign prefetch_candidate = compare_entry + 33'd1;
-  assign prefetch_trigger = prefetch_en & compare_valid & !compare_replay & !is_prefetch & compare_addr[6] & !(prefetch_last_valid & prefetch_last == prefetch_candidate);
+  assign prefetch_second = compare_entry + 33'd2;
+  assign first_wanted = !(prefetch_from_valid & (compare_entry == prefetch_from | compare_entry == prefetch_from_next));
+  assign second_wanted = !(prefetch_from_valid & (compare_entry == prefetch_from | compare_entry == prefetch_from_previous));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pf_valid <= 1'b0;
-      prefetch_last_valid <= 1'b0;
+      pf_more <= 1'b0;
+      prefetch_from_valid <= 1'b0;
     end else if (pf_valid) begin
-      pf_valid <= !pf_ready;
+      if (pf_ready) begin
+        pf_valid <= pf_more;
+        pf_more <= 1'b0;
+      end
     end else if (prefetch_trigger) begin
-      pf_valid <= 1'b1;
-      prefetch_last_valid <= 1'b1;
+      pf_valid <= first_wanted | second_wanted;
+      pf_more <= first_wanted & second_wanted;
+      prefetch_from_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!pf_valid && prefetch_trigger) begin
-      pf_entry <= prefetch_candidate;
-      prefetch_last <= prefetch_candidate;
+    if (pf_valid && pf_ready && pf_more) begin
+      pf_entry <= pf_entry + 33'd1;
+    end else if (!pf_valid && prefetch_trigger) begin
+      pf_entry <= first_wanted ? prefetch_candidate : prefetch_second;
+      prefetch_from <= compare_entry;
+      prefetch_from_next <= prefetch_candidate;
+      prefetch_from_previous <= compare_entry - 33'd1;
     end
   end
 

@@ -13,6 +13,7 @@ module mcfe_req_port (
   input  logic        pf_valid,
   output logic        pf_ready,
   input  logic [32:0] pf_entry,
+  input  logic [63:0] slot_held,
 
   output logic        lk_valid,
   input  logic        lk_ready,
@@ -25,6 +26,8 @@ module mcfe_req_port (
   output logic [5:0]  alloc_slot,
   output logic [1:0]  alloc_kind,
   output logic [7:0]  alloc_id,
+  output logic        pass_valid,
+  output logic [5:0]  pass_slot,
   input  logic        retire,
 
   output logic        ev_read,
@@ -57,7 +60,17 @@ module mcfe_req_port (
   logic                  slot_free;
   logic                  take;
   logic                  take_request;
+  logic                  pass;
+  logic                  take_free;
+  logic [5:0]            take_slot;
   logic [5:0]            next_slot;
+  logic [5:0]            slot_after;
+  logic [5:0]            slot_after_two;
+  logic [5:0]            slot_after_three;
+  logic [5:0]            slot_new;
+  logic [5:0]            slot_new_after;
+  logic                  next_held;
+  logic                  after_held;
   logic                  free_next_one;
   logic                  free_next_two;
   logic [1:0]            claimed_next;
@@ -88,9 +101,14 @@ module mcfe_req_port (
   assign head = skid_busy ? skid[0] : pin_request;
 
   // lookup stream, prefetch first
+  // A slot whose tag an outstanding prefetch fill still carries is passed over, so that no read or fill
+  // of a new request reuses the tag. The lookup takes the slot after it in the same cycle.
   assign slot_free = free_count != '0;
-  assign lk_valid = (pf_valid | head_valid) & slot_free;
-  assign pf_ready = lk_ready & slot_free;
+  assign pass = next_held & slot_free;
+  assign take_free = next_held ? free_count >= COUNT_BITS'(2) & !after_held : slot_free;
+  assign take_slot = next_held ? slot_after : next_slot;
+  assign lk_valid = (pf_valid | head_valid) & take_free;
+  assign pf_ready = lk_ready & take_free;
   assign take = lk_valid & lk_ready;
   assign take_request = take & !pf_valid;
 
@@ -108,10 +126,12 @@ module mcfe_req_port (
     end
   end
 
-  assign lk_slot = next_slot;
+  assign lk_slot = take_slot;
   assign alloc_valid = take;
-  assign alloc_slot = next_slot;
+  assign alloc_slot = take_slot;
   assign alloc_kind = lk_kind;
+  assign pass_valid = pass;
+  assign pass_slot = next_slot;
 
   // skid buffer
   assign skid_pop = take_request & skid_busy;
@@ -144,24 +164,59 @@ module mcfe_req_port (
       free_count <= COUNT_BITS'(ROB_SLOTS);
       next_slot <= 6'd0;
     end else begin
-      free_count <= free_count + COUNT_BITS'(retire) - COUNT_BITS'(take);
-      if (take) begin
-        next_slot <= (next_slot == 6'(ROB_SLOTS - 1)) ? 6'd0 : next_slot + 6'd1;
+      free_count <= free_count + COUNT_BITS'(retire) - COUNT_BITS'(pass) - COUNT_BITS'(take);
+      next_slot <= slot_new;
+    end
+  end
+
+  assign slot_after = (next_slot == 6'(ROB_SLOTS - 1)) ? 6'd0 : next_slot + 6'd1;
+  assign slot_after_two = (slot_after == 6'(ROB_SLOTS - 1)) ? 6'd0 : slot_after + 6'd1;
+  assign slot_after_three = (slot_after_two == 6'(ROB_SLOTS - 1)) ? 6'd0 : slot_after_two + 6'd1;
+
+  always_comb begin
+    case ({pass, take})
+      2'b11: begin
+        slot_new = slot_after_two;
+        slot_new_after = slot_after_three;
       end
+      2'b10, 2'b01: begin
+        slot_new = slot_after;
+        slot_new_after = slot_after_two;
+      end
+      default: begin
+        slot_new = next_slot;
+        slot_new_after = slot_after;
+      end
+    endcase
+  end
+
+  // The held bits of the next two slots are taken again in every cycle. A slot is held from its prefetch's
+  // lookup, several cycles before the slot can be freed, and a release seen one cycle late only costs a pass.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_held <= 1'b0;
+      after_held <= 1'b0;
+    end else begin
+      next_held <= slot_held[slot_new];
+      after_held <= slot_held[slot_new_after];
     end
   end
 
   // thresholds of the next free count come from the current count, which keeps
   // lk_ready off the counter's adder on its way to the ready flop.
   always_comb begin
-    case ({retire, take})
-      2'b10: begin
+    case ({retire, pass, take})
+      3'b100: begin
         free_next_one = 1'b1;
         free_next_two = free_count >= COUNT_BITS'(1);
       end
-      2'b01: begin
+      3'b010, 3'b001, 3'b111: begin
         free_next_one = free_count >= COUNT_BITS'(2);
         free_next_two = free_count >= COUNT_BITS'(3);
+      end
+      3'b011: begin
+        free_next_one = free_count >= COUNT_BITS'(3);
+        free_next_two = free_count >= COUNT_BITS'(4);
       end
       default: begin
         free_next_one = free_count >= COUNT_BITS'(1);

@@ -7,6 +7,8 @@ module mcfe_rob (
   input  logic [5:0]   alloc_slot,
   input  logic [1:0]   alloc_kind,
   input  logic [7:0]   alloc_id,
+  input  logic         pass_valid,
+  input  logic [5:0]   pass_slot,
   output logic         retire,
 
   input  logic         rd_valid,
@@ -59,6 +61,8 @@ module mcfe_rob (
     .alloc_slot    (alloc_slot),
     .alloc_kind    (alloc_kind),
     .alloc_id      (alloc_id),
+    .pass_valid    (pass_valid),
+    .pass_slot     (pass_slot),
     .rd_valid      (rd_valid),
     .rd_slot       (rd_slot),
     .rd_size       (rd_size),

@@ -8,6 +8,8 @@ module mcfe_rob_state #(
   input  logic [5:0]   alloc_slot,
   input  logic [1:0]   alloc_kind,
   input  logic [7:0]   alloc_id,
+  input  logic         pass_valid,
+  input  logic [5:0]   pass_slot,
 
   input  logic         rd_valid,
   input  logic [5:0]   rd_slot,
@@ -35,6 +37,7 @@ module mcfe_rob_state #(
 );
 
   localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_PASSED = 2'd3;
 
   logic [SLOTS-1:0]       slot_valid;
   logic [SLOTS-1:0][1:0]  slot_kind;
@@ -71,6 +74,8 @@ module mcfe_rob_state #(
   logic [5:0]  allocation_slot;
   logic [1:0]  allocation_kind;
   logic [7:0]  allocation_id;
+  logic        passing_valid;
+  logic [5:0]  passing_slot;
 
   function automatic logic [3:0] sector_mask(input logic [1:0] size);
     sector_mask = 4'hf >> (2'd3 - size);
@@ -79,11 +84,14 @@ module mcfe_rob_state #(
   // allocation register
   // The table is written one cycle after the port allocates. The earliest event for a slot is its
   // rd or done pulse, which follows the lookup register and the compare stage, so it always lands later.
+  // A passed slot is entered complete, with no beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocation_valid <= 1'b0;
+      passing_valid <= 1'b0;
     end else begin
       allocation_valid <= alloc_valid;
+      passing_valid <= pass_valid;
     end
   end
 
@@ -91,6 +99,7 @@ module mcfe_rob_state #(
     allocation_slot <= alloc_slot;
     allocation_kind <= alloc_kind;
     allocation_id <= alloc_id;
+    passing_slot <= pass_slot;
   end
 
   // slot table
@@ -111,6 +120,12 @@ module mcfe_rob_state #(
           slot_sized[slot] <= 1'b0;
           slot_arrived[slot] <= 4'b0;
           slot_done[slot] <= 1'b0;
+        end
+        if (passing_valid && passing_slot == 6'(slot)) begin
+          slot_valid[slot] <= 1'b1;
+          slot_sized[slot] <= 1'b0;
+          slot_arrived[slot] <= 4'b0;
+          slot_done[slot] <= 1'b1;
         end
         if (rd_valid && rd_slot == 6'(slot)) begin
           slot_sized[slot] <= 1'b1;
@@ -137,6 +152,9 @@ module mcfe_rob_state #(
       if (allocation_valid && allocation_slot == 6'(slot)) begin
         slot_kind[slot] <= allocation_kind;
         slot_id[slot] <= allocation_id;
+      end
+      if (passing_valid && passing_slot == 6'(slot)) begin
+        slot_kind[slot] <= KIND_PASSED;
       end
       if (rd_valid && rd_slot == 6'(slot)) begin
         slot_size[slot] <= rd_size;
