@@ -307,3 +307,27 @@ the specification's floorplan and covered by the routed runs.
      - Each macro is moved off the grid by the few nanometres that put its
        pin edge between two M5 tracks.
      - run route-second
+
+Bench findings
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The interface sheet allowed the read lanes a lag of 3 ns, from the
+       FIFO depth alone. With lane 1 3 ns behind lane 0 and the rx edges on
+       ``core_clk`` edges, both pointer synchronizers resolve a cycle late and
+       the leading lane's FIFO overflows (``STATUS`` 0x1d, 46 reads left).
+       With the edges 1 ps either side nothing is lost.
+     - medium
+     - The specification allows 2 ns. The 3 ns case stays in the bench as a
+       run past the lag, which must end in the leading lane's overflow flag
+       or in every read returned.
+     - bench run ``lane_errors``

@@ -436,8 +436,6 @@ These figures rest on estimates or were not checked:
   sign-off run.
 * The tolerance of the block to an offset between the ``core_clk`` and
   ``cfg_clk`` pins beyond the uncertainty was not measured.
-* The 3 ns lag allowed between the read lanes is not driven by any bench
-  run.
 * No test patterns were generated and no fault coverage was measured. Only the
   shift through every chain was simulated. The SRAM macros are not on the
   chains and have no test of their own in the block.

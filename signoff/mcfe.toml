@@ -56,7 +56,7 @@ reason = "the cfg reset is asserted asynchronously and released through its own 
 scheme = "other"
 from = ["core_rst_n"]
 to = ["u_clocks_resets.lane_pending0", "u_clocks_resets.lane_flag0", "u_clocks_resets.lane_pending1", "u_clocks_resets.lane_flag1"]
-reason = "The core reset sets each lane's pending mark and clears its release flag asynchronously, so that they act while rx_clk is stopped. The mark feeds itself and the flag, so the pair is not a synchronizer chain. Both inputs are masked by the lane's synchronized reset for three rx edges after the release, so a removal near an rx edge settles before the flag can set."
+reason = "The core reset sets each lane's pending mark and clears its release flag asynchronously, so that they act while rx_clk is stopped. The mark feeds itself and the flag, so the pair is not a synchronizer chain. Both inputs are masked by the lane's synchronized reset for three rx edges after the release, so a removal near an rx edge settles before the flag can set. The bench run core_reset (phases lane release) starts each stopped rx clock at eight phases against core_clk after the release and releases the reset 1 to 3 ps from rx edges, and checks that each lane's released bit and the request port open only after the lane's synchronized reset, once, and stay open."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -243,6 +243,32 @@ module mcfe_tb;
   longint probe_accept_cycle = -1;
   longint probe_command_cycle = -1;
 
+  // lane lag: each half on the lagging lane follows the matching half on the other lane
+  int lagging_lane = -1;
+  real lane_lag = 0.0;
+  real lag_due [$];
+  real lead_edges [$];
+  real lag_least = 0.0;
+  real lag_most = 0.0;
+
+  // fill round trip, from the command edge to the later capture edge of the size word
+  bit timing_fills = 1'b0;
+  real fill_command_time [logic [7:0]];
+  real fill_half_time [logic [7:0]];
+  real round_trip_least = 0.0;
+  real round_trip_most = 0.0;
+  int round_trips = 0;
+
+  // rx edges and register accesses, for the reset checks
+  longint rx_edges [2] = '{0, 0};
+  real lane_fifth_edge [2] = '{0.0, 0.0};
+  longint read_accept_cycle = -1;
+  longint write_accept_cycle = -1;
+  longint first_wdat_cycle = -1;
+  bit status_watch = 1'b0;
+  bit status_watching = 1'b0;
+  int status_polls = 0;
+
   // register interface master
   bit axi_request = 1'b0;
   bit axi_request_write = 1'b0;
@@ -419,19 +445,65 @@ module mcfe_tb;
     end
   endfunction
 
+  function automatic bit lane_may_send(int lane);
+    if (lane != lagging_lane) begin
+      return 1'b1;
+    end
+    return lag_due.size() > 0 && lag_due[0] <= $realtime;
+  endfunction
+
+  function automatic void note_lane_beat(int lane, lane_beat_t beat);
+    real capture_time;
+    real lag;
+    real round_trip;
+    capture_time = $realtime + rx_window;
+    if (lagging_lane >= 0 && lane == lagging_lane) begin
+      void'(lag_due.pop_front());
+      lag = capture_time - lead_edges.pop_front();
+      if (lag < lag_least) begin
+        lag_least = lag;
+      end
+      if (lag > lag_most) begin
+        lag_most = lag;
+      end
+    end else if (lagging_lane >= 0) begin
+
+      // the half leaves at the last edge of the lagging lane within the lag, an edge exactly at the lag included
+      lead_edges.push_back(capture_time);
+      lag_due.push_back(capture_time + lane_lag - rx_window - rx_period[lagging_lane] + 0.0005);
+    end
+    if (timing_fills && beat.counted && !beat.data_read && fill_command_time.exists(beat.tag)) begin
+      if (fill_half_time.exists(beat.tag)) begin
+        round_trip = (capture_time > fill_half_time[beat.tag] ? capture_time : fill_half_time[beat.tag]) - fill_command_time[beat.tag];
+        if (round_trips == 0 || round_trip < round_trip_least) begin
+          round_trip_least = round_trip;
+        end
+        if (round_trips == 0 || round_trip > round_trip_most) begin
+          round_trip_most = round_trip;
+        end
+        round_trips = round_trips + 1;
+        fill_half_time.delete(beat.tag);
+        fill_command_time.delete(beat.tag);
+      end else begin
+        fill_half_time[beat.tag] = capture_time;
+      end
+    end
+  endfunction
+
   function automatic void open_lane_window(int lane);
     lane_beat_t beat;
     bit present;
     present = 1'b0;
-    if (lane == 0 && lane0_queue.size() > 0) begin
+    if (lane == 0 && lane0_queue.size() > 0 && lane_may_send(0)) begin
       beat = lane0_queue.pop_front();
       present = 1'b1;
     end
-    if (lane == 1 && lane1_queue.size() > 0) begin
+    if (lane == 1 && lane1_queue.size() > 0 && lane_may_send(1)) begin
       beat = lane1_queue.pop_front();
       present = 1'b1;
     end
     if (present) begin
+      note_lane_beat(lane, beat);
       if (beat.counted && tag_pending[beat.tag] > 0) begin
         tag_pending[beat.tag] = tag_pending[beat.tag] - 1;
         if (tag_pending[beat.tag] == 0) begin
@@ -481,6 +553,38 @@ module mcfe_tb;
     tx_seen_tag[1] <= tx1_tag;
     tx_seen_data[1] <= tx1_data;
   end
+
+  // edge counts and first transfers after a reset
+  always @(posedge rx_clk0) begin
+    rx_edges[0] = rx_edges[0] + 1;
+  end
+
+  always @(posedge rx_clk1) begin
+    rx_edges[1] = rx_edges[1] + 1;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (axi_arvalid && axi_arready) begin
+      read_accept_cycle = cycle;
+    end
+    if (axi_awvalid && axi_awready) begin
+      write_accept_cycle = cycle;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && l2_wdat_valid && l2_wdat_ready && first_wdat_cycle < 0) begin
+      first_wdat_cycle = cycle;
+    end
+  end
+
+  task automatic rx_edge(int lane);
+    if (lane == 0) begin
+      @(posedge rx_clk0);
+    end else begin
+      @(posedge rx_clk1);
+    end
+  endtask
 
   // l2 request port
 
@@ -822,6 +926,9 @@ module mcfe_tb;
         extra = fill_latency_extra;
         if (fill_extra.exists(entry)) begin
           extra = extra + fill_extra[entry];
+        end
+        if (timing_fills) begin
+          fill_command_time[tag] = $realtime;
         end
         schedule_return(tag, channel.size_word(entry), 1'b1, address, extra);
         fill_order.push_back(entry);
@@ -1227,6 +1334,10 @@ module mcfe_tb;
       slot_reads[i] = 0;
     end
     rsp_beat_index = 0;
+    lag_due.delete();
+    lead_edges.delete();
+    fill_command_time.delete();
+    fill_half_time.delete();
 
     // the registers return to their reset values with the core
     meta_base = '0;
@@ -1504,8 +1615,15 @@ module mcfe_tb;
     recording = 1'b0;
     scattered_rate = rate(write_command_cycles, 32);
 
+    // The rate is stated at a fill round trip of 200 ns, from the edge of the fill command to the later
+    // capture of its size word on the read lanes. The word is offered 199 cycles after the command, and
+    // lane 0 captures it 1.08 ns later at the lane phases of this run.
     phase_name = "compressed stream";
     base = entry_at('h600);
+    read_latency = 199;
+    read_jitter = 0;
+    timing_fills = 1'b1;
+    round_trips = 0;
     write_command_cycles.delete();
     recording = 1'b1;
     for (int i = 0; i < 5 * 128; i++) begin
@@ -1518,7 +1636,14 @@ module mcfe_tb;
     end
     wait_idle();
     recording = 1'b0;
+    timing_fills = 1'b0;
     compressed_rate = rate(write_command_cycles, 128);
+    if (round_trips < 4 || round_trip_least < 199.5 || round_trip_most > 200.5) begin
+      fail($sformatf("fill round trip %0.3f to %0.3f ns over %0d fills, 200 ns intended", round_trip_least, round_trip_most, round_trips));
+    end
+    $display("fill round trip %0.3f to %0.3f ns over %0d fills", round_trip_least, round_trip_most, round_trips);
+    read_latency = 120;
+    read_jitter = 40;
 
     phase_name = "read back";
     for (int i = 0; i < 256; i++) begin
@@ -1891,6 +2016,418 @@ module mcfe_tb;
     finish_run();
   endtask
 
+  // A lane leaves its reset synchronizer at the fourth rx edge after the release, its flag sets at a later
+  // edge, and the flag crosses two core_clk flops into the ready flop. The port is therefore still closed
+  // at the third core_clk edge after the fifth rx edge, and the bench allows it five more edges to open.
+  localparam int RELEASE_LIMIT = 8;
+
+  // core_clk edges from a release with both read clocks running to the first ready cycle: four for the
+  // synchronizer, the 64-cycle sweep and the ready flop
+  localparam int READY_LIMIT = 72;
+
+  task automatic note_fifth_edge(int lane);
+    repeat (5) rx_edge(lane);
+    lane_fifth_edge[lane] = $realtime;
+  endtask
+
+  // STATUS is read back to back while the lanes come out of reset
+  task automatic watch_status();
+    logic [31:0] value;
+    logic [31:0] previous;
+    previous = '0;
+    while (status_watch) begin
+      register_read(REG_STATUS, value);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (value[3 + lane] && (lane_fifth_edge[lane] == 0.0 || $realtime <= lane_fifth_edge[lane])) begin
+          fail($sformatf("STATUS %h reports lane %0d released before its fifth rx edge", value, lane));
+        end
+      end
+      if ((previous[4:2] & ~value[4:2]) != 3'b000) begin
+        fail($sformatf("STATUS %h after %h with no reset between", value, previous));
+      end
+      if (value[2] && value[4:3] != 2'b11) begin
+        fail($sformatf("STATUS %h reports ready before both lanes are released", value));
+      end
+      previous = value;
+      status_polls = status_polls + 1;
+    end
+    status_watching = 1'b0;
+  endtask
+
+  task automatic start_status_watch();
+    status_watch = 1'b1;
+    status_watching = 1'b1;
+    fork
+      watch_status();
+    join_none
+  endtask
+
+  task automatic stop_status_watch();
+    status_watch = 1'b0;
+    wait (!status_watching);
+  endtask
+
+  // the port opens once, and a request waiting since the release is taken in its first ready cycle
+  task automatic check_port_opened();
+    repeat (40) begin
+      @(posedge core_clk);
+      if (!l2_req_ready) begin
+        fail("l2_req_ready fell after the port opened");
+      end
+    end
+    if (reads_accepted != 1 || last_accept_cycle != first_ready_cycle) begin
+      fail("first request after reset not accepted in the first ready cycle");
+    end
+  endtask
+
+  // Both read clocks stop before the core reset and start after it, one lane some cycles after the other,
+  // so that the port opens with the later lane's flag.
+  task automatic lane_restart(int last, real last_phase, real other_phase, line_t line);
+    logic [31:0] status;
+    longint fifth_cycle;
+    int other;
+    other = 1 - last;
+    phase_name = $sformatf("lane release, rx_clk%0d started %0.3f ns after core_clk", last, last_phase);
+    wait_idle();
+    rx_paused[0] = 1'b1;
+    rx_paused[1] = 1'b1;
+    cycles(3);
+    assert_core_reset();
+    lane_fifth_edge[0] = 0.0;
+    lane_fifth_edge[1] = 0.0;
+    cycles(10);
+    release_core_reset();
+    push_read(line);
+    start_status_watch();
+    cycles(80);
+
+    @(posedge core_clk);
+    #(other_phase);
+    rx_paused[other] = 1'b0;
+    note_fifth_edge(other);
+    cycles(30);
+    if (first_ready_cycle >= 0) begin
+      fail($sformatf("l2_req_ready rose with rx_clk%0d stopped", last));
+    end
+
+    @(posedge core_clk);
+    #(last_phase);
+    rx_paused[last] = 1'b0;
+    note_fifth_edge(last);
+    fifth_cycle = cycle;
+    wait_ready();
+    wait (first_ready_cycle >= 0);
+    if (first_ready_cycle <= fifth_cycle + 3) begin
+      fail($sformatf("l2_req_ready high at core_clk edge %0d after the fifth rx_clk%0d edge", first_ready_cycle - fifth_cycle, last));
+    end
+    if (first_ready_cycle > fifth_cycle + longint'(RELEASE_LIMIT)) begin
+      fail($sformatf("l2_req_ready rose at core_clk edge %0d after the fifth rx_clk%0d edge", first_ready_cycle - fifth_cycle, last));
+    end
+    check_port_opened();
+    stop_status_watch();
+    register_read(REG_STATUS, status);
+    if (status[4:0] != 5'b11100) begin
+      fail($sformatf("STATUS %h after both lanes started", status));
+    end
+    random_traffic(12, 40);
+    wait_idle();
+  endtask
+
+  // the core reset ends a few picoseconds before or after an rx edge, with traffic before it
+  task automatic lane_release_near_edge(int lane, int offset_ps, line_t line);
+    logic [31:0] status;
+    longint release_cycle;
+    real position;
+    phase_name = $sformatf("lane release, core reset released %0d ps from an rx_clk%0d edge", offset_ps, lane);
+    random_traffic(8, 40);
+    cycles(20);
+    assert_core_reset();
+    lane_fifth_edge[0] = 0.0;
+    lane_fifth_edge[1] = 0.0;
+    push_read(line);
+    cycles(12);
+    rx_edge(lane);
+    #(rx_period[lane] + real'(offset_ps) / 1000.0);
+    position = $realtime / core_period - 0.5;
+    position = position - $floor(position);
+    if (position < 0.02 || position > 0.98) begin
+      fail("the release falls on a core_clk edge");
+    end
+    first_ready_cycle = -1;
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    start_status_watch();
+    fork
+      note_fifth_edge(0);
+      note_fifth_edge(1);
+    join
+    wait_ready();
+    wait (first_ready_cycle >= 0);
+    if (first_ready_cycle > release_cycle + longint'(READY_LIMIT)) begin
+      fail($sformatf("l2_req_ready rose %0d core_clk edges after the release", first_ready_cycle - release_cycle));
+    end
+    check_port_opened();
+    stop_status_watch();
+    register_read(REG_STATUS, status);
+    if (status[4:0] != 5'b11100) begin
+      fail($sformatf("STATUS %h after the release", status));
+    end
+    random_traffic(12, 40);
+    wait_idle();
+  endtask
+
+  task automatic lane_release();
+    real phase;
+    int latency;
+    int jitter;
+    latency = read_latency;
+    jitter = read_jitter;
+    read_latency = 40;
+    read_jitter = 10;
+
+    // eight phases of each lane over one core_clk period, with the other lane 0.45 ns further on
+    for (int trial = 0; trial < 16; trial++) begin
+      phase = 0.03 + 0.125 * real'(trial / 2);
+      lane_restart(trial % 2, phase, phase + 0.45 - (phase + 0.45 >= 1.0 ? 1.0 : 0.0), line_of(hot_entries[trial % 6], 60 + trial));
+    end
+    for (int trial = 0; trial < 8; trial++) begin
+      lane_release_near_edge(trial % 2, trial < 4 ? -1 - 2 * (trial / 2) : 1 + 2 * ((trial - 4) / 2), line_of(hot_entries[trial % 6], 80 + trial));
+    end
+    $display("lane release: %0d STATUS reads while the lanes left reset", status_polls);
+    check_counters();
+    read_latency = latency;
+    read_jitter = jitter;
+  endtask
+
+  // beats at the first rx edges after a core reset fall inside the lane's own reset, and beats from the
+  // fifth edge on are taken
+  task automatic lane_beats_after_release(int lane, logic [7:0] tag);
+    longint mark;
+    mark = rx_edges[lane];
+    inject_beat(lane, tag);
+    while (rx_edges[lane] < mark + 4) begin
+      rx_edge(lane);
+    end
+    for (int i = 0; i < 3; i++) begin
+      inject_beat(lane, tag);
+      rx_edge(lane);
+    end
+  endtask
+
+  task automatic reset_now();
+    core_rst_n = 1'b0;
+    core_reset_grace = RESET_GRACE;
+    abandon_core_traffic();
+  endtask
+
+  // an access forked off has returned its result once the master is idle
+  task automatic wait_register_idle();
+    int waited;
+    waited = 0;
+    while (axi_busy || axi_request) begin
+      @(posedge cfg_clk);
+      waited = waited + 1;
+      if (waited > 200) begin
+        fail("register access not answered");
+      end
+    end
+    @(posedge cfg_clk);
+  endtask
+
+  // A core reset in mid-traffic, with a register write in flight and response beats held. Each port then
+  // gets an access that waits through the reset, and the first transfers after it are checked.
+  task automatic core_reset_at_ports();
+    line_t line;
+    logic [7:0] tag;
+    bit write_completed;
+    bit read_completed;
+    logic [31:0] write_result;
+    logic [31:0] read_value;
+    longint release_cycle;
+    longint read_offset;
+    longint assert_cycle;
+    int waited;
+
+    phase_name = "core reset at every port";
+    wait_idle();
+    rsp_ready_percent = 90;
+    fork
+      background_traffic(40);
+    join_none
+    cycles(400);
+    rsp_hold_low = 1'b1;
+    credit_hold = 1'b1;
+    waited = 0;
+    while (!l2_rsp_valid || credits == CREDITS_RESET) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+      if (waited > 500) begin
+        fail("no response held or no credit in use before the core reset");
+      end
+    end
+
+    // the generator stops with the reset, which empties its queue
+    generator_stop = 1'b1;
+    write_completed = 1'b0;
+    fork
+      axi_access(1'b1, REG_CTRL, 32'h0, 4'hF, 0, write_completed, write_result);
+    join_none
+    wait (axi_busy && axi_request_write && axi_address_done && axi_data_done);
+    if (reference.expected.size() == 0) begin
+      fail("no read outstanding at the core reset");
+    end
+    assert_core_reset();
+    wait (!generator_running);
+    rsp_hold_low = 1'b0;
+    rsp_ready_percent = 100;
+    cycles(RESET_GRACE + 2);
+
+    // read beats during the reset
+    tag = 8'(stimulus_random.next());
+    for (int i = 0; i < 3; i++) begin
+      inject_beat(0, tag);
+      inject_beat(1, tag);
+    end
+
+    // write data ahead of its request, reads, more commands than credits and a register read
+    wdat_after_request = 1'b0;
+    line = line_of(hot_entries[3], 50);
+    push_write(line, 2'd2);
+    push_read(line);
+    for (int i = 0; i < 20; i++) begin
+      push_read(line_of(hot_entries[4], i));
+    end
+    read_completed = 1'b0;
+    fork
+      axi_access(1'b0, REG_ID, '0, '0, 0, read_completed, read_value);
+    join_none
+    cycles(20);
+    if (lane0_queue.size() > 0 || lane1_queue.size() > 0) begin
+      fail("read beats of the reset still waiting in the channel model");
+    end
+    read_accept_cycle = -1;
+    first_wdat_cycle = -1;
+    release_core_reset();
+    release_cycle = cycle;
+    fork
+      lane_beats_after_release(0, tag);
+      lane_beats_after_release(1, tag);
+    join_none
+    unknown_tag_sent = unknown_tag_sent + 3;
+
+    // The core logic leaves reset at the fourth core_clk edge. A ready flop then rises at the next edge,
+    // and the AXI readies within two cfg_clk cycles.
+    waited = 0;
+    while (first_wdat_cycle < 0 || read_accept_cycle < 0) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+      if (waited > 100) begin
+        fail("write data or register read not taken after the core reset");
+      end
+    end
+    if (first_wdat_cycle > release_cycle + 6) begin
+      fail($sformatf("first write beat taken at core_clk edge %0d after the release", first_wdat_cycle - release_cycle));
+    end
+    if (read_accept_cycle > release_cycle + 10) begin
+      fail($sformatf("register read accepted at core_clk edge %0d after the release", read_accept_cycle - release_cycle));
+    end
+    wait_ready();
+    wait (first_ready_cycle >= 0);
+    if (first_ready_cycle > release_cycle + longint'(READY_LIMIT)) begin
+      fail($sformatf("l2_req_ready rose %0d core_clk edges after the release", first_ready_cycle - release_cycle));
+    end
+    wait (writes_accepted > 0);
+    if (last_accept_cycle != first_ready_cycle) begin
+      fail("first request after reset not accepted in the first ready cycle");
+    end
+    $display("core reset at every port: write data taken at core_clk edge %0d, register read at %0d, request at %0d after the release", first_wdat_cycle - release_cycle, read_accept_cycle - release_cycle, first_ready_cycle - release_cycle);
+
+    // exactly the reset count of credits, with none returned
+    waited = 0;
+    while (credits > 0) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+      if (waited > 800) begin
+        fail($sformatf("%0d credits left unused after the core reset", credits));
+      end
+    end
+    cycles(40);
+    register_expect(REG_CREDITS, 32'h0, "CREDITS");
+    credit_hold = 1'b0;
+
+    wait_register_idle();
+    if (!write_completed || !read_completed) begin
+      fail("register access abandoned at the core reset");
+    end
+    if (read_value != BLOCK_ID) begin
+      fail($sformatf("ID read through the core reset gave %h", read_value));
+    end
+    register_expect(REG_CTRL, 32'h1, "CTRL written as the core reset came");
+    wait_idle();
+    check_counters();
+
+    // a read accepted before the assertion answers the old value or 0
+    phase_name = "register accesses at the core reset";
+    read_completed = 1'b0;
+    fork
+      axi_access(1'b0, REG_ID, '0, '0, 0, read_completed, read_value);
+    join_none
+    wait (axi_busy && !axi_request_write && axi_address_done);
+    #(core_period * 0.3);
+    reset_now();
+    wait_register_idle();
+    if (read_value != BLOCK_ID && read_value != 32'h0) begin
+      fail($sformatf("ID read in flight at the core reset gave %h", read_value));
+    end
+    cycles(20);
+    release_core_reset();
+    wait_ready();
+
+    // accesses presented just after the assertion are answered, with no effect and a read of 0
+    read_completed = 1'b0;
+    read_accept_cycle = -1;
+    fork
+      axi_access(1'b0, REG_ID, '0, '0, 0, read_completed, read_value);
+    join_none
+    wait (axi_arvalid);
+    #(core_period * 0.3);
+    assert_cycle = cycle;
+    reset_now();
+    cycles(20);
+    release_core_reset();
+    release_cycle = cycle;
+    wait_register_idle();
+    read_offset = read_accept_cycle - assert_cycle;
+    if (read_offset <= 0) begin
+      fail("register read accepted before the core reset");
+    end
+    if (read_accept_cycle < release_cycle && read_value != 32'h0) begin
+      fail($sformatf("ID read accepted in the core reset gave %h", read_value));
+    end
+    if (read_accept_cycle > release_cycle && read_value != BLOCK_ID) begin
+      fail($sformatf("ID read accepted after the core reset gave %h", read_value));
+    end
+    wait_ready();
+    write_completed = 1'b0;
+    write_accept_cycle = -1;
+    fork
+      axi_access(1'b1, REG_CTRL, 32'h0, 4'hF, 0, write_completed, write_result);
+    join_none
+    wait (axi_awvalid);
+    #(core_period * 0.3);
+    assert_cycle = cycle;
+    reset_now();
+    cycles(20);
+    release_core_reset();
+    wait_register_idle();
+    if (write_accept_cycle <= assert_cycle) begin
+      fail("register write accepted before the core reset");
+    end
+    wait_ready();
+    register_expect(REG_CTRL, 32'h1, "CTRL written in the core reset");
+    $display("register accesses at the core reset: read accepted %0d core_clk edges after the assertion, write %0d", read_offset, write_accept_cycle - assert_cycle);
+  endtask
+
   task automatic test_core_reset();
     line_t line;
     entry_t neighbour;
@@ -2052,6 +2589,9 @@ module mcfe_tb;
       wait_idle();
     end
 
+    lane_release();
+    core_reset_at_ports();
+
     phase_name = "traffic after reset";
     random_traffic(600, 40);
     finish_run();
@@ -2096,6 +2636,12 @@ module mcfe_tb;
         fail("l2 traffic stopped during cfg reset");
       end
       cfg_rst_n = 1'b1;
+
+      // on odd rounds the first access after the release is a write
+      if (round % 2 == 1) begin
+        register_write(REG_CTRL, 32'((round / 2) % 2), 4'hF, round % 3);
+        register_expect(REG_CTRL, 32'((round / 2) % 2), "CTRL");
+      end
       register_read(REG_META_BASE_LO, value);
       if (value != meta_base[31:0]) begin
         fail($sformatf("META_BASE_LO %h after cfg reset", value));
@@ -2159,6 +2705,154 @@ module mcfe_tb;
     end
   endtask
 
+  // Both read clocks stop while the lanes are idle and restart together at the given time after a
+  // core_clk edge, so that the lanes capture at the same instants and the lag is a whole number of cycles.
+  task automatic place_lanes(real phase);
+    rx_paused[0] = 1'b1;
+    rx_paused[1] = 1'b1;
+    cycles(3);
+    @(posedge core_clk);
+    #(phase);
+    rx_paused[0] = 1'b0;
+    rx_paused[1] = 1'b0;
+  endtask
+
+  // lines of four sectors, each entry filled before the stream
+  line_t stream_lines [$];
+
+  task automatic full_lines(entry_t first, int count);
+    entry_t entry;
+    stream_lines.delete();
+    entry = first;
+    while (stream_lines.size() < count) begin
+      push_read(line_of(entry, 127));
+      for (int i = 0; i < 127 && stream_lines.size() < count; i++) begin
+        if (reference.memory.line_size(line_of(entry, i)) == 2'd3) begin
+          stream_lines.push_back(line_of(entry, i));
+        end
+      end
+      entry = entry + 33'd1;
+    end
+    wait_idle();
+  endtask
+
+  task automatic start_lag(int lane, real lag);
+    lagging_lane = lane;
+    lane_lag = lag;
+    lag_least = 1.0e9;
+    lag_most = -1.0e9;
+  endtask
+
+  task automatic check_lag(real lag);
+    if (lag_most > lag + 0.001 || lag_least < lag - 0.001) begin
+      fail($sformatf("lane lag %0.3f to %0.3f ns, %0.3f ns intended", lag_least, lag_most, lag));
+    end
+  endtask
+
+  // every read of a full-rate stream completes with one lane behind by the lag
+  task automatic lane_lag_stream(int lane, real lag, real phase, entry_t first);
+    logic [31:0] status;
+    real read_rate;
+    int jitter;
+    int waited;
+    phase_name = $sformatf("lane %0d %0.1f ns behind, capture %0.2f ns after core_clk", lane, lag, phase + rx_window);
+    jitter = read_jitter;
+    read_jitter = 0;
+    full_lines(first, 48);
+    place_lanes(phase);
+    start_lag(lane, lag);
+    response_cycles.delete();
+    recording = 1'b1;
+    foreach (stream_lines[i]) begin
+      push_read(stream_lines[i]);
+      throttle(8);
+    end
+    waited = 0;
+    while (traffic_pending() && waited < 1500) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    recording = 1'b0;
+    lagging_lane = -1;
+    if (traffic_pending()) begin
+      register_read(REG_STATUS, status);
+      fail($sformatf("%0d reads left with lane %0d %0.1f ns behind, STATUS %h", reference.expected.size(), lane, lag, status));
+    end
+    wait_idle();
+    check_lag(lag);
+    read_rate = rate(response_cycles, 32);
+    $display("lane %0d behind by %0.3f ns, capture %0.2f ns after core_clk: reads at %0.3f sectors per cycle", lane, lag_most, phase + rx_window, read_rate);
+    check_counters();
+    read_jitter = jitter;
+  endtask
+
+  // The specification gives no outcome past the lag. The bench accepts a stream that returns every read
+  // with no flag, or the outcome of an overflow: the flag of the lane ahead, reads that never complete
+  // and pairs that mismatch until a core reset. The lagging lane may then overflow as well, on beats
+  // that are left without a partner.
+  task automatic lane_lag_beyond(int lane, real lag, bit loss_required, real phase, entry_t first);
+    logic [31:0] status;
+    logic [31:0] mismatches;
+    int ahead;
+    int jitter;
+    int waited;
+    phase_name = $sformatf("lane %0d %0.1f ns behind, capture %0.2f ns after core_clk", lane, lag, phase + rx_window);
+    ahead = 1 - lane;
+    jitter = read_jitter;
+    read_jitter = 0;
+    full_lines(first, 32);
+    place_lanes(phase);
+    start_lag(lane, lag);
+    foreach (stream_lines[i]) begin
+      push_read(stream_lines[i]);
+    end
+    waited = 0;
+    while (traffic_pending() && waited < 1500) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    if (lane0_queue.size() > 0 || lane1_queue.size() > 0) begin
+      fail("read beats still waiting in the channel model");
+    end
+    lagging_lane = -1;
+    check_lag(lag);
+    register_read(REG_STATUS, status);
+    register_read(REG_TAG_MISMATCH, mismatches);
+    if (status[ahead] == 1'b0) begin
+      if (status[lane] == 1'b1) begin
+        fail($sformatf("STATUS %h: the lagging lane overflowed and the lane ahead did not", status));
+      end
+      if (loss_required) begin
+        fail($sformatf("no overflow flag with lane %0d %0.1f ns behind", lane, lag));
+      end
+      if (traffic_pending()) begin
+        fail("reads left incomplete with no overflow flag");
+      end
+      $display("lane %0d behind by %0.3f ns: no beat lost", lane, lag_most);
+      check_counters();
+    end else begin
+      if (!traffic_pending()) begin
+        fail($sformatf("every read completed although lane %0d lost a beat", ahead));
+      end
+      if (mismatches == 0) begin
+        fail("no pair mismatched after the lost beat");
+      end
+      $display("lane %0d behind by %0.3f ns: STATUS %h, %0d pairs mismatched, %0d reads left", lane, lag_most, status, mismatches, reference.expected.size());
+
+      phase_name = "reset after lane lag";
+      assert_core_reset();
+      cycles(10);
+      release_core_reset();
+      wait_ready();
+      set_meta_base(META_BASE);
+      register_read(REG_STATUS, status);
+      if (status[4:0] != 5'b11100) begin
+        fail($sformatf("STATUS reads %h after the core reset", status));
+      end
+    end
+    read_jitter = jitter;
+  endtask
+
   task automatic test_lane_errors();
     logic [7:0] tag;
     watchdog_cycles = 60000;
@@ -2206,6 +2900,23 @@ module mcfe_tb;
     phase_name = "lane 1 overflow";
     lane_overflow(1);
     random_traffic(200, 40);
+    wait_idle();
+
+    // The lanes run at the lag that the FIFOs absorb, then past it. A FIFO holds 8 beats, so a continuous
+    // stream must lose beats at 10 ns. Captures on core_clk edges cross both pointer synchronizers a cycle
+    // late, which is the worst case of the crossing: at 3 ns they lose a beat, so 3 ns lies past the lag.
+    lane_lag_stream(1, 2.0, 0.40, entry_at('h1480));
+    lane_lag_stream(0, 2.0, 0.40, entry_at('h1488));
+    lane_lag_stream(1, 2.0, 0.05, entry_at('h1490));
+    lane_lag_stream(0, 2.0, 0.05, entry_at('h1498));
+    lane_lag_stream(1, 2.0, 1.0 - rx_window, entry_at('h14C0));
+    lane_lag_stream(0, 2.0, 1.0 - rx_window, entry_at('h14C8));
+    lane_lag_beyond(1, 3.0, 1'b0, 1.0 - rx_window, entry_at('h14D0));
+    lane_lag_beyond(0, 3.0, 1'b0, 1.0 - rx_window, entry_at('h14D8));
+    lane_lag_beyond(1, 5.0, 1'b0, 0.40, entry_at('h14A0));
+    lane_lag_beyond(0, 5.0, 1'b0, 0.40, entry_at('h14A8));
+    lane_lag_beyond(1, 10.0, 1'b1, 0.40, entry_at('h14B0));
+    lane_lag_beyond(0, 10.0, 1'b1, 0.40, entry_at('h14B8));
     finish_run();
   endtask
 
