@@ -12,3 +12,4 @@ route-second-E,e55cb9e,eco,2.5,0,10.1,0,0,,route-second.rst
 route-second-F,e55cb9e,eco,28.9,0,10.6,0,0,,route-second.rst
 signoff-first,e55cb9e,signoff,-1.7,-14.2,1.2,0,0,19684,signoff-first.rst
 signoff-second,3e3d927,signoff,37.8,0,4.9,0,0,19649,signoff-second.rst
+signoff-third,f358b9e,signoff,37.8,0,4.9,0,0,19649,signoff-third.rst
