@@ -111,7 +111,7 @@ GDS_FILES = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 GDS_ALLOW_EMPTY = fakeram7_* fakeregfile_*
 export GDS_FILES GDS_ALLOW_EMPTY
 
-.PHONY: cts route eco gds final-report targets handoff cell-growth
+.PHONY: cts route eco gds final-report targets handoff cell-growth clock-levels
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
@@ -152,6 +152,12 @@ $(BUILD_DIR)/targets_%.pass: $(BUILD_DIR)/final.odb scripts/check_targets.tcl $(
 	rm -f $@
 	STAGE=final CORNER=$* $(call layout,scripts/check_targets.tcl,$(BUILD_DIR)/targets_$*.log,$(THREADS))
 	touch $@
+
+# core_clk's arrival at each level of its distribution, on the final layout at SS
+clock-levels: $(BUILD_DIR)/clock_levels_final_slow.rpt
+
+$(BUILD_DIR)/clock_levels_final_%.rpt: $(BUILD_DIR)/final.odb scripts/clock_levels.tcl $(SDC_FILES)
+	STAGE=final CORNER=$* $(call layout,scripts/clock_levels.tcl,$(BUILD_DIR)/clock_levels_final_$*.log,$(THREADS))
 
 # cells added from synthesis to the final layout, by kind and by the mode and corner that caused them
 cell-growth: $(BUILD_DIR)/cell_growth_final.rpt
