@@ -506,22 +506,26 @@ Clocks
    * - ``core_clk``
      - west pin, memory PLL, master
      - 1.0 ns
-     - balanced tree from the pin, its upper levels at double width and
-       spacing. Each clock gate is copied for every group of up to 24 of its
-       registers, and each copy stands in the middle of its group. Macro clock
-       pins join the register tree.
+     - designed distribution of fixed positions (see `Distribution of
+       core_clk and cfg_clk`_): root at the pin, trunk to the middle, a tree
+       along each band to rows of taps, leaf buffers and clock gates below
+       the taps. Each clock gate is copied for every group of up to 24 of its
+       registers within a tap's region. Each macro has a leaf buffer of its
+       own on its region's tap.
      - skew 80 ps, insertion 350 ps
    * - ``cfg_clk``
      - west pin, same PLL, 2:1, rising edges aligned with ``core_clk``
      - 2.0 ns
-     - small tree near the west end, padded to the insertion of
-       ``core_clk``. Paths are timed both ways.
+     - twin buffers beside ``core_clk``'s on the way to its registers near
+       the west end, with one delay cell after its test clock mux. Paths are
+       timed both ways.
      - skew 80 ps with ``core_clk``, insertion 350 ps
    * - ``rx_clk0``, ``rx_clk1``
      - south pin at the centre of the lane, from the PHY, asynchronous
      - 1.0 ns
-     - test clock mux at the pin. A driver in the middle of the lane and six
-       leaf buffers clock the 137 capture flops. The FIFO write side hangs on
+     - test clock mux and capture root at the pin. The 137 capture flops and
+       their port buffers stand in the rows under their own pins, and six
+       leaf buffers along that band clock them. The FIFO write side hangs on
        the lane's main tree, a branch later.
      - skew 40 ps, insertion 180 ps
    * - ``tx_fclk0``, ``tx_fclk1``
@@ -548,31 +552,88 @@ are built from an AO22 cell and an inverter, because the kit has no mux cell.
 Their select (``scan_mode``) is static in each mode, so the and-or gate can't
 glitch.
 
+Distribution of core_clk and cfg_clk
+------------------------------------
+
+The ``core_clk`` pin is on the west edge at mid-height, and the farthest sinks
+lie about 410 um away. The macros fill the middle of the height over most of
+the length, so the registers sit in two long bands above and below them and in
+the channels between them. The top of the distribution stands at computed
+positions that placement cannot move (``flow/clock_top.tcl``):
+
+* a root buffer (BUFx24) beside the pin;
+* a trunk to the middle of the block, and there a buffer for each band;
+* along each band a tree of computed positions, two branch buffers at a
+  quarter and three quarters of the length, each driving the taps of its half;
+* eight tap regions a band, each 26 um long. A region whose leaves would load
+  one tap with more than 12 drivers gets several taps over equal shares of its
+  length;
+* below each tap, leaf buffers (BUFx8) for groups of up to 24 registers, the
+  copies of the clock gates in the region, the macro clock buffers and the
+  forwarded clock inverters.
+
+The trunk and the branches are routed three times as wide and as far apart as
+the layer's own wires, and the other nets above the leaves twice. ``cfg_clk``
+gets a twin of every buffer on the way to its 105 registers, beside the
+``core_clk`` one, so that both see the same cells and wires; its buffers drive
+less, and one delay cell after its test clock mux makes up the difference.
+Gated registers hang on a clock gate at the same depth as a leaf buffer.
+
 Insertion budget of core_clk
 ----------------------------
 
-The ``core_clk`` pin is on the west edge, and the farthest sinks lie about
-400 um away. Insertion is budgeted by stage.
+The budget is set per level at SS from the kit's figures: a BUFx24 takes 35 to
+55 ps at the loads here, a BUFx8 leaf about 40 ps with 24 flops; the upper
+layers have about 12 ohm and 0.15 fF per um at single width, a third of that
+resistance at triple width. Late arrivals include the 5% derate. The measured
+columns are the least and most late arrival at each level's output
+(``make clock-levels``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 40 15 22 23
 
-   * - Stage
+   * - Level
      - Budget (ps)
-   * - trunk on M6 to the centre (double width, double spacing)
-     - 150
-   * - branches of the balanced tree
-     - 70
-   * - clock gate and leaf buffer
-     - 90
-   * - margin
-     - 40
-   * - total
-     - 350
+     - Placement estimate
+     - Extracted, final layout
+   * - pin to root input
+     - 10
+     - 10.7
+     - see run record
+   * - root buffer
+     - 35
+     - 45.9
+     - see run record
+   * - trunk to the middle (210 um, triple width)
+     - 35
+     - 77.6 to 78.1
+     - see run record
+   * - middle buffers
+     - 50
+     - 129.7 to 130.3
+     - see run record
+   * - branches (100 um, triple width) and branch buffers
+     - 65
+     - 193.3 to 195.7
+     - see run record
+   * - wires to the taps and taps
+     - 60
+     - 237.7 to 260.4
+     - see run record
+   * - wires to the leaves and leaf buffers or clock gates
+     - 55
+     - 272.7 to 319.7
+     - see run record
+   * - total, at the registers
+     - 320 (350 specified)
+     - 319.7
+     - see run record
 
-The stages sum to 310 ps. The 5% late derate on them takes about 16 ps of the
-40 ps margin. Clock buffers are LVT.
+The placement figures come from run ``clocks-designed`` (flow of commit
+``f2e0bfa`` on the placement of commit ``f358b9e``); the extracted ones are
+those of the final sign-off run, recorded in ``runs/``. The aim of 320 ps
+leaves 30 ps for placement changes below the specification's 350 ps.
 
 Duty cycle
 ----------
@@ -1094,13 +1155,21 @@ specification and has these runs:
    * - scatter
      - interleaved, scattered and sequential one-sector writes, the
        sequential ones with each fill's size word on the read lanes 200 ns
-       after its command
+       after its command. The sequential stream fails below 0.929 sectors per
+       cycle, 2% under the 0.948 derived in `Throughput and reorder depth`_.
    * - evict
      - dirty evictions and 1 MB-strided streams (six or more entries per set)
    * - directed
-     - the sequences of R1 to R5 and S1, one line rewritten with other sizes,
-       write data well ahead of and behind their requests, and a sequential
-       one-sector write stream
+     - the sequences of R1 to R5 and S1, the order of misses waiting for a
+       way, one line rewritten with other sizes, write data well ahead of and
+       behind their requests, and a sequential one-sector write stream. In
+       the M1 sequence a prefetch and three misses hold every way of one set,
+       a fifth entry waits for a way, and reads of three held entries park
+       behind it. The prefetch comes from a hit on an entry that a prefetch
+       installed, the misses' prefetches find their entries present, and the
+       last parked read fills the miss queue, so its own prefetches are
+       dropped. ``PREFETCHES`` must rise by exactly one, and the fifth
+       entry's fill must leave after the held ways' fills have returned.
    * - backpressure
      - ``l2_rsp_ready`` low for long stretches, credits at zero with dirty
        evictions and full-rate read returns

@@ -1,8 +1,8 @@
 # Fixed top of the core_clk and cfg_clk distribution
 #
 # The pin on the west edge drives a root buffer beside it and a trunk to the middle of the block, where a buffer
-# for each long band (above and below the macro row) drives a tree of computed positions along the band down
-# to a row of taps. Each tap drives the leaves of its share of the band: clock gates, forwarded clock
+# (one for both bands, or one a band) drives a tree of computed positions along each long band (above and below
+# the macro row) down to a row of taps. Each tap drives the leaves of its share of the band: clock gates, forwarded clock
 # inverters, macro buffers and register groups of at most clock_leaf_size. Placement moves none of it, so the
 # insertion does not follow the placement. cfg_clk gets a twin of every buffer on the way to its own
 # registers, beside the core_clk one.
@@ -71,7 +71,7 @@ proc clock_groups {pins size} {
 # leaf buffers; leaf drivers (clock gates, forwarded clock inverters, macro buffers) hang on the tap as they
 # are. Both come as {x y iterm}. A clock other than core_clk sits beside core_clk's buffers.
 proc build_clock_top {name pin_net sinks leaf_drivers} {
-  global clock_tree_split clock_leaf_size clock_bands clock_masters clock_tap_load
+  global clock_tree_split clock_leaf_size clock_bands clock_masters clock_tap_load clock_centre_per_band
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
@@ -96,6 +96,11 @@ proc build_clock_top {name pin_net sinks leaf_drivers} {
   set root [clock_buffer ${name}_top_root [dict get $clock_masters root] $pin_net [expr {$x0 + 1.0}] \
     [expr {[dict get $clock_bands root_y] + $offset}]]
   set count 1
+  if {!$clock_centre_per_band} {
+    set shared [clock_buffer ${name}_top_centre [dict get $clock_masters centre] [clock_output $root] \
+      $middle_x [expr {[dict get $clock_bands centre_top] + $offset}]]
+    incr count
+  }
   foreach band {top bottom} {
     set band_y [expr {[dict get $clock_bands $band] + $offset}]
     set used 0
@@ -105,9 +110,13 @@ proc build_clock_top {name pin_net sinks leaf_drivers} {
       }
     }
     if {!$used} continue
-    set centre [clock_buffer ${name}_top_centre_$band [dict get $clock_masters centre] [clock_output $root] \
-      $middle_x [expr {[dict get $clock_bands centre_$band] + $offset}]]
-    incr count
+    if {$clock_centre_per_band} {
+      set centre [clock_buffer ${name}_top_centre_$band [dict get $clock_masters centre] [clock_output $root] \
+        $middle_x [expr {[dict get $clock_bands centre_$band] + $offset}]]
+      incr count
+    } else {
+      set centre $shared
+    }
     # levels along the band, each node in the middle of its share; a node is built only where a tap below it
     # has sinks, and the last level's nodes are the taps
     set nodes [dict create 0 $centre]

@@ -324,8 +324,9 @@ foreach lane {0 1} {
   puts "cts: lane $lane capture tree, $groups leaves"
 }
 
-# Wider and farther apart than the layer's own, the clock's upper nets run with half the resistance and
-# little coupling. The leaf nets keep the default rule, because their pins crowd M1 to M3.
+# The clock's upper nets get twice the layer's width and spacing, the leaf nets the default rule, because their
+# pins crowd M1 to M3. The router lays these nets at the default width all the same (each segment is a taper in
+# the final DEF), so that only the estimate until routing sees them wide; runs/clocks-designed.rst.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunks 0
 foreach net [$block getNets] {
@@ -343,14 +344,6 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $trunks clock nets on the wide rule"
-# The trunk from the pin and the branches along the bands are the longest nets of the tree: three times as wide.
-create_ndr -name clock_spine -width *3 -spacing *3
-foreach net [$block getNets] {
-  if {[regexp {^(core|cfg)_clk_top_(root|centre_[a-z]+|(top|bottom)_1_[0-9]+)_clock$} [$net getName]]} {
-    assign_ndr -ndr clock_spine -net [$net getName]
-  }
-}
-
 # Port budgets follow the tree, so the constraints are read again once it stands.
 read_modes
 estimate_parasitics -placement

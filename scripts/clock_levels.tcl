@@ -35,8 +35,8 @@ proc late_arrival {pin} {
 set levels {
   {pin "pin to root input" {core_clk_top_root} A}
   {root "root buffer" {core_clk_top_root} Y}
-  {centre_in "trunk to the middle buffers" {core_clk_top_centre_*} A}
-  {centre "middle buffers" {core_clk_top_centre_*} Y}
+  {centre_in "trunk to the middle buffers" {core_clk_top_centre*} A}
+  {centre "middle buffers" {core_clk_top_centre*} Y}
   {branch_in "branches along the bands" {core_clk_top_top_1_* core_clk_top_bottom_1_*} A}
   {branch "branch buffers" {core_clk_top_top_1_* core_clk_top_bottom_1_*} Y}
   {tap_in "wires to the taps" {core_clk_top_top_tap_* core_clk_top_bottom_tap_*} A}

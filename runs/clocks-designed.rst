@@ -1,0 +1,117 @@
+Designed clock distribution and capture trees
+=============================================
+
+Runs of the flow from placement to the final layout with the clock
+distribution of ``flow/clock_top.tcl`` (commit ``f2e0bfa`` and its settings
+variants), each on a build folder of its own, with ``make targets`` and
+``scripts/clock_levels.tcl`` on the result. Figures are late arrivals at SS
+with the 5% derate, from the extracted final layout unless said otherwise.
+Placements: P1 is that of commit ``f358b9e`` (RTL ``7b67d30``, the capture
+flops moved under their pins), P2 that of commit ``3ed2933`` (the prefetch
+change, 49,344 cells synthesized).
+
+Read lane capture
+-----------------
+
+The capture flops and their port buffers now stand in the rows under their
+own pins, and the capture root at the clock pin beside the mux, so that the
+root drives one band in both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - lane 0 skew / insertion
+     - lane 1 skew / insertion
+     - placement
+   * - before (signoff-third)
+     - 11.2 / 199.0 ps
+     - 12.5 / 160.1 ps
+     - old
+   * - A on P1
+     - 12.4 / 154.8 ps
+     - 11.6 / 149.2 ps
+     - P1
+   * - C on P1
+     - 12.6 / 164.6 ps
+     - 12.4 / 127.0 ps
+     - P1
+   * - C on P2
+     - 11.3 / 131.0 ps
+     - 13.9 / 138.2 ps
+     - P2
+   * - A on P2 (the settings taken)
+     - 12.0 / 131.7 ps
+     - 14.0 / 138.5 ps
+     - P2
+
+Both lanes meet 40 ps of skew and 180 ps of insertion in every run; they come
+out within 7 ps of each other on P2.
+
+core_clk and cfg_clk
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Variant
+     - Settings
+     - Insertion / skew at SS
+   * - A
+     - one middle buffer for both bands, two branch buffers a band, 16 taps a
+       band, BUFx12f leaves, clock gate copies of 24 registers, twice the
+       width and spacing above the leaves
+     - P1: 364.0 / 81.2 ps (no ``cfg_clk`` padding yet; ``cfg_clk`` 282.8 to
+       291.3 ps, 33 ps ahead of ``core_clk``'s mean). P2 with one delay cell
+       after the ``cfg_clk`` mux: 363.8 / 73.6 ps
+   * - B
+     - A with each clock gate copied at its tap on the branch buffer, and leaf
+       buffers under the gate
+     - placement estimate 454 ps: each branch buffer then drives 8 taps and
+       10 to 40 gates, 195 ps of slew at the taps' inputs. Not routed
+   * - C
+     - a middle buffer for each band, taps split at more than 12 drivers (55
+       taps), BUFx8 leaves, the trunk and branches three times as wide
+     - placement estimate 319.7 ps; extracted P1: 385.1 / 84.7 ps, P2:
+       378.0 / 77.1 ps
+   * - A, gates of 12 or 16 registers, BUFx24 macro buffers
+     - A with smaller gate groups or stronger macro buffers
+     - placement estimate 361.4 to 374.0 ps against 362.8 ps: more drivers on
+       each tap slow it more than the lighter gates gain. Not routed
+
+The top of the distribution holds across placements: A gives 364.0 ps on P1
+and 363.8 ps on P2, C 385.1 and 378.0 ps. The estimate during placement
+priced C's wide rule and read 319.7 ps; the final DEF shows why it did not
+hold: every segment of a net with a non-default rule is a taper, so the
+router laid the trunk and the branches at the default width. Per level, A on
+P2 (``make clock-levels``):
+
+::
+
+   level                                pins    least     most  slew most
+   pin to root input                       1      8.4      8.4       22.6
+   root buffer                             1     39.0     39.0       19.2
+   trunk to the middle buffers             1     79.2     79.2      122.4
+   middle buffers                          1    134.8    134.8       50.2
+   branches along the bands                4    159.5    163.2       97.3
+   branch buffers                          4    212.1    216.2       49.3
+   wires to the taps                      32    219.8    234.8       70.8
+   taps                                   32    260.8    290.1       73.8
+   wires to the leaf buffers             290    263.5    304.2       87.8
+   leaf buffers                          290    289.9    341.1       34.1
+   registers behind leaf buffers        6013    290.1    344.3
+   registers behind clock gates         3380    290.1    363.8
+   macro clock pins                       32    298.4    360.5
+
+The 207 um trunk at the default width costs 40 ps and leaves 122 ps of slew at
+the middle buffer, which then takes 56 ps; the five buffer levels take 30 to
+56 ps each; the last level is a clock gate for 3,380 registers, 20 ps slower
+than a leaf buffer. The estimate during placement matched the extracted
+figure for A within 1 ps (362.8 ps).
+
+Outcome: the capture targets are met on both lanes (``rx_insertion`` closed).
+``core_clk`` and ``cfg_clk`` insertion stays at 363.8 ps against 350 ps, with
+skew within the target (``clock_insertion`` in ``signoff/pending``); the
+settings of A are those of the flow.
