@@ -562,32 +562,31 @@ the channels between them. The top of the distribution stands at computed
 positions that placement cannot move (``flow/clock_top.tcl``):
 
 * a root buffer (BUFx24) beside the pin;
-* a trunk to the middle of the block, and there a buffer for each band;
-* along each band a tree of computed positions, two branch buffers at a
-  quarter and three quarters of the length, each driving the taps of its half;
-* eight tap regions a band, each 26 um long. A region whose leaves would load
-  one tap with more than 12 drivers gets several taps over equal shares of its
-  length;
-* below each tap, leaf buffers (BUFx8) for groups of up to 24 registers, the
+* a trunk to the middle of the block, and there one buffer for both bands;
+* in each band two branch buffers, at a quarter and three quarters of the
+  length, each driving eight taps along its half;
+* sixteen tap regions a band, each 26 um long;
+* below each tap, leaf buffers (BUFx12f) for groups of up to 24 registers, the
   copies of the clock gates in the region, the macro clock buffers and the
   forwarded clock inverters.
 
-The trunk and the branches are routed three times as wide and as far apart as
-the layer's own wires, and the other nets above the leaves twice. ``cfg_clk``
-gets a twin of every buffer on the way to its 105 registers, beside the
-``core_clk`` one, so that both see the same cells and wires; its buffers drive
-less, and one delay cell after its test clock mux makes up the difference.
-Gated registers hang on a clock gate at the same depth as a leaf buffer.
+The nets above the leaves carry a rule of twice the width and spacing, which
+the router lays at the default width all the same. ``cfg_clk`` gets a twin of
+every buffer on the way to its 105 registers, beside the ``core_clk`` one, so
+that both see the same cells and wires; its buffers drive less, and one delay
+cell after its test clock mux makes up the difference. Gated registers hang on
+a clock gate at the same depth as a leaf buffer.
 
 Insertion budget of core_clk
 ----------------------------
 
-The budget is set per level at SS from the kit's figures: a BUFx24 takes 35 to
-55 ps at the loads here, a BUFx8 leaf about 40 ps with 24 flops; the upper
-layers have about 12 ohm and 0.15 fF per um at single width, a third of that
-resistance at triple width. Late arrivals include the 5% derate. The measured
-columns are the least and most late arrival at each level's output
-(``make clock-levels``).
+The budget is set per level at SS from the kit's figures: a BUFx24 takes 30 to
+55 ps at the loads here and a BUFx12f leaf about 30 ps with 24 flops; the
+upper layers have about 12 ohm and 0.15 fF per um at the default width, so
+200 um of wire take about 40 ps. Late arrivals include the 5% derate. The
+measured columns are the least and most late arrival at each level's output
+(``make clock-levels``), on the placement estimate after the tree stage and on
+the extracted final layout, run "A on P2" of ``runs/clocks-designed.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -596,44 +595,44 @@ columns are the least and most late arrival at each level's output
    * - Level
      - Budget (ps)
      - Placement estimate
-     - Extracted, final layout
+     - Extracted
    * - pin to root input
      - 10
      - 10.7
-     - see run record
+     - 8.4
    * - root buffer
      - 35
-     - 45.9
-     - see run record
-   * - trunk to the middle (210 um, triple width)
+     - 45.3
+     - 39.0
+   * - trunk to the middle (207 um)
      - 35
-     - 77.6 to 78.1
-     - see run record
-   * - middle buffers
-     - 50
-     - 129.7 to 130.3
-     - see run record
-   * - branches (100 um, triple width) and branch buffers
-     - 65
-     - 193.3 to 195.7
-     - see run record
+     - 79.6
+     - 79.2
+   * - middle buffer
+     - 45
+     - 134.5
+     - 134.8
+   * - branches (104 um) and branch buffers
+     - 70
+     - 212.7 to 213.3
+     - 212.1 to 216.2
    * - wires to the taps and taps
      - 60
-     - 237.7 to 260.4
-     - see run record
+     - 261.3 to 284.9
+     - 260.8 to 290.1
    * - wires to the leaves and leaf buffers or clock gates
      - 55
-     - 272.7 to 319.7
-     - see run record
-   * - total, at the registers
+     - 291.6 to 362.8
+     - 289.9 to 363.8
+   * - total, at the registers and macros
      - 320 (350 specified)
-     - 319.7
-     - see run record
+     - 362.8
+     - 363.8
 
-The placement figures come from run ``clocks-designed`` (flow of commit
-``f2e0bfa`` on the placement of commit ``f358b9e``); the extracted ones are
-those of the final sign-off run, recorded in ``runs/``. The aim of 320 ps
-leaves 30 ps for placement changes below the specification's 350 ps.
+Against the budget, the trunk's 40 ps of wire at the default width leave the
+middle buffer 122 ps of input slew, and the registers behind clock gates
+arrive 20 ps after those behind leaf buffers (344.3 ps). The insertion misses
+the specification by 14 ps (``signoff/pending``).
 
 Duty cycle
 ----------
