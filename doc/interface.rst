@@ -360,10 +360,13 @@ waiting for a later request to be accepted or for any response.
 
 ``l2_req_ready`` is low while the core logic is in reset, until both lanes
 have left reset and the tag sweep is done, and while the skid buffer or the
-ROB is full. Prefetches take ROB slots as well, for a few cycles each, and a
-slot whose tag an outstanding prefetch fill carries is passed over until the
-fill has returned. ``l2_wdat_ready`` is low in reset and while the write
-buffer has no free sector (it holds 128).
+ROB is full. Prefetches take ROB slots as well, and a slot whose tag an
+outstanding prefetch fill carries is passed over until the fill has returned.
+A prefetch and a passed slot are complete when they enter the ROB, but slots
+are freed in slot order, so behind outstanding reads each of them keeps its
+slot until the older reads have retired, as a read does.
+``l2_wdat_ready`` is low in reset and while the write buffer has no free
+sector (it holds 128).
 
 A write of size s writes sectors 0 to s of the line and sets the line's
 stored size to s. Sectors above s are left as they were and are no longer
@@ -719,9 +722,12 @@ resource, the outcome seen at the ports, or states that the order is free.
        present or has a parked request, when the miss queue is full, when its
        set has a miss waiting for a way or when no way of its set can be
        taken. A pair of prefetches asked for while an earlier one still waits
-       for its slot is not made, and an entry that the last asking request
-       already asked for is not asked for again. Only the ``PREFETCHES`` and
-       ``FILLS`` counters and the latency change.
+       for its slot is made once that one has its slot. Only one such pair
+       waits, and a further pair asked for meanwhile is not made. An entry
+       that the previous asking request already asked for is not asked for
+       again. The ``PREFETCHES``, ``FILLS``, ``HITS`` and ``MISSES`` counters
+       and the latency change, because a request to an entry whose prefetch
+       was dropped or not made misses where it would have hit.
    * - Write data against its request
      - The order is free. A write's commands leave once its request has been
        looked up and all its beats are in the write buffer.
@@ -898,7 +904,10 @@ Timing
        reset with it, recovers. The block has no interrupt output.
    * - round trip
      - 64 slots hold full rate for uncompressed lines while the read round
-       trip at the L2 ports stays under 256 ns. The block's own share
+       trip at the L2 ports stays under about 252 ns, because each entry of
+       128 lines also takes a prefetch slot and up to one passed slot for a
+       round trip (see the specification, Throughput and reorder depth).
+       The block's own share
        (lookup, command, capture and retire) is to be measured. Of that
        share, a read that hits has its first command on the pins 4
        ``core_clk`` cycles after its acceptance (bench run workload in
@@ -906,7 +915,8 @@ Timing
        beat reaches the lane join 4 to 6 ``core_clk`` cycles after its
        ``rx_clkN`` edge, and a response beat reaches the pins 4 cycles after
        its launch from the retire loop. A sequential stream of one-sector
-       writes keeps its rate of 0.948 sectors per cycle while the metadata
+       writes keeps its rate of 0.948 sectors per cycle (0.941 when each
+       new entry evicts a dirty one) while the metadata
        fill round trip, from the fill command to its beat at the read lane
        pins, stays under about 250 ns (see the specification, Throughput and
        reorder depth).

@@ -205,8 +205,11 @@ deadlock. The RTL and the testbench follow them, and the models check them
    (rule 10) but holds the slot's tag from the lookup that parks it until
    its fill is installed. The request port passes over a held slot. The
    passed slot is entered in the ROB as complete, with no beat, and the
-   lookup of that cycle takes the slot after it, so a pass costs no lookup
-   cycle. The 8-bit tag limits the ROB to 64 slots.
+   lookup of that cycle takes the slot after it. A single pass therefore
+   costs no lookup cycle. When the slot after it is held as well, or no
+   second slot is free, the cycle only passes the slot and takes no lookup,
+   so each further held slot in a row costs one lookup cycle. The 8-bit tag
+   limits the ROB to 64 slots.
 
 2. Replays have priority over new lookups, and new lookups run in
    acceptance order. A new lookup parks in the 8-entry miss queue when it
@@ -219,7 +222,9 @@ deadlock. The RTL and the testbench follow them, and the models check them
    queue, or, for a miss waiting for a victim, once a way of its set has no
    fill pending. A full miss queue stalls new lookups. A new lookup also
    waits in the cycle after a replay start when the request behind the head
-   can replay next. Otherwise each new request to an entry that is
+   can replay next. When the head is the only parked request, the request
+   behind it is the lookup in the compare stage at the replay start, if
+   that lookup parks. Otherwise each new request to an entry that is
    draining parks behind the replays, and a stream that has parked stays in
    the queue for as long as its requests keep coming.
 
@@ -273,14 +278,20 @@ deadlock. The RTL and the testbench follow them, and the models check them
    it, when E was installed by a prefetch and no read or write has found it
    since, or when only prefetches wait on E. A prefetch mark on each way is
    set when a prefetch's fill is installed and cleared when a read or write
-   finds the entry, its replay included. An entry that the last asking
-   lookup already asked for is not asked for again. The two prefetches are
-   asked for together, E + 1 first, and a pair that comes while an earlier
-   prefetch still waits for its slot is lost. Each prefetch takes the next
-   ROB slot ahead of the next L2 request and does its own lookup of the
-   first line of its entry. It is dropped when its entry is present or
-   parked, when the miss queue is full, when its set has a miss waiting for
-   a victim or when no way is eligible. Otherwise it parks with its victim
+   finds the entry, its replay included. The two prefetches are asked for
+   together, E + 1 first, in a cycle in which no earlier prefetch waits for
+   its slot. A lookup that asks while a prefetch waits is kept, with its
+   entry E, in a one-entry asker register. The kept pair is asked for in
+   the first cycle in which no prefetch waits, ahead of a new one, which
+   then takes the register. A lookup that asks while the register is full
+   and a prefetch waits is lost. Two streams that cross entries in step,
+   and so ask a cycle apart, are therefore both prefetched. When a pair is
+   asked for, an entry that the previous asking lookup named (its E + 1 or
+   E + 2) is left out. Each prefetch takes the next ROB slot ahead of the
+   next L2 request and does its own lookup of the first line of its entry.
+   It is dropped when its entry is present or parked, when the miss queue
+   is full, when its set has a miss waiting for a victim or when no way is
+   eligible. Otherwise it parks with its victim
    way like a miss, and its fill waits for the victim register as any fill
    does. A busy victim register does not drop a prefetch, because a
    stream's own fill usually holds the register at that moment, so the
@@ -402,12 +413,20 @@ Full rate is one 32-byte sector per cycle in either direction, 32 GB/s at
 1.0 GHz. This matches an x16 channel at 16 Gb/s per pin (256 Gb/s).
 
 A slot lives from acceptance to its last beat. An uncompressed line needs four
-cycles of channel time. 64 slots hold full rate while the read round trip,
-measured at the L2 ports, stays under 64 x 4 ns = 256 ns. A read of s sectors
-per line reaches at most min(1, 64 x s / R) sectors per cycle for a round trip
-of R cycles. Compressed one-sector reads are therefore limited to 64 slots per
-round trip (0.32 sectors per cycle at 200 ns), and the block does not promise
-full rate for them.
+cycles of channel time. Slots are freed in slot order, so in read traffic a
+prefetch's slot and a passed slot stay taken for a round trip like a read's,
+although both are complete when entered. For each entry of 128 lines
+(512 cycles) a sequential stream of uncompressed reads takes 128 read slots,
+one prefetch slot and at most one passed slot, because a held slot comes
+round about every 256 cycles and is released about a fill round trip after
+its lookup. 64 slots then hold full rate while the read round trip, measured
+at the L2 ports, stays under 64 x 4 ns x 128 / 130 = 252 ns. That is 3.94 ns
+per slot, slightly less than the target of 4 ns per ROB entry, which
+64 slots would reach without the prefetch's slots (256 ns). A read of
+s sectors per line reaches at most min(1, 64 x s / R) sectors per cycle for a
+round trip of R cycles. Compressed one-sector reads are therefore limited to
+64 slots per round trip (0.32 sectors per cycle at 200 ns), and the block does
+not promise full rate for them.
 
 A stream asks for the prefetch of entry E + 2 when it first uses entry E
 (rule 8), so the prefetch has two entries of lead. For uncompressed lines an
@@ -425,6 +444,9 @@ one lookup per cycle. For each entry of L = 128 lines it spends these cycles:
      - 128
    * - the prefetch's own lookup (p)
      - 1
+   * - the prefetch's replay after its install (q). It only leaves the miss
+       queue, but replays have priority over new lookups (rule 2).
+     - 1
    * - the fill of that prefetch (f). New lookups stop while the compare
        stage empties, and the writeback and fill items then take the input
        of the work-item queue (rule 5). The victim is a dirty entry of the
@@ -435,28 +457,32 @@ one lookup per cycle. For each entry of L = 128 lines it spends these cycles:
      - 3
    * - passed slots (rule 1)
      - 0
-   * - total, L + p + f + m
-     - 135
+   * - total, L + p + q + f + m
+     - 136
 
-A sequential one-sector write stream therefore runs at r = L / (L + p + f + m)
-= 128 / 135 = 0.948 sectors per cycle. The other resources leave more room.
-The command port carries L + 2 = 130 commands per entry (the writes, the fill
-and the writeback), and each writeback beat takes its own cycle on the write
-lanes with its command. A slot whose tag a prefetch holds comes round about
-every 64 lookups and is passed, up to three times at a fill round trip of
-200 cycles, so the ROB retires at most L + 1 + 3 = 132 slots per entry, one per
-cycle. A write holds its slot for a few cycles, the miss queue holds one or
-two prefetches and the victim register frees a few cycles after each fill.
+A sequential one-sector write stream therefore runs at
+r = L / (L + p + q + f + m) = 128 / 136 = 0.941 sectors per cycle when each
+new entry evicts a dirty one, and at 128 / 135 = 0.948 when the victim is
+clean or empty. The other resources leave more room. The command port
+carries L + 2 = 130 commands per entry (the writes, the fill and the
+writeback), and each writeback beat takes its own cycle on the write lanes
+with its command. A slot whose tag a prefetch holds comes round about every
+64 lookups and is passed, up to three times at a fill round trip of
+200 cycles, so the ROB retires at most L + 1 + 3 = 132 slots per entry, one
+per cycle. A write holds its slot for a few cycles, the miss queue holds one
+or two prefetches and the victim register frees a few cycles after each
+fill.
 
 The rate holds while each prefetch's fill is installed before the stream
-reaches its entry. The prefetch of E + 2 is asked for 2 (L + p + f + m) =
-270 cycles before the stream reaches E + 2. Its lookup, fill issue, command,
-read capture and install take about 20 of them, so the fill round trip, from
-the fill command to its beat at the read lane pins, may be up to about
-250 cycles. At 200 cycles the stream runs at 0.948. A longer round trip lets
-the stream catch up with its prefetches. Its requests then park behind the
-prefetch of the following entry in the miss queue, which replays only after
-its own fill, and the block does not promise a rate for that case.
+reaches its entry. The prefetch of E + 2 is asked for 2 (L + p + q + f + m),
+270 to 272 cycles, before the stream reaches E + 2. Its lookup, fill issue,
+command, read capture and install take about 20 of them, so the fill round
+trip, from the fill command to its beat at the read lane pins, may be up to
+about 250 cycles. At 200 cycles the stream runs at 0.948 with clean victims
+and at 0.941 with dirty ones. A longer round trip lets the stream catch up
+with its prefetches. Its requests then park behind the prefetch of the
+following entry in the miss queue, which replays only after its own fill,
+and the block does not promise a rate for that case.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +500,8 @@ its own fill, and the block does not promise a rate for that case.
    * - ``hit_to_command_cycles``
      - at most 5
      - to be measured by the bench run workload
-   * - ``compressed_write_sectors_per_cycle`` (sequential, one sector)
+   * - ``compressed_write_sectors_per_cycle`` (sequential, one sector,
+       clean victims)
      - 0.948 (derived above)
      - to be measured by the bench run scatter
    * - ``interleaved_write_sectors_per_cycle`` (two entries)
@@ -1244,8 +1271,8 @@ The plan left these points open, and this specification settles them.
        its lookup and holds only the slot's tag until its install (rules 1
        and 10), and new lookups wait between two replays (rule 2). A
        sequential one-sector write stream then runs at 0.948 sectors per
-       cycle while the fill round trip stays under about 250 cycles (see
-       `Throughput and reorder depth`_).
+       cycle (0.941 with dirty victims) while the fill round trip stays
+       under about 250 cycles (see `Throughput and reorder depth`_).
    * - Base of the metadata region
      - A new ``META_BASE`` applies to commands issued after its write
        completes. Software changes it only while the block is idle.

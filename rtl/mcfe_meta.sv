@@ -153,6 +153,8 @@ module mcfe_meta (
   logic [2:0]             item_count;
 
   logic                   pf_more;
+  logic                   asker_waiting;
+  logic [32:0]            asker_entry;
   logic                   prefetch_from_valid;
   logic [32:0]            prefetch_from;
   logic [32:0]            prefetch_from_next;
@@ -516,6 +518,7 @@ module mcfe_meta (
   logic start;
   logic start_new;
   logic replay_next;
+  logic parks;
   logic start_read;
 
   assign queue_room = {1'b0, queue_count} + {4'd0, compare_valid & !compare_replay} < 5'd8;
@@ -539,12 +542,13 @@ module mcfe_meta (
 
   // A new lookup also waits in the cycle between two replays. Otherwise each new request to a draining
   // entry parks behind the replays, and a stream that has parked never leaves the queue. The head only
-  // moves when its replay is in compare, so the request behind it is judged when the replay starts.
+  // moves when its replay is in compare, so the request behind it is judged when the replay starts. With
+  // the head alone in the queue, a lookup that parks in that cycle is not queued yet but comes next.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_next <= 1'b0;
     end else begin
-      replay_next <= start_replay & queue_count > 4'd1 & (second_ready | second_installing);
+      replay_next <= start_replay & ((queue_count > 4'd1 & (second_ready | second_installing)) | (queue_count == 4'd1 & parks));
     end
   end
 
@@ -655,7 +659,6 @@ module mcfe_meta (
   logic                   write_parked;
   logic                   waiting_in_set;
   logic                   is_prefetch;
-  logic                   parks;
   logic                   prefetch_present;
   logic                   hits;
   logic                   misses;
@@ -1170,11 +1173,15 @@ module mcfe_meta (
   // prefetch of the next two entries
   // The first request to use an entry asks for the next two. The entry is then absent, or a prefetch
   // installed it and no request has found it yet, or only prefetches wait on it. Entries that the last
-  // asking lookup named are not asked for again, and a pair that comes while a prefetch still waits
-  // for its slot is lost.
+  // asking lookup named are not asked for again. A pair that comes while a prefetch still waits for its
+  // slot waits in the asker register, because two streams that cross entries in step ask a cycle
+  // apart. A pair that comes while that register is full is lost.
   logic                   first_use;
   logic [QUEUE_DEPTH-1:0] demand_parked;
   logic                   prefetch_trigger;
+  logic                   ask;
+  logic                   asker_keep;
+  logic [32:0]            ask_entry;
   logic [32:0]            prefetch_candidate;
   logic [32:0]            prefetch_second;
   logic                   first_wanted;
@@ -1188,10 +1195,32 @@ module mcfe_meta (
 
   assign first_use = (|entry_parked) ? !(|demand_parked) : (!hit | (|(way_hit & prefetched[compare_set])));
   assign prefetch_trigger = prefetch_en & compare_valid & !compare_replay & !is_prefetch & first_use;
-  assign prefetch_candidate = compare_entry + 33'd1;
-  assign prefetch_second = compare_entry + 33'd2;
-  assign first_wanted = !(prefetch_from_valid & (compare_entry == prefetch_from | compare_entry == prefetch_from_next));
-  assign second_wanted = !(prefetch_from_valid & (compare_entry == prefetch_from | compare_entry == prefetch_from_previous));
+
+  // the waiting asker goes first
+  assign ask = !pf_valid & (asker_waiting | prefetch_trigger);
+  assign asker_keep = prefetch_trigger & (pf_valid ? !asker_waiting : asker_waiting);
+  assign ask_entry = asker_waiting ? asker_entry : compare_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      asker_waiting <= 1'b0;
+    end else if (asker_keep) begin
+      asker_waiting <= 1'b1;
+    end else if (!pf_valid) begin
+      asker_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (asker_keep) begin
+      asker_entry <= compare_entry;
+    end
+  end
+
+  assign prefetch_candidate = ask_entry + 33'd1;
+  assign prefetch_second = ask_entry + 33'd2;
+  assign first_wanted = !(prefetch_from_valid & (ask_entry == prefetch_from | ask_entry == prefetch_from_next));
+  assign second_wanted = !(prefetch_from_valid & (ask_entry == prefetch_from | ask_entry == prefetch_from_previous));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1203,7 +1232,7 @@ module mcfe_meta (
         pf_valid <= pf_more;
         pf_more <= 1'b0;
       end
-    end else if (prefetch_trigger) begin
+    end else if (ask) begin
       pf_valid <= first_wanted | second_wanted;
       pf_more <= first_wanted & second_wanted;
       prefetch_from_valid <= 1'b1;
@@ -1213,11 +1242,11 @@ module mcfe_meta (
   always_ff @(posedge clk) begin
     if (pf_valid && pf_ready && pf_more) begin
       pf_entry <= pf_entry + 33'd1;
-    end else if (!pf_valid && prefetch_trigger) begin
+    end else if (ask) begin
       pf_entry <= first_wanted ? prefetch_candidate : prefetch_second;
-      prefetch_from <= compare_entry;
+      prefetch_from <= ask_entry;
       prefetch_from_next <= prefetch_candidate;
-      prefetch_from_previous <= compare_entry - 33'd1;
+      prefetch_from_previous <= ask_entry - 33'd1;
     end
   end
 
