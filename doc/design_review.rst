@@ -308,6 +308,75 @@ the specification's floorplan and covered by the routed runs.
        pin edge between two M5 tracks.
      - run route-second
 
+Review of the prefetch change
+=============================
+
+The change that runs the metadata prefetch two entries ahead (specification
+rules 1, 2, 8 and 10, commit ``3ed2933``) was reviewed by a reader who had no
+part in it and got only the specification and the change. The faults found,
+each with its failing case, and what followed (commit ``9f1d40b``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Two one-sector write streams cross entries in step. Stream A's first
+       use of its next entry asks for prefetches; stream B's first use comes
+       a cycle later, while A's prefetch still waits for its slot, and its
+       request is dropped. B's entries are never prefetched, and both
+       streams stall for a fill round trip every 256 writes (about 0.5
+       sectors a cycle).
+     - medium
+     - A lookup that asks while a prefetch waits is kept in a one-entry
+       register and served as soon as that prefetch has its slot (rule 8).
+       Two streams in step then run at 0.966 sectors a cycle.
+     - a scratch bench run outside the repository only; no bench run of
+       the project drives two streams in step yet (open)
+   * - P2
+     - The derived rate left out the prefetch's replay after its install,
+       which takes the lookup stage for a cycle: with a dirty victim 136
+       cycles an entry, 0.941 sectors a cycle, not 0.948.
+     - low
+     - The derivation states 0.941 with dirty victims and 0.948 with clean
+       ones.
+     - bench run ``scatter`` (clean victims, 0.950)
+   * - P3
+     - With only the head parked and a parking lookup in the compare stage
+       at the replay start, the replay hold was not applied; a burst of
+       writes to a buffered entry behind a missed write kept parking and
+       replaying at half rate.
+     - low
+     - The hold also applies when the head is alone and the lookup behind it
+       parks (rule 2).
+     - a scratch sweep outside the repository (worst 0.915 against 0.503
+       before); no bench run of the project
+   * - P4
+     - The interface named only ``PREFETCHES`` and ``FILLS`` as changed by
+       a dropped prefetch; a later demand hit then becomes a miss.
+     - low
+     - ``HITS`` and ``MISSES`` are named too.
+     - documents
+   * - P5
+     - Rule 1 said that a pass over a held slot costs no lookup cycle; with
+       the next slot also held it costs one.
+     - low
+     - Rule 1 says so.
+     - documents
+   * - P6
+     - With prefetches on, passes take ROB slots in read traffic, so 64
+       slots hold full rate up to a round trip of about 252 ns, not 256 ns:
+       3.94 ns per entry against the 4 ns asked for.
+     - medium
+     - The specification states 252 ns with prefetches on and 256 ns with
+       them off. The shortfall stays open in ``signoff/pending``.
+     - documents
+
 Bench findings
 ==============
 
