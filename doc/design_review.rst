@@ -336,8 +336,8 @@ each with its failing case, and what followed (commit ``9f1d40b``):
      - A lookup that asks while a prefetch waits is kept in a one-entry
        register and served as soon as that prefetch has its slot (rule 8).
        Two streams in step then run at 0.966 sectors a cycle.
-     - a scratch bench run outside the repository only; no bench run of
-       the project drives two streams in step yet (open)
+     - bench run ``scatter`` (phase "two streams in step", 0.966 sectors a
+       cycle; 0.533 and a failing run on the RTL before the fix)
    * - P2
      - The derived rate left out the prefetch's replay after its install,
        which takes the lookup stage for a cycle: with a dirty victim 136

@@ -230,6 +230,7 @@ module mcfe_tb;
   longint last_return [logic [42:0]];
   entry_t fill_order [$];
   longint fill_return_cycle [entry_t];
+  longint fill_issue_cycle [entry_t];
   channel_return_t pending_returns [$];
   lane_beat_t lane0_queue [$];
   lane_beat_t lane1_queue [$];
@@ -933,6 +934,7 @@ module mcfe_tb;
         schedule_return(tag, channel.size_word(entry), 1'b1, address, extra);
         fill_order.push_back(entry);
         fill_return_cycle[entry] = last_return[{1'b1, address}];
+        fill_issue_cycle[entry] = cycle;
       end else begin
         data = write_lane_data(tag);
         if (!filled_entries.exists(entry)) begin
@@ -1437,6 +1439,9 @@ module mcfe_tb;
   localparam entry_t DATA_ENTRY = 33'h0_0004_0000;
   localparam logic [41:0] META_BASE = 42'h1FF_FFFF_FF00;
 
+  // sequential one-sector writes with clean victims at a 200 ns fill round trip, as derived in the specification
+  localparam real COMPRESSED_WRITE_RATE = 0.948;
+
   function automatic entry_t entry_at(int offset);
     return DATA_ENTRY + 33'(offset);
   endfunction
@@ -1578,6 +1583,7 @@ module mcfe_tb;
     real interleaved_rate;
     real scattered_rate;
     real compressed_rate;
+    real stream_pair_rate;
     watchdog_cycles = 60000;
     read_latency = 120;
     read_jitter = 40;
@@ -1642,6 +1648,33 @@ module mcfe_tb;
       fail($sformatf("fill round trip %0.3f to %0.3f ns over %0d fills, 200 ns intended", round_trip_least, round_trip_most, round_trips));
     end
     $display("fill round trip %0.3f to %0.3f ns over %0d fills", round_trip_least, round_trip_most, round_trips);
+    if (compressed_rate < 0.98 * COMPRESSED_WRITE_RATE) begin
+      fail($sformatf("compressed_write_sectors_per_cycle %0.3f is below %0.3f, more than 2%% under the derived %0.3f", compressed_rate, 0.98 * COMPRESSED_WRITE_RATE, COMPRESSED_WRITE_RATE));
+    end
+
+    // Two sequential one-sector write streams in step, each entering its next entry a cycle after the other.
+    // Rule 8 keeps the second stream's prefetch request while the first one's waits, so both streams are
+    // prefetched and the pair runs at least at the single stream's derived rate.
+    phase_name = "two streams in step";
+    write_command_cycles.delete();
+    recording = 1'b1;
+    for (int i = 0; i < 5 * 128; i++) begin
+      for (int stream = 0; stream < 2; stream++) begin
+        line = line_of(entry_at(stream == 0 ? 'h700 : 'h720) + 33'(i / 128), i % 128);
+        push_write(line, 2'd0);
+        if (i % 7 == 0) begin
+          written.push_back(line);
+        end
+      end
+      throttle(8);
+    end
+    wait_idle();
+    recording = 1'b0;
+    stream_pair_rate = rate(write_command_cycles, 256);
+    $display("two streams in step: %0.3f sectors per cycle", stream_pair_rate);
+    if (stream_pair_rate < 0.98 * COMPRESSED_WRITE_RATE) begin
+      fail($sformatf("two streams in step run at %0.3f sectors per cycle, below %0.3f", stream_pair_rate, 0.98 * COMPRESSED_WRITE_RATE));
+    end
     read_latency = 120;
     read_jitter = 40;
 
@@ -1723,11 +1756,36 @@ module mcfe_tb;
     end
   endtask
 
+  // next fill command of an entry, counted from the call
+  task automatic wait_fill(entry_t entry, int limit = 200);
+    int first;
+    int waited;
+    bit seen;
+    first = fill_order.size();
+    waited = 0;
+    seen = 1'b0;
+    while (!seen) begin
+      @(posedge core_clk);
+      for (int i = first; i < fill_order.size(); i++) begin
+        if (fill_order[i] == entry) begin
+          seen = 1'b1;
+        end
+      end
+      waited = waited + 1;
+      if (!seen && waited > limit) begin
+        fail($sformatf("no fill of entry %h within %0d cycles", entry, limit));
+      end
+    end
+  endtask
+
   task automatic test_directed();
     entry_t ways [$];
     entry_t extra;
     line_t lines [$];
     logic [31:0] prefetches;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    longint held_return;
     int first_fill;
     int waiting_fill;
     int younger_fill;
@@ -1832,8 +1890,10 @@ module mcfe_tb;
     credit_hold = 1'b0;
     wait_idle();
 
-    // a younger miss to the set never takes a way ahead of the oldest miss waiting for one
+    // A younger miss to the set never takes a way ahead of the oldest miss waiting for one. Prefetches
+    // are off, because the first uses of one round would prefetch the entries of the next two rounds.
     phase_name = "waiting miss order";
+    register_write(REG_CTRL, 32'h0);
     for (int round = 0; round < 8; round++) begin
       ways.delete();
       for (int k = 0; k < 6; k++) begin
@@ -1862,34 +1922,84 @@ module mcfe_tb;
           younger_fill = i;
         end
       end
-      if (waiting_fill < 0 || younger_fill < waiting_fill) begin
+      if (waiting_fill < 0 || younger_fill < 0) begin
+        fail($sformatf("entries %h and %h were not both filled, so no miss waited", ways[4], ways[5]));
+      end
+      if (younger_fill < waiting_fill) begin
         fail($sformatf("fill of entry %h issued before the fill of the older waiting entry %h", ways[5], ways[4]));
       end
     end
+    register_write(REG_CTRL, 32'h1);
 
-    // counterexample M1 at four ways: a prefetch and three misses hold every way of the set, the
-    // next miss finds no way, and requests to the pending entries park behind it
+    // counterexample M1 at four ways: a prefetch and three misses hold every way of one set, the next
+    // miss finds no way, and reads of held entries park behind it
     phase_name = "M1";
     ways.delete();
     for (int k = 0; k < 5; k++) begin
       ways.push_back(entry_at('h103B + 64 * k));
     end
-    push_read(line_of(ways[0] - 33'd1, 3));
+
+    // The misses ask for their next two entries, so those are made present and every such prefetch
+    // is dropped. The read three entries below the first one leaves the two between installed by
+    // prefetches and not yet found.
+    push_read(line_of(ways[0] - 33'd3, 3));
     wait_idle();
-    register_read(REG_PREFETCHES, prefetches);
-    for (int k = 0; k < 4; k++) begin
-      fill_extra[ways[k]] = 300;
+    for (int k = 1; k < 5; k++) begin
+      push_read(line_of(ways[k] + 33'd1, 3));
+      push_read(line_of(ways[k] + 33'd2, 3));
     end
-    push_read(line_of(ways[0] - 33'd1, 70));
+    wait_idle();
+    register_read(REG_HITS, hits);
+    for (int k = 1; k < 5; k++) begin
+      push_read(line_of(ways[k] + 33'd1, 4));
+      push_read(line_of(ways[k] + 33'd2, 4));
+    end
+    wait_idle();
+    register_expect(REG_HITS, hits + 32'd8, "HITS");
+
+    register_read(REG_PREFETCHES, prefetches);
+    register_read(REG_HITS, hits);
+    register_read(REG_MISSES, misses);
+    for (int k = 0; k < 4; k++) begin
+      fill_extra[ways[k]] = 400;
+    end
+
+    // a hit on the prefetched entry is its first use, and the prefetch of the one above it is dropped
+    // as present, so only the set's first entry is prefetched
+    push_read(line_of(ways[0] - 33'd2, 3));
+    wait_fill(ways[0]);
     push_write(line_of(ways[1], 2), 2'd1);
+    wait_fill(ways[1]);
     push_read(line_of(ways[2], 2));
+    wait_fill(ways[2]);
     push_read(line_of(ways[3], 2));
+    wait_fill(ways[3]);
+    held_return = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (fill_return_cycle[ways[k]] > held_return) begin
+        held_return = fill_return_cycle[ways[k]];
+      end
+      fill_extra.delete(ways[k]);
+    end
     push_read(line_of(ways[4], 3));
-    push_read(line_of(ways[0], 0));
+    cycles(16);
     push_read(line_of(ways[1], 2));
+    cycles(16);
+    push_read(line_of(ways[3], 2));
+    cycles(16);
+
+    // This read is the eighth parked request and the first use of the prefetched entry. Its two
+    // prefetches find the miss queue full and are dropped. The read after it waits for queue room.
+    push_read(line_of(ways[0], 0));
+    cycles(16);
     push_read(line_of(ways[0], 1));
     wait_idle();
+    if (!fill_issue_cycle.exists(ways[4]) || fill_issue_cycle[ways[4]] <= held_return) begin
+      fail($sformatf("fill of entry %h issued before the held ways of its set returned at cycle %0d", ways[4], held_return));
+    end
     register_expect(REG_PREFETCHES, prefetches + 32'd1, "PREFETCHES");
+    register_expect(REG_HITS, hits + 32'd1, "HITS");
+    register_expect(REG_MISSES, misses + 32'd8, "MISSES");
 
     // a read keeps its slot while its last beat is held at the response port
     phase_name = "held last beat";
@@ -3011,18 +3121,21 @@ module mcfe_tb;
     register_write(REG_CTRL, 32'h1);
     set_meta_base(META_BASE);
     entry = entry_at('h1510);
-    push_read(line_of(entry, 100));
+    push_read(line_of(entry, 5));
     wait_idle();
     register_read(REG_PREFETCHES, prefetches);
-    if (prefetches == 0) begin
-      fail("no prefetch after a miss in the upper half of an entry");
+    if (prefetches != 32'd2) begin
+      fail($sformatf("%0d prefetches after the first use of an entry, two expected", prefetches));
     end
     register_read(REG_HITS, hits);
     register_read(REG_MISSES, misses);
+
+    // the prefetched entry's first use asks again, and only the entry above the pair is new
     push_read(line_of(entry + 33'd1, 5));
     wait_idle();
     register_expect(REG_HITS, hits + 32'd1, "HITS");
     register_expect(REG_MISSES, misses, "MISSES");
+    register_expect(REG_PREFETCHES, 32'd3, "PREFETCHES");
     check_counters();
 
     phase_name = "status write one to clear";
