@@ -10,6 +10,7 @@ read_modes
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 foreach scene {slow fast shift_slow shift_fast} {
@@ -25,6 +26,68 @@ repair_on_routes 8 10 $rules
 # the router's leftover markers
 set markers [mend_routes]
 puts "eco: $markers routing markers left"
+
+# A buffer or inverter still over its slew or capacitance limit after the repair rounds, on its output or on a
+# pin that it drives, takes a larger size of its own cell in place. The neighbours that legalization moves and
+# the nets of every moved or resized cell are then routed again.
+proc limit_drivers {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set drivers {}
+  foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} continue
+    if {[get_property $sta_pin direction] eq "output"} {
+      lappend drivers [get_full_name [get_property $sta_pin instance]]
+    } else {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"] {
+        lappend drivers [get_full_name [get_property $driver instance]]
+      }
+    }
+  }
+  lsort -unique $drivers
+}
+set larger {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+set inverters {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set block [ord::get_db_block]
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [limit_drivers]
+  puts "eco: [llength $drivers] drivers over a slew or capacitance limit, round $round"
+  if {![llength $drivers]} break
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  set touched {}
+  foreach name $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^((BUF|INV)x[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> size kind flavour]} {
+      error "eco: $name ($master) is over a limit and is no buffer or inverter"
+    }
+    set sizes [expr {$kind eq "BUF" ? $larger : $inverters}]
+    set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+    if {$next eq ""} {
+      error "eco: $name ($master) is over a limit at its largest size"
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
+    puts "eco: $name $master -> ${next}_ASAP7_75t_$flavour"
+  }
+  detailed_placement
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $drivers [$inst getName]] < 0 && [dict get $before [$inst getName]] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 20 -verbose 0
+  mend_routes
+  extract_parasitics -for_timing -ext_model_file $rules
+}
 
 extract_parasitics -for_timing -ext_model_file $rules
 foreach scene {slow fast shift_slow shift_fast} {
@@ -55,7 +118,6 @@ proc drc_nets {file} {
 }
 
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 for {set round 0} {1} {incr round} {
   detailed_route -check_only -output_drc $::env(BUILD_DIR)/final_drc.rpt
   lassign [drc_nets $::env(BUILD_DIR)/final_drc.rpt] violations nets
