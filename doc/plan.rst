@@ -1035,20 +1035,27 @@ detection off, because its own drain rule checks progress.
 
 The message model (``model/messages.m``) covers L2 requests and responses,
 commands, credits, fills, writebacks and read data, the ways, the miss
-queue, the victim register, the order of the write buffer and the ROB. Its
-miss queue works as the RTL's does. Only the head replays, a new lookup parks
-behind a parked request to its entry, and a new write parks behind any
-parked write. A miss reserves its victim way when it is looked up, the
-oldest reserved miss issues its fill, and the fill issue rewrites the way's
-tag, so the evicted entry can still hit until then. A replay chooses its
-victim without the parked-entry test of rule 3, and a prefetch parks like a
-miss and completes at its own replay. One set of a two-way cache is shared
-by four entries, and entry 0 holds two lines. A run makes four L2 requests
-and one prefetch in four ROB slots, with two credits, a miss queue of three
-and a trimmer queue of four. This is the smallest size at which the head
-finds both ways reserved by younger misses when it replays, and then evicts
-an entry on which a younger request is parked. The miss queue is one entry
-shorter than the ROB, so a full queue can hold back a new lookup.
+queue, the victim register, the order of the write buffer, the ROB and the
+request port's slot allocation. Its miss queue works as the RTL's does. Only
+the head replays, a new lookup parks behind a parked request to its entry,
+and a new write parks behind any parked write. A miss reserves its victim
+way when it is looked up, the oldest reserved miss issues its fill, and the
+fill issue rewrites the way's tag, so the evicted entry can still hit until
+then. A replay chooses its victim without the parked-entry test of rule 3. A
+read or write whose lookup is the first use of its entry asks for
+prefetches of the next two entries (rule 8), and at most one later request
+goes ahead of them. A prefetch completes in the ROB at its lookup, one that
+parks holds its slot's tag until its install, and the port passes over a
+held slot (rules 1 and 10). One set of a two-way cache is shared by four
+entries, and entry 0 holds two lines. A run makes three L2 requests and the
+two prefetches of one asking lookup in three ROB slots, with two credits, a
+miss queue of three and a trimmer queue of four. At this size the head finds
+both ways reserved by younger misses when it replays, a replay evicts an
+entry on which a younger request is parked, the port wraps onto a held slot
+and takes the slot after it, and a request finds the miss queue full while a
+prefetch that has left the ROB is parked. With four slots no request takes
+the slot after a passed one and no prefetch replays after its slot has been
+reused.
 
 It checks that an entry has one way and one owner, that a reserved or
 filling way belongs to exactly one parked request, that no lookup hits an
@@ -1057,48 +1064,100 @@ copies of a size word are the newest. It also checks that credits are
 conserved, that responses come in request order with the newest size and
 data, that commands to one line keep request order, that each write command
 takes its own write's data from the write buffer and that a writeback
-carries the newest word. A message that a state does not expect (read data
-for a free slot, fill data with no fill pending, a credit beyond the reset
-count) is an error. So are a ready head whose replay leaves it as it was and
-a state with no step left before every request has retired.
+carries the newest word. No slot's tag may be used by two outstanding fills
+or reads, a fill's tag counting from its reservation to its install, and no
+request may be given a slot whose tag a prefetch holds. A message that a
+state does not expect (read data for a free or passed slot, read data under
+the tag of a pending fill, fill data with no fill pending, a credit beyond
+the reset count) is an error. So are a ready head whose replay leaves it as
+it was and a state with no step left before every request has retired and
+the miss queue is empty.
 
 It leaves out the lookup pipeline, the merge buffer, the tag sweep, the
-pseudo-LRU order, resets, lane errors and response back-pressure. A line
-travels as one command, one read beat and one response. Lookups, replays,
-fill issues and installs are single steps that interleave freely. The RTL
-gives a ready fill and a ready replay priority over new lookups, except in
-the cycle after a reservation or an install, so the model allows more orders
-than the RTL. The prefetch is asked for by the first lookup of line 1 and
-taken at any later time, before or after further requests. Every write sets
-its line to the size it did not have at reset, so a lost update of a second
-write to one line would go unseen. It explores about 5.3 million states.
+pseudo-LRU order, the wait of new lookups between two replays, resets, lane
+errors and response back-pressure. A line travels as one command, one read
+beat and one response. Lookups, replays, fill issues and installs are single
+steps that interleave freely. The RTL gives a ready fill and a ready replay
+priority over new lookups, except in the cycle after a reservation or an
+install, so the model allows more orders than the RTL. Entries E + 1 and
+E + 2 are taken modulo the four entries, and ``CTRL.prefetch_en`` is chosen
+for each lookup that would ask. Both prefetches of a run come from one
+asking lookup, so the test against the last asking lookup never applies and
+is left out, and a prefetch never finds the miss queue full. Every write
+sets its line to the size it did not have at reset, so a lost update of a
+second write to one line would go unseen. It explores about 1.9 million
+states.
 
-The pipeline model (``model/pipeline.m``) follows the metadata pipeline cycle
-by cycle, with the tags, pending marks, miss queue states, merge buffer,
-victim register, install register, fill stages and work-item queue. In each
-cycle the environment chooses a lookup or none, a returned fill or none,
-whether the trimmer takes an item and which eligible way a miss takes. One
-set of two ways is shared by three entries of two lines each. A run makes
-five lookups (reads, writes and prefetches in any mix) in four ROB slots,
-with a miss queue of three, one merge buffer entry and a work-item queue of
-two. A size is reduced to one flag per copy of a line, set while that copy
-holds the newest merged size. It checks one access per macro per edge, one
-way per entry, that the victim's entry and the buffered entry sit where they
-should, that no merged size is lost and a read sees the newest one, that
-reads and writes reach the trimmer in order, that a writeback is pushed just
-ahead of its fill, and that from every reachable state all accepted requests
-retire within 60 cycles once new lookups stop. It leaves out the tag sweep,
-the pseudo-LRU order (any eligible way may be taken), the prefetch trigger
-(prefetch lookups of any entry come from the environment), other sets, read
-data and retirement after the trimmer takes a read's item, and lookups with
-no free slot. It explores about 1.1 million states.
+The pipeline model (``model/pipeline.m``) follows the metadata pipeline and
+the request port cycle by cycle, with the tags, pending and prefetch marks,
+miss queue states, registered replay flags, merge buffer, victim register,
+install register, fill stages, work-item queue, the port's hold register,
+the held bits and the port's registered copies of them, and the ROB's
+slots. In each cycle the environment chooses an L2 request or none (and
+``CTRL.prefetch_en`` for it), a returned fill or none, whether the trimmer
+takes an item, which eligible way a miss takes and which asked-for entry
+the port's prefetch takes first. The trigger, the pair, its loss while a
+prefetch waits and the test against the last asking lookup follow rule 8.
+The model's entries stand for entries of one set, so the first use of an
+entry asks for the other two. One set of two ways is shared by three
+entries of two lines each. A run makes five lookups (requests and the
+prefetches that they ask for) in three ROB slots, with a miss queue of
+three, one merge buffer entry and a work-item queue of three. With two slots
+no lookup takes the slot after a passed one, with four lookups no parked
+prefetch's slot is taken again, and with a work-item queue of two no
+prefetch parks while the victim register is busy. A size is reduced to one
+flag per copy of a line, set while that copy holds the newest merged size.
+It checks one access per macro per edge, one way per entry, that the
+victim's entry and the buffered entry sit where they should, that no merged
+size is lost and a read sees the newest one, that reads and writes reach the
+trimmer in order and that a writeback is pushed just ahead of its fill. It
+also checks that no slot's tag is used by two fills or by a fill and a read
+at once, that no request is given a slot whose tag a prefetch holds, and
+that every ROB update reaches its own request's slot, so a passed slot is
+never completed by a lookup or a read. From every reachable state, once new
+lookups and prefetches stop, all accepted requests and passed slots must
+retire and every parked prefetch must leave the queue within 60 cycles. It
+leaves out the tag sweep, the pseudo-LRU order (any eligible way may be
+taken), other sets, the port's pin register and skid buffer, read data and
+beats (a read completes when the trimmer takes its item) and response
+back-pressure. The ROB frees a slot at the edge after the slot completes,
+several cycles earlier than the RTL. It explores about 1.2 million states.
 
-Neither model has the slot rules of a prefetch in rules 1 and 10. The message
-model completes a prefetch at its replay and passes no slot, and the pipeline
-model leaves retirement out. The pipeline model still drops a prefetch while
-the victim register is busy, which rule 8 does not. The wait of new lookups
-between two replays (rule 2) only removes orders that the pipeline model
-allows, since its environment may offer no lookup in any cycle.
+The wait of new lookups between two replays (rule 2) is in the pipeline
+model, but it only removes orders, so a copy of the model without it passes
+as well. The rate that it restores to a parked stream is measured by the
+bench run scatter and not by the models. Copies of the models with one of
+the new rules undone fail as listed below (figures in ``runs/models.rst``).
+No bench run is aimed at these traces yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 8 50
+
+   * - Rule undone
+     - Model
+     - Rule
+     - Trace
+   * - The port does not pass over a held slot.
+     - both
+     - 1
+     - In the message model, a read of line 0 misses and asks for entries 1
+       and 2. The prefetch of entry 1 parks in slot 1, and a second read of
+       line 0 parks behind the first. The first read and the prefetch
+       retire, and the prefetch of entry 2 takes slot 0 and is dropped. A
+       third read is then given slot 1 while the fill of entry 1 is still to
+       be issued. With the allocation check taken out, the read's tag and
+       the fill's tag meet instead.
+   * - The held bit is cleared at the fill issue instead of the fill's return.
+     - both
+     - 1
+     - A request is given the slot while the prefetch's fill is outstanding.
+   * - A prefetch's replay after its install also completes its old slot.
+     - both
+     - 10
+     - The request that has taken the slot is completed before its own
+       lookup (pipeline), or its read data find a slot that expects none
+       (message).
 
 The models found these counterexamples while the rules were written. Each
 became a rule, and each is covered by a bench run except where a gap is
@@ -1182,20 +1241,24 @@ specification and has these runs:
      - interleaved, scattered and sequential one-sector writes, the
        sequential ones with each fill's size word on the read lanes 200 ns
        after its command. The sequential stream fails below 0.929 sectors per
-       cycle, 2% under the 0.948 derived in `Throughput and reorder depth`_.
+       cycle, 2% under the 0.948 derived for clean victims in `Throughput and
+       reorder depth`_. Two such streams in step, each entering its next
+       entry a cycle after the other, must both be prefetched and run at the
+       same bound.
    * - evict
      - dirty evictions and 1 MB-strided streams (six or more entries per set)
    * - directed
      - the sequences of R1 to R5 and S1, the order of misses waiting for a
-       way, one line rewritten with other sizes, write data well ahead of and
-       behind their requests, and a sequential one-sector write stream. In
-       the M1 sequence a prefetch and three misses hold every way of one set,
-       a fifth entry waits for a way, and reads of three held entries park
-       behind it. The prefetch comes from a hit on an entry that a prefetch
-       installed, the misses' prefetches find their entries present, and the
-       last parked read fills the miss queue, so its own prefetches are
-       dropped. ``PREFETCHES`` must rise by exactly one, and the fifth
-       entry's fill must leave after the held ways' fills have returned.
+       way (with prefetches off), one line rewritten with other sizes, write
+       data well ahead of and behind their requests, and a sequential
+       one-sector write stream. In the M1 sequence a prefetch and three
+       misses hold every way of one set, a fifth entry waits for a way, and
+       reads of three held entries park behind it. The prefetch comes from a
+       hit on an entry that a prefetch installed, the misses' prefetches find
+       their entries present, and the last parked read fills the miss queue,
+       so its own prefetches are dropped. ``PREFETCHES`` must rise by exactly
+       one, and the fifth entry's fill must leave after the held ways' fills
+       have returned.
    * - backpressure
      - ``l2_rsp_ready`` low for long stretches, credits at zero with dirty
        evictions and full-rate read returns

@@ -1,7 +1,7 @@
 -- Message model of the channel front end: L2 requests and responses, the
 -- scheduler's commands, credits and read data (fills included), the metadata
--- cache's ways, miss queue and victim register, the write buffer and the
--- reorder buffer.
+-- cache's ways, miss queue and victim register, the write buffer, the reorder
+-- buffer and the request port's slot allocation.
 --
 -- Order. The miss queue is the design's. A request parks at its tail, and
 -- only the head replays. A new lookup parks behind a parked request to its
@@ -11,48 +11,61 @@
 -- then. The head replays when its entry is installed or, as a follower, at
 -- once. A miss that found no eligible way replays when a way of its set has
 -- no fill pending, and a replay may evict an entry on which younger requests
--- are parked. A replay that misses updates the head in place. The first
--- lookup of line 1, the upper half of entry 0, asks for a prefetch of entry
--- 1, which parks like a miss and completes at its own replay.
+-- are parked. A replay that misses updates the head in place.
+--
+-- Prefetch. A read or write whose lookup is the first use of its entry E
+-- asks for prefetches of E + 1 and E + 2, taken modulo the four entries, and
+-- the pair is lost while an earlier prefetch waits for its slot. The port
+-- serves prefetches first, so at most one request accepted before the asking
+-- lookup's compare stage goes ahead of them. A prefetch completes in the ROB
+-- at its lookup. One that parks for its fill holds its slot's tag until the
+-- install, and the request port passes over a held slot: the slot is entered
+-- in the ROB as complete, with no beat, and the next one is taken. The
+-- prefetch's replay after the install leaves the ROB alone. CTRL.prefetch_en
+-- is chosen for each lookup that would ask.
 --
 -- Size. One set of a two-way cache is shared by entries 0 to 3, and entry 0
--- holds lines 0 and 1. Four L2 requests and one prefetch are made in a run, in
--- four ROB slots, with two credits, a miss queue of three and a trimmer queue
--- of four. This is the smallest size at which the head finds both ways
--- reserved by younger misses when it replays. That takes a write that misses,
--- a write parked behind it, a read that misses and, once the first write has
--- left, a miss of a fourth entry. The head's next replay then evicts the entry
--- that the parked read waits on. A miss queue shorter than the ROB lets a full
--- queue stall new lookups and drop a prefetch. The same size also holds a
--- write and a read of two lines in one entry, hits on a way reserved for
--- another entry, a dirty eviction whose entry is asked for again before its
--- writeback is written, fills returned out of order, slot and tag reuse, and
--- credits at zero with fills, writebacks and data commands queued. A third
--- way or a second set adds no new kind of meeting to these rules.
+-- holds lines 0 and 1. Three L2 requests and two prefetches are made in a
+-- run, in three ROB slots, with two credits, a miss queue of three and a
+-- trimmer queue of four. A parked prefetch holds a way but no slot, so three
+-- requests and the two prefetches of one asking lookup are enough for the
+-- head to find both ways reserved by younger misses when it replays, and for
+-- its next replay to evict the entry that a parked request waits on. Three
+-- slots let the port wrap onto a held slot and take the one after it, and
+-- let a request find the miss queue full while a prefetch that has left the
+-- ROB is parked. With four slots neither a slot after a passed one nor a
+-- prefetch's slot reused before its replay is reached. The same size also
+-- holds a write and a read of two lines in one entry, hits on a way reserved
+-- for another entry, a dirty eviction whose entry is asked for again before
+-- its writeback is written, fills returned out of order, a prefetch parked
+-- while the victim register is busy, slot and tag reuse, and credits at zero
+-- with fills, writebacks and data commands queued. A third way or a second
+-- set adds no new kind of meeting to these rules.
 --
 -- Left out. Each lookup, replay, fill issue and install is one atomic step,
--- so the lookup pipeline, the merge buffer and the post-reset tag sweep are
--- not modelled. The design lets a ready fill go before any lookup and a ready
--- replay go before a new lookup, except that a lookup can start in the cycle
--- after a reservation or an install. Here these steps interleave freely,
--- which covers those cycles and more. The pseudo-LRU order is not modelled:
--- a miss takes an empty eligible way if there is one, else any eligible way.
--- A prefetch that has been asked for is looked up at any later time, before
--- or after further L2 requests, and prefetching stays enabled. The sectors of
--- a line travel as one command and one read beat, and a response is one
--- message. The scheduler's read data reach the block in the step that
--- executes the command, and its credit comes back in the same step. The
--- trimmer issues as soon as it has a credit. Retires are taken before any
--- other step, since they commute with all of them. Every write sets its line
--- to the size that it did not have at reset, so a lost size update of a
--- second write to one line would go unseen. Resets, lane errors and response
--- back-pressure are not modelled.
+-- so the lookup pipeline, the merge buffer, the post-reset tag sweep and the
+-- wait of new lookups between two replays are not modelled. The design lets a
+-- ready fill go before any lookup and a ready replay go before a new lookup,
+-- except that a lookup can start in the cycle after a reservation or an
+-- install. Here these steps interleave freely, which covers those cycles and
+-- more. The pseudo-LRU order is not modelled: a miss takes an empty eligible
+-- way if there is one, else any eligible way. The two prefetches of a run
+-- come from one asking lookup, so the test against the last asking lookup
+-- never applies and is left out. A prefetch never finds the miss queue full
+-- at this size. The sectors of a line travel as one command and one read
+-- beat, and a response is one message. The scheduler's read data reach the
+-- block in the step that executes the command, and its credit comes back in
+-- the same step. The trimmer issues as soon as it has a credit. Retires are
+-- taken before any other step, since they commute with all of them. Every
+-- write sets its line to the size that it did not have at reset, so a lost
+-- size update of a second write to one line would go unseen. Resets, lane
+-- errors and response back-pressure are not modelled.
 
 const
-  REQUESTS : 4;
-  PREFETCHES : 1;
+  REQUESTS : 3;
+  PREFETCHES : 2;
   OPS : 5;
-  SLOTS : 4;
+  SLOTS : 3;
   CREDITS : 2;
   MISS_QUEUE : 3;
   WORK_QUEUE : 4;
@@ -72,6 +85,7 @@ type
   offset_index : 0..1;
   way_index : scalarset(WAYS);
   slot_index : 0..SLOTS - 1;
+  slot_count : 0..SLOTS;
   credit_count : 0..CREDITS;
   work_count_range : 0..WORK_QUEUE;
   size_word : array [offset_index] of size_field;
@@ -88,7 +102,9 @@ type
     line : line_index;
     entry : entry_index;
     size : size_field;
+    slot : slot_index;
     phase : op_phase;
+    queued : boolean;
     park : park_state;
     way : way_index;
     arrived : boolean;
@@ -102,6 +118,7 @@ type
     reserved : boolean;
     entry : entry_index;
     dirty : boolean;
+    prefetched : boolean;
     word : size_word;
   end;
 
@@ -134,11 +151,18 @@ var
   ops : array [op_index] of operation;
   requests_made : request_count;
   prefetches_made : prefetch_count;
-  prefetch_asked : boolean;
-  prefetch_entry : entry_index;
   created : op_count;
   retired : op_count;
   responses : request_count;
+
+  prefetch_waiting : prefetch_count;
+  prefetch_entry : entry_index;
+  request_ahead : boolean;
+
+  rob_head : slot_index;
+  rob_count : slot_count;
+  passed : array [slot_index] of boolean;
+  held : array [slot_index] of boolean;
 
   ways : array [way_index] of way_record;
   victim : victim_record;
@@ -179,6 +203,11 @@ begin
   return 0;
 end;
 
+function entry_after(entry : entry_index; step : entry_index) : entry_index;
+begin
+  return (entry + step) % ENTRIES;
+end;
+
 -- every write sets the size that its line did not have at reset
 function memory_size(line : line_index) : size_field;
 begin
@@ -190,20 +219,27 @@ end;
 
 -- table queries
 
+-- in the ROB
 function live(o : op_index) : boolean;
 begin
   return o >= retired & o < created;
 end;
 
+-- in the miss queue, which a prefetch may still be after it has left the ROB
 function queued(o : op_index) : boolean;
 begin
-  return live(o) & ops[o].phase = PARKED;
+  return o < created & ops[o].queued;
+end;
+
+function next_slot() : slot_index;
+begin
+  return (rob_head + rob_count) % SLOTS;
 end;
 
 function op_in_slot(slot : slot_index) : op_count;
 begin
   for o : op_index do
-    if live(o) & o % SLOTS = slot then
+    if live(o) & ops[o].slot = slot then
       return o;
     end;
   end;
@@ -224,6 +260,11 @@ end;
 function installed(entry : entry_index) : boolean;
 begin
   return exists w : way_index do tagged(w, entry) & ways[w].status = VALID end;
+end;
+
+function marked(entry : entry_index) : boolean;
+begin
+  return exists w : way_index do tagged(w, entry) & ways[w].prefetched end;
 end;
 
 function pending(w : way_index) : boolean;
@@ -258,6 +299,11 @@ begin
   return exists o : op_index do queued(o) & ops[o].entry = entry end;
 end;
 
+function demand_parked(entry : entry_index) : boolean;
+begin
+  return exists o : op_index do queued(o) & ops[o].entry = entry & ops[o].kind != PREFETCH end;
+end;
+
 function write_parked() : boolean;
 begin
   return exists o : op_index do queued(o) & ops[o].kind = WRITE end;
@@ -266,6 +312,31 @@ end;
 function waiting_in_set() : boolean;
 begin
   return exists o : op_index do queued(o) & ops[o].park = NO_VICTIM end;
+end;
+
+-- tag {slot, 0} of a fill, in use from the reservation to the install
+function fill_tag(o : op_index; slot : slot_index) : boolean;
+begin
+  return queued(o) & ops[o].slot = slot & (ops[o].park = RESERVED | ops[o].park = FILLING);
+end;
+
+function prefetch_holds(slot : slot_index) : boolean;
+begin
+  return exists o : op_index do fill_tag(o, slot) & ops[o].kind = PREFETCH end;
+end;
+
+function tag_users(slot : slot_index) : 0..OPS;
+var count : 0..OPS;
+begin
+  count := 0;
+  for o : op_index do
+    if fill_tag(o, slot) then
+      count := count + 1;
+    elsif live(o) & ops[o].slot = slot & ops[o].phase = READING & !ops[o].arrived then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 -- a replay skips the parked-entry test, since no parked request is older than the head
@@ -298,7 +369,7 @@ begin
   if parks(kind, entry, replay) | prefetch_present(kind, entry, replay) | present(entry) then
     return false;
   end;
-  if kind = PREFETCH & (replay | queue_count() = MISS_QUEUE | victim.busy) then
+  if kind = PREFETCH & (replay | queue_count() = MISS_QUEUE) then
     return false;
   end;
   if !replay & waiting_in_set() then
@@ -340,11 +411,14 @@ begin
   return OPS;
 end;
 
-function filling_in_slot(slot : slot_index) : boolean;
-var o : op_count;
+function filling_in_slot(slot : slot_index) : op_count;
 begin
-  o := op_in_slot(slot);
-  return o < OPS & ops[o].phase = PARKED & ops[o].park = FILLING;
+  for o : op_index do
+    if queued(o) & ops[o].park = FILLING & ops[o].slot = slot then
+      return o;
+    end;
+  end;
+  return OPS;
 end;
 
 function work_room(count : work_count_range) : boolean;
@@ -409,8 +483,13 @@ end;
 
 function retire_ready() : boolean;
 begin
-  return retired < created
-    & (ops[retired].phase = COMPLETE | (ops[retired].phase = READING & ops[retired].arrived));
+  if rob_count = 0 then
+    return false;
+  end;
+  if passed[rob_head] then
+    return true;
+  end;
+  return ops[retired].phase = COMPLETE | (ops[retired].phase = READING & ops[retired].arrived);
 end;
 
 -- trimmer queue
@@ -453,24 +532,52 @@ end;
 procedure complete(o : op_index);
 var kind : op_kind;
 var id : token;
+var slot : slot_index;
 begin
   kind := ops[o].kind;
+  slot := ops[o].slot;
   if kind != PREFETCH then
     id := ops[o].id;
   end;
   undefine ops[o];
   ops[o].kind := kind;
+  ops[o].slot := slot;
   if kind != PREFETCH then
     ops[o].id := id;
   end;
   ops[o].phase := COMPLETE;
+  ops[o].queued := false;
 end;
 
 procedure park(o : op_index; state : park_state);
 begin
-  ops[o].phase := PARKED;
+  if ops[o].kind != PREFETCH then
+    ops[o].phase := PARKED;
+  end;
+  ops[o].queued := true;
   ops[o].park := state;
   undefine ops[o].way;
+end;
+
+-- a prefetch's replay leaves the queue, and the ROB too if the prefetch has retired
+procedure leave_queue(o : op_index);
+begin
+  if o < retired then
+    undefine ops[o];
+    ops[o].queued := false;
+  else
+    complete(o);
+  end;
+end;
+
+-- a read or write that finds its entry clears the prefetch mark
+procedure seen(entry : entry_index);
+begin
+  for w : way_index do
+    if tagged(w, entry) then
+      ways[w].prefetched := false;
+    end;
+  end;
 end;
 
 procedure hit(o : op_index; w : way_index);
@@ -479,19 +586,20 @@ begin
   assert ways[w].status = VALID "hit on an entry whose fill is outstanding";
   undefine ops[o].park;
   undefine ops[o].way;
+  ops[o].queued := false;
   offset := offset_of(ops[o].line);
   if ops[o].kind = READ then
     cover "read hit on a reserved way" ways[w].reserved;
     ops[o].size := ways[w].word[offset];
     ops[o].phase := READING;
     ops[o].arrived := false;
-    push_item(DATA_READ, o % SLOTS, ops[o].line, ops[o].entry, ops[o].size, ops[o].id);
+    push_item(DATA_READ, ops[o].slot, ops[o].line, ops[o].entry, ops[o].size, ops[o].id);
   else
     cover "write hit on a reserved way" ways[w].reserved;
     ways[w].word[offset] := ops[o].size;
     ways[w].dirty := true;
     merged[ops[o].entry][offset] := ops[o].size;
-    push_item(DATA_WRITE, o % SLOTS, ops[o].line, ops[o].entry, ops[o].size, ops[o].id);
+    push_item(DATA_WRITE, ops[o].slot, ops[o].line, ops[o].entry, ops[o].size, ops[o].id);
     complete(o);
   end;
 end;
@@ -511,9 +619,12 @@ begin
     complete(o);
   elsif present(entry) then
     if kind = PREFETCH then
-      cover "prefetch completes at its replay" replay;
-      complete(o);
+      cover "prefetch replays after its slot is reused" o < retired & op_in_slot(ops[o].slot) < OPS;
+      leave_queue(o);
     else
+      if replay then
+        seen(entry);
+      end;
       for v : way_index do
         if tagged(v, entry) then
           hit(o, v);
@@ -522,9 +633,11 @@ begin
     end;
   elsif kind = PREFETCH then
     cover "prefetch evicted before its replay" replay;
-    cover "prefetch dropped for a full queue or a busy victim register"
-      !replay & (queue_count() = MISS_QUEUE | victim.busy);
-    complete(o);
+    if replay then
+      leave_queue(o);
+    else
+      complete(o);
+    end;
   else
     if replay & ops[o].park = NO_VICTIM then
       error "ready head replays without progress";
@@ -534,7 +647,7 @@ begin
   end;
 end;
 
--- compare stage: a miss reserves its victim way
+-- compare stage: a miss reserves its victim way, and a prefetch holds its slot's tag
 procedure reserve(o : op_index; replay : boolean; w : way_index);
 begin
   assert reserves(ops[o].kind, ops[o].entry, replay) & victim_choice(replay, w) "victim way not allowed";
@@ -543,6 +656,11 @@ begin
   ways[w].reserved := true;
   park(o, RESERVED);
   ops[o].way := w;
+  if ops[o].kind = PREFETCH then
+    cover "prefetch parks while the victim register is busy" victim.busy;
+    ops[o].phase := COMPLETE;
+    held[ops[o].slot] := true;
+  end;
 end;
 
 -- trimmer, one command in every step that has a credit
@@ -592,15 +710,23 @@ begin
   undefine ops;
   requests_made := 0;
   prefetches_made := 0;
-  prefetch_asked := false;
-  undefine prefetch_entry;
   created := 0;
   retired := 0;
   responses := 0;
+  prefetch_waiting := 0;
+  undefine prefetch_entry;
+  request_ahead := false;
+  rob_head := 0;
+  rob_count := 0;
+  for s : slot_index do
+    passed[s] := false;
+    held[s] := false;
+  end;
   for w : way_index do
     undefine ways[w];
     ways[w].status := INVALID;
     ways[w].reserved := false;
+    ways[w].prefetched := false;
   end;
   undefine victim;
   victim.busy := false;
@@ -630,12 +756,65 @@ begin
   end;
 end;
 
--- l2 request, accepted and looked up together
+-- request port: the next slot, passing over one whose tag a prefetch fill holds
 
+function slot_ready() : boolean;
+begin
+  return rob_count < SLOTS & !held[next_slot()];
+end;
+
+procedure take_slot(o : op_index);
+begin
+  assert !prefetch_holds(next_slot()) "request given a slot whose tag a prefetch holds";
+  cover "slot taken after a passed one" rob_count > 0 & passed[(next_slot() + SLOTS - 1) % SLOTS];
+  ops[o].slot := next_slot();
+  ops[o].queued := false;
+  rob_count := rob_count + 1;
+end;
+
+rule "pass a held slot"
+  !retire_ready() & rob_count < SLOTS & held[next_slot()]
+==>
+begin
+  cover "slot passed before its prefetch's fill is issued" exists o : op_index do
+    queued(o) & ops[o].slot = next_slot() & ops[o].park = RESERVED end;
+  passed[next_slot()] := true;
+  rob_count := rob_count + 1;
+end;
+
+-- A read or write asks for the next two entries at the first use of its entry: the entry is absent
+-- with no request waiting, or was installed by a prefetch and not found since, or only prefetches
+-- wait on it. Decided from the state before its lookup.
+function first_use(entry : entry_index) : boolean;
+begin
+  if entry_parked(entry) then
+    return !demand_parked(entry);
+  end;
+  return !present(entry) | marked(entry);
+end;
+
+function asks(entry : entry_index) : boolean;
+begin
+  return first_use(entry) & prefetches_made < PREFETCHES;
+end;
+
+procedure trigger(entry : entry_index);
+begin
+  if prefetch_waiting > 0 then
+    cover "prefetch pair lost while one waits" true;
+    return;
+  end;
+  prefetch_waiting := PREFETCHES - prefetches_made;
+  prefetch_entry := entry_after(entry, 1);
+  request_ahead := false;
+end;
+
+-- l2 request, accepted and looked up together
+-- One request accepted before the asking lookup's compare stage can go ahead of a prefetch.
 function l2_accept() : boolean;
 begin
-  return !retire_ready() & requests_made < REQUESTS & created - retired < SLOTS
-    & work_room(1) & queue_count() < MISS_QUEUE;
+  return !retire_ready() & requests_made < REQUESTS & slot_ready()
+    & work_room(1) & queue_count() < MISS_QUEUE & !(prefetch_waiting > 0 & request_ahead);
 end;
 
 function request_kind(write : boolean) : op_kind;
@@ -646,14 +825,17 @@ begin
   return READ;
 end;
 
-procedure accept_request(line : line_index; write : boolean);
+procedure accept_request(line : line_index; write : boolean; prefetch_en : boolean);
 var o : op_index;
+var entry : entry_index;
 begin
   o := created;
+  entry := entry_of(line);
   undefine ops[o];
+  take_slot(o);
   ops[o].id := requests_made;
   ops[o].line := line;
-  ops[o].entry := entry_of(line);
+  ops[o].entry := entry;
   ops[o].kind := request_kind(write);
   if write then
     ops[o].size := 1 - memory_size(line);
@@ -666,19 +848,25 @@ begin
     ops[o].expect_data := last_data[line];
   end;
   requests_made := requests_made + 1;
+  if prefetch_waiting > 0 then
+    request_ahead := true;
+  end;
 
-  if offset_of(line) = 1 & !prefetch_asked & prefetches_made < PREFETCHES & entry_of(line) < ENTRIES - 1 then
-    prefetch_asked := true;
-    prefetch_entry := entry_of(line) + 1;
+  if prefetch_en then
+    trigger(entry);
+  end;
+  if present(entry) & !entry_parked(entry) then
+    seen(entry);
   end;
 end;
 
-ruleset line : line_index; write : boolean do
+-- CTRL.prefetch_en is chosen for each lookup that would ask
+ruleset line : line_index; write : boolean; prefetch_en : boolean do
   rule "l2 request"
-    l2_accept() & !reserves(request_kind(write), entry_of(line), false)
+    l2_accept() & !reserves(request_kind(write), entry_of(line), false) & (!prefetch_en | asks(entry_of(line)))
   ==>
   begin
-    accept_request(line, write);
+    accept_request(line, write, prefetch_en);
     look_up(created, false);
     created := created + 1;
     issue_commands();
@@ -687,9 +875,10 @@ ruleset line : line_index; write : boolean do
   ruleset w : way_index do
     rule "l2 request that misses"
       l2_accept() & reserves(request_kind(write), entry_of(line), false) & victim_choice(false, w)
+      & (!prefetch_en | asks(entry_of(line)))
     ==>
     begin
-      accept_request(line, write);
+      accept_request(line, write, prefetch_en);
       reserve(created, false, w);
       created := created + 1;
       issue_commands();
@@ -697,21 +886,27 @@ ruleset line : line_index; write : boolean do
   end;
 end;
 
--- prefetch of the next entry, asked for by a lookup in the upper half of an entry
+-- prefetch, taken ahead of later requests
 
 function prefetch_accept() : boolean;
 begin
-  return !retire_ready() & prefetch_asked & created - retired < SLOTS & work_room(1);
+  return !retire_ready() & prefetch_waiting > 0 & slot_ready() & work_room(1);
 end;
 
 procedure accept_prefetch();
 begin
   undefine ops[created];
+  take_slot(created);
   ops[created].kind := PREFETCH;
   ops[created].entry := prefetch_entry;
   prefetches_made := prefetches_made + 1;
-  prefetch_asked := false;
-  undefine prefetch_entry;
+  prefetch_waiting := prefetch_waiting - 1;
+  if prefetch_waiting > 0 then
+    prefetch_entry := entry_after(prefetch_entry, 1);
+  else
+    undefine prefetch_entry;
+    request_ahead := false;
+  end;
 end;
 
 rule "prefetch lookup"
@@ -779,9 +974,10 @@ begin
   undefine ways[w];
   ways[w].status := TAG_ONLY;
   ways[w].reserved := false;
+  ways[w].prefetched := false;
   ways[w].entry := ops[o].entry;
   ops[o].park := FILLING;
-  push_item(META_FILL, o % SLOTS, 0, ops[o].entry, 0, 0);
+  push_item(META_FILL, ops[o].slot, 0, ops[o].entry, 0, 0);
   issue_commands();
 end;
 
@@ -815,8 +1011,11 @@ ruleset i : 0..CREDITS - 1 do
     case META_WRITEBACK:
       memory_meta[c.entry] := c.word;
     case DATA_READ:
-      if filling_in_slot(c.slot) then
+      if filling_in_slot(c.slot) < OPS then
         error "read data under the tag of a pending fill";
+      end;
+      if passed[c.slot] then
+        error "read data for a passed slot";
       end;
       o := op_in_slot(c.slot);
       if o = OPS then
@@ -831,20 +1030,23 @@ ruleset i : 0..CREDITS - 1 do
       ops[o].arrived := true;
       ops[o].data := memory_data[c.line];
     case META_FILL:
-      if !filling_in_slot(c.slot) then
+      o := filling_in_slot(c.slot);
+      if o = OPS then
         error "fill data with no fill pending";
       end;
-      o := op_in_slot(c.slot);
       w := ops[o].way;
       if ways[w].status != TAG_ONLY | ways[w].entry != c.entry then
         error "fill data for another entry";
       end;
       cover "fills returned out of order" exists j : 0..CREDITS - 1 do j < i & scheduler[j].kind = META_FILL end;
+      cover "prefetch fill returns after its slot is reused" ops[o].kind = PREFETCH & op_in_slot(c.slot) < OPS;
       ways[w].status := VALID;
       ways[w].dirty := false;
+      ways[w].prefetched := ops[o].kind = PREFETCH;
       ways[w].word := memory_meta[c.entry];
       ops[o].park := INSTALLED;
       undefine ops[o].way;
+      held[c.slot] := false;
     end;
     issue_commands();
   end;
@@ -856,16 +1058,26 @@ rule "retire"
   retire_ready()
 ==>
 begin
-  if ops[retired].kind != PREFETCH then
-    assert ops[retired].id = responses "response out of request order";
-    responses := responses + 1;
+  if passed[rob_head] then
+    passed[rob_head] := false;
+  else
+    assert ops[retired].slot = rob_head "request retires from another slot";
+    if ops[retired].kind != PREFETCH then
+      assert ops[retired].id = responses "response out of request order";
+      responses := responses + 1;
+    end;
+    if ops[retired].kind = READ then
+      assert ops[retired].size = ops[retired].expect_size "read returns a stale size";
+      assert ops[retired].data = ops[retired].expect_data "read returns stale data";
+    end;
+    if !ops[retired].queued then
+      undefine ops[retired];
+      ops[retired].queued := false;
+    end;
+    retired := retired + 1;
   end;
-  if ops[retired].kind = READ then
-    assert ops[retired].size = ops[retired].expect_size "read returns a stale size";
-    assert ops[retired].data = ops[retired].expect_data "read returns stale data";
-  end;
-  undefine ops[retired];
-  retired := retired + 1;
+  rob_head := (rob_head + 1) % SLOTS;
+  rob_count := rob_count - 1;
 end;
 
 -- ownership
@@ -892,6 +1104,13 @@ invariant "a pending way has one owner in the queue"
 invariant "a filling entry is parked"
   forall w : way_index do
     ways[w].status = TAG_ONLY -> entry_parked(ways[w].entry)
+  end;
+
+-- tags
+
+invariant "one use per tag"
+  forall s : slot_index do
+    tag_users(s) <= 1
   end;
 
 -- data
@@ -924,7 +1143,7 @@ invariant "credits conserved"
 -- step left other than this one is a deadlock, which the verifier reports.
 
 rule "run complete"
-  requests_made = REQUESTS & retired = created
+  requests_made = REQUESTS & retired = created & rob_count = 0 & queue_count() = 0 & prefetch_waiting = 0
 ==>
 begin
 end;
@@ -941,7 +1160,7 @@ cover "writeback and fill of one entry in flight together"
   end;
 
 cover "request held by a full miss queue"
-  queue_count() = MISS_QUEUE & requests_made < REQUESTS & created - retired < SLOTS;
+  queue_count() = MISS_QUEUE & requests_made < REQUESTS & slot_ready();
 
 cover "slot reused"
   created > SLOTS;

@@ -1,30 +1,46 @@
--- Cycle model of the metadata cache pipeline. One rule is one core_clk cycle:
--- every stage decides from the state at the start of the cycle, and the
--- updates are the edge that ends it. The environment chooses, each cycle, a
--- new lookup or none, a returned fill or none, whether the trimmer takes the
--- head work item (credits), and the victim way where a miss takes one.
+-- Cycle model of the metadata cache pipeline and the request port's slot
+-- allocation. One rule is one core_clk cycle: every stage decides from the
+-- state at the start of the cycle, and the updates are the edge that ends it.
+-- The environment chooses, each cycle, an L2 request or none, a returned fill
+-- or none, whether the trimmer takes the head work item (credits), the victim
+-- way where a miss takes one and the entry of a prefetch that the port takes.
 --
--- Stages. S1 arbitrates the macro ports and starts one lookup or replay. C
--- compares tags and selects the field (the macros' read data are the arrays
--- as they stand in that cycle, because no other access may use a macro that
--- a lookup reads). A write that hits an entry not in the merge buffer
--- allocates a loading buffer slot, which reads the hit way's size word when
--- that macro is free and merges it at the next edge. The install register
--- writes a returned fill. Two fill stages push the writeback and the fill
--- after a fill issue. The work queue stands for the cache's own queue and the
--- trimmer's queue together.
+-- Stages. The port gives each lookup the next ROB slot, prefetches first, and
+-- passes over a slot whose held bit it read in the cycle before. A lookup
+-- that can't start waits in the hold register, and the port takes no other
+-- until it has started. S1 arbitrates the macro ports and starts the head's
+-- replay, when the registered replay flag is set, or a new lookup, unless the
+-- cycle follows a replay start that let the next replay through. C compares
+-- tags and selects the field (the macros' read data are the arrays as they
+-- stand in that cycle, because no other access may use a macro that a lookup
+-- reads), decides the prefetch trigger and completes a prefetch's slot. A
+-- write that hits an entry not in the merge buffer allocates a loading buffer
+-- slot, which reads the hit way's size word when that macro is free and
+-- merges it at the next edge. The install register writes a returned fill.
+-- Two fill stages push the writeback and the fill after a fill issue. The
+-- work queue stands for the cache's own queue and the trimmer's queue
+-- together. The ROB retires its head slot at the edge after the slot
+-- completed.
 --
 -- Size. One set of two ways, entries 0 to 2 and two lines per entry, so three
 -- entries compete for two ways and two lines meet in one entry. Five lookups
--- per run (reads, writes and prefetches in any mix and order) in four ROB
--- slots, a miss queue of three, one merge buffer slot and a work queue of two.
--- This is the smallest size at which a miss finds no eligible way while both
--- ways are reserved or filling and a younger request waits behind it, at
--- which a slot is reused, and at which the buffer must make room. Four ways
--- with five entries need six lookups in flight, and the two-way model with no
--- bound on lookups had passed four million states after ten minutes. The
--- RTL's four ways, four buffer slots and eight queue entries repeat the same
--- cases.
+-- per run (L2 reads and writes, and the prefetches that they ask for) in three
+-- ROB slots, a miss queue of three, one merge buffer slot and a work queue of
+-- three. A parked prefetch holds a way but no slot, so at this size a miss
+-- finds both ways pending, the buffer must make room, the port wraps onto a
+-- held slot and takes the slot after it, and a parked prefetch's slot is
+-- taken again before its replay. With two slots the port never takes the slot
+-- after a passed one, and with four lookups no parked prefetch's slot is
+-- taken again. A work queue of three lets a lookup start while a writeback
+-- and its fill wait for the trimmer, so that a prefetch can park while the
+-- victim register is busy. The RTL's four ways, 64 slots, four buffer slots,
+-- eight queue entries and four work items repeat the same cases.
+--
+-- Prefetch targets. The model's entries stand for entries of one set, so the
+-- two entries that a first use of entry E asks for are the other two, and
+-- the environment chooses which is taken first. The last asking lookup's two
+-- entries are kept as a set, which gives the RTL's test against the last
+-- asking entry. CTRL.prefetch_en is chosen for each L2 request.
 --
 -- Sizes are abstracted to one flag per copy of a line: true while that copy
 -- holds the newest merged size. A merge sets the buffer's copy and clears
@@ -33,19 +49,20 @@
 -- would take must always be set.
 --
 -- Left out. The tag sweep after reset, the pseudo-LRU order (any eligible way
--- may be taken), the prefetch trigger (prefetch lookups of any entry come
--- from the environment), other sets, read data and retirement beyond the
--- trimmer taking a read's item, and lookups with no free ROB slot. The victim
--- register is loaded at the fill issue edge, one cycle early, which is exact
--- because no access can reach the victim's size word in between.
+-- may be taken), other sets, the pin register and skid buffer of the port,
+-- read data and beats (a read completes when the trimmer takes its item) and
+-- response back-pressure. The victim register is loaded at the fill issue
+-- edge, one cycle early, which is exact because no access can reach the
+-- victim's size word in between. The RTL frees a slot several cycles after it
+-- completes, and the model at the next edge.
 
 const
   WAYS : 2;
   ENTRIES : 3;
   LINES : 2;
-  SLOTS : 4;
+  SLOTS : 3;
   MISS_QUEUE : 3;
-  WORK_QUEUE : 2;
+  WORK_QUEUE : 3;
   REQUESTS : 5;
   DRAIN_CYCLES : 60;
 
@@ -56,13 +73,15 @@ type
   slot_index : 0..SLOTS - 1;
   slot_count : 0..SLOTS;
   return_choice : 0..SLOTS;
+  queue_index : 0..MISS_QUEUE - 1;
+  queue_count : 0..MISS_QUEUE;
   work_count : 0..WORK_QUEUE;
   request_count : 0..REQUESTS;
   size_word : array [line_index] of boolean;
 
-  request_kind : enum { NO_REQUEST, READ, WRITE, PREFETCH };
+  request_kind : enum { NO_REQUEST, READ, WRITE, PREFETCH, PASSED };
   slot_phase : enum { FREE, WAITING, PUSHED, COMPLETE };
-  park_state : enum { NOT_PARKED, FOLLOWER, NO_VICTIM, RESERVED, FILLING, INSTALLED };
+  park_state : enum { FOLLOWER, NO_VICTIM, RESERVED, FILLING, INSTALLED };
   fill_phase : enum { NO_FILL, QUEUED, SENT, RETURNED };
   item_kind : enum { DATA_READ, DATA_WRITE, META_FILL, META_WRITEBACK };
 
@@ -76,8 +95,15 @@ type
     kind : request_kind;
     entry : entry_index;
     line : line_index;
+    asks : boolean;
+  end;
+
+  queue_record : record
+    kind : request_kind;
+    slot : slot_index;
+    entry : entry_index;
+    line : line_index;
     park : park_state;
-    busy : boolean;
     way : way_index;
     victim : tag_word;
     fill : fill_phase;
@@ -87,6 +113,11 @@ type
   lookup_stage : record
     valid : boolean;
     replay : boolean;
+    slot : slot_index;
+  end;
+
+  slot_stage : record
+    valid : boolean;
     slot : slot_index;
   end;
 
@@ -123,11 +154,18 @@ var
   sizes : array [way_index] of size_word;
   dirty : array [way_index] of boolean;
   pending : array [way_index] of boolean;
+  prefetched : array [way_index] of boolean;
   rob : array [slot_index] of slot_record;
   rob_head : slot_index;
   rob_count : slot_count;
+  queue : array [queue_index] of queue_record;
+  queue_length : queue_count;
+  head_busy : boolean;
+  replay_wanted : boolean;
+  replay_next : boolean;
+  hold : slot_stage;
   compare : lookup_stage;
-  install : lookup_stage;
+  install : slot_stage;
   fill_first : fill_stage;
   fill_second : fill_stage;
   buffer : buffer_slot;
@@ -135,13 +173,19 @@ var
   work : array [work_count] of work_item;
   work_length : work_count;
   memory : array [entry_index] of size_word;
+  held : array [slot_index] of boolean;
+  next_held : boolean;
+  after_held : boolean;
+  wanted : array [entry_index] of boolean;
+  asked : array [entry_index] of boolean;
   made : request_count;
   writeback_open : boolean;
   request : request_kind;
   request_entry : entry_index;
   request_line : line_index;
+  request_asks : boolean;
 
--- ages in the ROB ring
+-- ROB ring
 function age(slot : slot_index) : slot_count;
 begin
   return (slot + SLOTS - rob_head) % SLOTS;
@@ -152,46 +196,124 @@ begin
   return age(a) < age(b);
 end;
 
-function parked(slot : slot_index) : boolean;
+function tail() : slot_index;
 begin
-  return rob[slot].phase = WAITING & rob[slot].park != NOT_PARKED;
+  return (rob_head + rob_count) % SLOTS;
 end;
 
-function parked_count() : slot_count;
-var n : slot_count;
+function slot_after(slot : slot_index) : slot_index;
 begin
-  n := 0;
-  for s : slot_index do
-    if parked(s) then
-      n := n + 1;
-    endif;
-  endfor;
-  return n;
+  return (slot + 1) % SLOTS;
 end;
 
-function queue_head_exists() : boolean;
+-- request port
+function take_free() : boolean;
 begin
-  return exists s : slot_index do parked(s) endexists;
+  if next_held then
+    return rob_count + 2 <= SLOTS & !after_held;
+  endif;
+  return rob_count < SLOTS;
 end;
 
-function queue_head() : slot_index;
-var best : slot_index;
+function take_slot() : slot_index;
+begin
+  if next_held then
+    return slot_after(tail());
+  endif;
+  return tail();
+end;
+
+function port_ready() : boolean;
+begin
+  return !hold.valid & take_free() & made < REQUESTS;
+end;
+
+function prefetch_waits() : boolean;
+begin
+  return exists e : entry_index do wanted[e] endexists;
+end;
+
+-- miss queue
+function parked_on(e : entry_index) : boolean;
+begin
+  return exists q : queue_index do q < queue_length & queue[q].entry = e endexists;
+end;
+
+function demand_parked_on(e : entry_index) : boolean;
+begin
+  return exists q : queue_index do
+    q < queue_length & queue[q].entry = e & queue[q].kind != PREFETCH
+  endexists;
+end;
+
+function write_parked() : boolean;
+begin
+  return exists q : queue_index do q < queue_length & queue[q].kind = WRITE endexists;
+end;
+
+function waiting_in_set() : boolean;
+begin
+  return exists q : queue_index do q < queue_length & queue[q].park = NO_VICTIM endexists;
+end;
+
+-- tag {slot, 0} of a fill, in use from the reservation until the fill returns
+function fill_tag(q : queue_index; s : slot_index) : boolean;
+begin
+  return q < queue_length & queue[q].slot = s &
+         (queue[q].park = RESERVED | (queue[q].park = FILLING & queue[q].fill != RETURNED));
+end;
+
+function prefetch_holds(s : slot_index) : boolean;
+begin
+  return exists q : queue_index do fill_tag(q, s) & queue[q].kind = PREFETCH endexists;
+end;
+
+function owner(s : slot_index; f : fill_phase) : queue_index;
+var result : queue_index;
 var found : boolean;
 begin
   found := false;
-  best := 0;
-  for s : slot_index do
-    if parked(s) & (!found | older(s, best)) then
-      best := s;
+  result := 0;
+  for q : queue_index do
+    if !found & q < queue_length & queue[q].park = FILLING & queue[q].fill = f & queue[q].slot = s then
+      result := q;
       found := true;
     endif;
   endfor;
-  return best;
+  assert found "no fill of that tag";
+  return result;
 end;
 
-function entry_of(slot : slot_index) : entry_index;
+function owner_exists(s : slot_index; f : fill_phase) : boolean;
 begin
-  return rob[slot].entry;
+  return exists q : queue_index do
+    q < queue_length & queue[q].park = FILLING & queue[q].fill = f & queue[q].slot = s
+  endexists;
+end;
+
+-- the lookup in C
+function compare_kind() : request_kind;
+begin
+  if compare.replay then
+    return queue[0].kind;
+  endif;
+  return rob[compare.slot].kind;
+end;
+
+function compare_entry() : entry_index;
+begin
+  if compare.replay then
+    return queue[0].entry;
+  endif;
+  return rob[compare.slot].entry;
+end;
+
+function compare_line() : line_index;
+begin
+  if compare.replay then
+    return queue[0].line;
+  endif;
+  return rob[compare.slot].line;
 end;
 
 function hit_exists(e : entry_index) : boolean;
@@ -215,28 +337,21 @@ begin
   return buffer.valid & !buffer.loading & buffer.entry = e;
 end;
 
-function parked_on(e : entry_index; except : slot_index; use_except : boolean) : boolean;
-begin
-  return exists s : slot_index do
-    parked(s) & rob[s].entry = e & !(use_except & s = except)
-  endexists;
-end;
-
 -- outcome of the lookup in C
 function compare_parks() : boolean;
-var s : slot_index;
+var k : request_kind;
 begin
-  if !compare.valid then
+  if !compare.valid | compare.replay then
     return false;
   endif;
-  s := compare.slot;
-  if compare.replay | rob[s].kind = PREFETCH then
+  k := compare_kind();
+  if k = PREFETCH then
     return false;
   endif;
-  if parked_on(rob[s].entry, s, false) then
+  if parked_on(compare_entry()) then
     return true;
   endif;
-  return rob[s].kind = WRITE & exists p : slot_index do parked(p) & rob[p].kind = WRITE endexists;
+  return k = WRITE & write_parked();
 end;
 
 function compare_hits() : boolean;
@@ -244,17 +359,12 @@ begin
   if !compare.valid then
     return false;
   endif;
-  return !compare_parks() & hit_exists(rob[compare.slot].entry);
+  return !compare_parks() & hit_exists(compare_entry());
 end;
 
 function compare_allocates() : boolean;
-var s : slot_index;
 begin
-  if !compare.valid then
-    return false;
-  endif;
-  s := compare.slot;
-  return compare_hits() & rob[s].kind = WRITE & !buffered(rob[s].entry);
+  return compare_hits() & compare_kind() = WRITE & !buffered(compare_entry());
 end;
 
 -- A new miss may take a way with no reservation and no parked request on
@@ -267,7 +377,7 @@ begin
   if compare.replay then
     return true;
   endif;
-  return !(tags[w].valid & parked_on(tags[w].entry, compare.slot, false));
+  return !(tags[w].valid & parked_on(tags[w].entry));
 end;
 
 function waiting_miss_older() : boolean;
@@ -275,21 +385,23 @@ begin
   if compare.replay then
     return false;
   endif;
-  return exists s : slot_index do parked(s) & rob[s].park = NO_VICTIM endexists;
+  return waiting_in_set();
 end;
 
 function compare_needs_victim() : boolean;
-var s : slot_index;
+var k : request_kind;
+var e : entry_index;
 begin
   if !compare.valid then
     return false;
   endif;
-  s := compare.slot;
-  if compare_parks() | hit_exists(rob[s].entry) then
+  k := compare_kind();
+  e := compare_entry();
+  if compare_parks() | hit_exists(e) then
     return false;
   endif;
-  if rob[s].kind = PREFETCH then
-    if compare.replay | parked_on(rob[s].entry, s, false) | parked_count() >= MISS_QUEUE | victim.valid then
+  if k = PREFETCH then
+    if compare.replay | parked_on(e) | queue_length >= MISS_QUEUE then
       return false;
     endif;
   endif;
@@ -297,6 +409,14 @@ begin
     return false;
   endif;
   return exists w : way_index do eligible(w) endexists;
+end;
+
+function compare_pops() : boolean;
+begin
+  if !compare.valid | !compare.replay then
+    return false;
+  endif;
+  return compare_kind() = PREFETCH | hit_exists(compare_entry());
 end;
 
 function loading_for(e : entry_index) : boolean;
@@ -312,7 +432,7 @@ begin
   if !compare.valid then
     return false;
   endif;
-  return rob[compare.slot].kind = WRITE;
+  return compare_kind() = WRITE;
 end;
 
 function work_claimed() : 0..WORK_QUEUE + 3;
@@ -336,41 +456,41 @@ end;
 
 function fill_candidate_exists() : boolean;
 begin
-  return exists s : slot_index do parked(s) & rob[s].park = RESERVED endexists;
+  return exists q : queue_index do q < queue_length & queue[q].park = RESERVED endexists;
 end;
 
-function fill_candidate() : slot_index;
-var best : slot_index;
+function fill_candidate() : queue_index;
+var best : queue_index;
 var found : boolean;
 begin
   found := false;
   best := 0;
-  for s : slot_index do
-    if parked(s) & rob[s].park = RESERVED & (!found | older(s, best)) then
-      best := s;
+  for q : queue_index do
+    if !found & q < queue_length & queue[q].park = RESERVED then
+      best := q;
       found := true;
     endif;
   endfor;
   return best;
 end;
 
-function fill_writes_back(s : slot_index) : boolean;
+function fill_writes_back(q : queue_index) : boolean;
 var w : way_index;
 begin
-  w := rob[s].way;
+  w := queue[q].way;
   return tags[w].valid & dirty[w];
 end;
 
-function fill_reads_macro(s : slot_index) : boolean;
+function fill_reads_macro(q : queue_index) : boolean;
 var w : way_index;
 begin
-  w := rob[s].way;
-  return fill_writes_back(s) & !buffered(tags[w].entry);
+  w := queue[q].way;
+  return fill_writes_back(q) & !buffered(tags[w].entry);
 end;
 
 function install_way_is(w : way_index) : boolean;
 begin
-  return install.valid & rob[install.slot].way = w;
+  return install.valid & queue[owner(install.slot, RETURNED)].way = w;
 end;
 
 function load_goes() : boolean;
@@ -384,7 +504,7 @@ begin
 end;
 
 function fill_goes() : boolean;
-var s : slot_index;
+var q : queue_index;
 begin
   if !fill_ready() | writes_in_flight() then
     return false;
@@ -392,13 +512,17 @@ begin
   if work_claimed() + 2 > WORK_QUEUE then
     return false;
   endif;
-  s := fill_candidate();
-  return !(fill_reads_macro(s) & install_way_is(rob[s].way));
+  q := fill_candidate();
+  return !(fill_reads_macro(q) & install_way_is(queue[q].way));
 end;
 
-function replay_ready(s : slot_index) : boolean;
+-- replay readiness of a queue entry, as the RTL's head and second
+function ready_at(q : queue_index) : boolean;
 begin
-  switch rob[s].park
+  if q >= queue_length then
+    return false;
+  endif;
+  switch queue[q].park
   case FOLLOWER, INSTALLED:
     return true;
   case NO_VICTIM:
@@ -408,23 +532,16 @@ begin
   endswitch;
 end;
 
-function replay_candidate() : boolean;
-var h : slot_index;
+function installing_at(q : queue_index) : boolean;
 begin
-  if !queue_head_exists() then
-    return false;
-  endif;
-  h := queue_head();
-  return replay_ready(h) & !rob[h].busy;
+  return install.valid & q < queue_length & queue[q].park = FILLING &
+         queue[q].fill = RETURNED & queue[q].slot = install.slot;
 end;
 
 -- a write in C takes the buffer slot, by merging or by allocating
 function compare_takes_buffer() : boolean;
 begin
-  if !compare_hits() then
-    return false;
-  endif;
-  return rob[compare.slot].kind = WRITE;
+  return compare_hits() & compare_kind() = WRITE;
 end;
 
 function buffer_room(e : entry_index) : boolean;
@@ -438,10 +555,7 @@ end;
 -- S1 start conditions for a lookup of kind k on entry e
 function lookup_may_start(k : request_kind; e : entry_index; is_replay : boolean) : boolean;
 begin
-  if fill_ready() & !fill_goes() then
-    return false;
-  endif;
-  if fill_goes() then
+  if fill_ready() then
     return false;
   endif;
   if fill_first.valid & fill_first.writeback then
@@ -455,11 +569,11 @@ begin
   endif;
   if !is_replay & k != PREFETCH then
     if compare.valid & !compare.replay then
-      if parked_count() + 1 >= MISS_QUEUE then
+      if queue_length + 1 >= MISS_QUEUE then
         return false;
       endif;
     else
-      if parked_count() >= MISS_QUEUE then
+      if queue_length >= MISS_QUEUE then
         return false;
       endif;
     endif;
@@ -471,25 +585,17 @@ begin
     return false;
   endif;
   if compare_allocates() then
-    if entry_of(compare.slot) = e then
+    if compare_entry() = e then
       return false;
     endif;
   endif;
   return true;
 end;
 
-function new_lookup_starts(k : request_kind; e : entry_index) : boolean;
-begin
-  if k = NO_REQUEST | rob_count = SLOTS | made = REQUESTS | replay_candidate() then
-    return false;
-  endif;
-  return lookup_may_start(k, e, false);
-end;
-
 function order_kept(s : slot_index) : boolean;
 begin
   return !exists t : slot_index do
-    rob[t].phase = WAITING & older(t, s) & rob[t].kind != PREFETCH &
+    rob[t].phase = WAITING & older(t, s) & (rob[t].kind = READ | rob[t].kind = WRITE) &
     (rob[t].entry = rob[s].entry | (rob[s].kind = WRITE & rob[t].kind = WRITE))
   endexists;
 end;
@@ -508,9 +614,9 @@ begin
   if victim.valid & victim.entry = e then
     victim.data[l] := false;
   endif;
-  for s : slot_index do
-    if rob[s].phase = WAITING & rob[s].entry = e & (rob[s].fill = SENT | rob[s].fill = RETURNED) then
-      rob[s].fill_data[l] := false;
+  for q : queue_index do
+    if q < queue_length & queue[q].entry = e & (queue[q].fill = SENT | queue[q].fill = RETURNED) then
+      queue[q].fill_data[l] := false;
     endif;
   endfor;
 end;
@@ -535,40 +641,63 @@ begin
   work_length := work_length + 1;
 end;
 
-procedure unpark(s : slot_index);
+-- every ROB update names its own request's slot
+procedure finish(s : slot_index; k : request_kind; before : slot_phase; after : slot_phase);
 begin
-  rob[s].park := NOT_PARKED;
-  undefine rob[s].way;
-  undefine rob[s].victim;
+  assert rob[s].phase = before & rob[s].kind = k "ROB update reaches another request's slot";
+  rob[s].phase := after;
 end;
 
 procedure cycle(victim_way : way_index; take : boolean; returned : return_choice);
 var cs : slot_index;
+var ck : request_kind;
 var ce : entry_index;
+var cl : line_index;
 var cw : way_index;
 var fresh : boolean;
 var pushes : 0..3;
 var fill_go : boolean;
-var fill_slot : slot_index;
+var fill_index : queue_index;
 var writeback : boolean;
 var mbwb : boolean;
 var start : boolean;
 var start_replay : boolean;
+var start_new : boolean;
 var start_slot : slot_index;
 var start_kind : request_kind;
+var start_entry : entry_index;
 var read_ports : boolean;
 var install_go : boolean;
+var install_index : queue_index;
 var load_go : boolean;
 var load_merge : boolean;
+var retire_go : boolean;
+var pass : boolean;
+var accept : boolean;
+var new_slot : slot_index;
+var passed_slot : slot_index;
+var new_tail : slot_index;
 var next_compare : lookup_stage;
 var next_fill_first : fill_stage;
 var next_fill_second : fill_stage;
-var next_install : lookup_stage;
+var next_install : slot_stage;
+var next_hold : slot_stage;
+var next_replay_wanted : boolean;
+var next_replay_next : boolean;
+var next_head_busy : boolean;
+var next_next_held : boolean;
+var next_after_held : boolean;
+var prefetch_before : boolean;
+var trigger : boolean;
+var seen : boolean;
+var pop : boolean;
+var queued : boolean;
+var entry_record : queue_record;
 var item : work_item;
 var x : entry_index;
-var tail : slot_index;
 var took_buffer : boolean;
 var needs_victim : boolean;
+var count : 0..2;
 begin
   pushes := 0;
   undefine next_compare;
@@ -579,37 +708,99 @@ begin
   next_fill_second.valid := false;
   undefine next_install;
   next_install.valid := false;
+  undefine next_hold;
+  next_hold.valid := false;
 
   -- decisions from the state at the start of the cycle
+  retire_go := rob_count > 0 & rob[rob_head].phase = COMPLETE;
   install_go := install.valid;
+  if install_go then
+    install_index := owner(install.slot, RETURNED);
+  endif;
   load_go := load_goes();
   load_merge := buffer.valid & buffer.loading & buffer.read_issued;
   fill_go := fill_goes();
   if fill_go then
-    fill_slot := fill_candidate();
-    writeback := fill_writes_back(fill_slot);
+    fill_index := fill_candidate();
+    writeback := fill_writes_back(fill_index);
   endif;
   needs_victim := compare_needs_victim();
+  pop := compare_pops();
+  prefetch_before := prefetch_waits();
+
+  -- request port
+  accept := request != NO_REQUEST;
+  pass := next_held & rob_count < SLOTS;
+  passed_slot := tail();
+  new_slot := take_slot();
+  if accept then
+    assert port_ready() "lookup taken with no slot";
+    assert request = PREFETCH | !prefetch_before "request taken ahead of a prefetch";
+  endif;
+  new_tail := tail();
+  if pass then
+    new_tail := slot_after(new_tail);
+  endif;
+  if accept then
+    new_tail := slot_after(new_tail);
+  endif;
+  next_next_held := held[new_tail];
+  next_after_held := held[slot_after(new_tail)];
+
+  -- lookup or replay start
   start := false;
   start_replay := false;
-  if replay_candidate() then
-    start_slot := queue_head();
-    if lookup_may_start(rob[start_slot].kind, rob[start_slot].entry, true) then
+  start_new := false;
+  if replay_wanted then
+    assert queue_length > 0 "replay of an empty queue";
+    start_slot := queue[0].slot;
+    start_kind := queue[0].kind;
+    start_entry := queue[0].entry;
+    if lookup_may_start(start_kind, start_entry, true) then
       start := true;
       start_replay := true;
-      start_kind := rob[start_slot].kind;
     endif;
-  elsif new_lookup_starts(request, request_entry) then
-    start := true;
-    start_kind := request;
+  elsif hold.valid | accept then
+    if hold.valid then
+      start_slot := hold.slot;
+      start_kind := rob[hold.slot].kind;
+      start_entry := rob[hold.slot].entry;
+    else
+      start_slot := new_slot;
+      start_kind := request;
+      start_entry := request_entry;
+    endif;
+    cover "write lookup waits for a buffer slot" start_kind = WRITE & !buffer_room(start_entry);
+    if lookup_may_start(start_kind, start_entry, false) then
+      if replay_next then
+        cover "new lookup waits for the next replay" true;
+      else
+        start := true;
+        start_new := true;
+      endif;
+    endif;
   endif;
   read_ports := start & start_kind = READ;
   mbwb := buffer.valid & buffer.modified & !buffer.loading & !fill_go & !read_ports &
           !install_way_is(buffer.way);
 
+  -- replay flags, from the queue as it stands
+  if compare.valid & compare.replay then
+    next_replay_wanted := pop & queue_length > 1 & (ready_at(1) | installing_at(1));
+  else
+    next_replay_wanted := queue_length != 0 & !head_busy & (ready_at(0) | installing_at(0)) & !start_replay;
+  endif;
+  next_replay_next := start_replay & queue_length > 1 & (ready_at(1) | installing_at(1));
+  next_head_busy := head_busy;
+  if start_replay then
+    next_head_busy := true;
+  elsif compare.valid & compare.replay then
+    next_head_busy := false;
+  endif;
+
   -- one access per macro at this edge
   if install_go then
-    assert !(load_go & buffer.way = rob[install.slot].way) "size port taken twice by a buffer load";
+    assert !(load_go & buffer.way = queue[install_index].way) "size port taken twice by a buffer load";
     assert !read_ports "lookup read beside an install";
   endif;
   if fill_go then
@@ -632,12 +823,12 @@ begin
     work_length := work_length - 1;
     switch item.kind
     case DATA_READ:
-      assert rob[item.slot].phase = PUSHED "read item of an idle slot";
-      rob[item.slot].phase := COMPLETE;
+      assert !exists q : queue_index do fill_tag(q, item.slot) endexists "read issued under the tag of a pending fill";
+      finish(item.slot, READ, PUSHED, COMPLETE);
     case META_FILL:
-      assert rob[item.slot].fill = QUEUED "fill item of an idle slot";
-      rob[item.slot].fill := SENT;
-      rob[item.slot].fill_data := memory[rob[item.slot].entry];
+      x := queue[owner(item.slot, QUEUED)].entry;
+      queue[owner(item.slot, QUEUED)].fill_data := memory[x];
+      queue[owner(item.slot, QUEUED)].fill := SENT;
     case META_WRITEBACK:
       assert victim.valid "writeback without a victim";
       memory[victim.entry] := victim.data;
@@ -647,19 +838,19 @@ begin
     endswitch;
   endif;
 
-  -- fill returned to the install register
+  -- fill returned to the install register, which releases its tag
   if returned < SLOTS then
-    assert rob[returned].fill = SENT "fill returned twice";
-    rob[returned].fill := RETURNED;
+    queue[owner(returned, SENT)].fill := RETURNED;
     next_install.valid := true;
     next_install.slot := returned;
+    held[returned] := false;
   endif;
 
   -- buffer load and merge
   if load_merge then
     buffer.data := sizes[buffer.way];
     written(buffer.entry, rob[buffer.writer].line);
-    rob[buffer.writer].phase := COMPLETE;
+    finish(buffer.writer, WRITE, PUSHED, COMPLETE);
     buffer.loading := false;
     buffer.read_issued := false;
     buffer.modified := true;
@@ -676,36 +867,106 @@ begin
   endif;
 
   -- compare stage
+  queued := false;
   if compare.valid then
     cs := compare.slot;
-    ce := rob[cs].entry;
-    if rob[cs].kind = PREFETCH & !compare.replay & (hit_exists(ce) | parked_on(ce, cs, false)) then
-      rob[cs].phase := COMPLETE;
+    ck := compare_kind();
+    ce := compare_entry();
+    if ck != PREFETCH then
+      cl := compare_line();
+    endif;
+
+    -- prefetch trigger and mark, from the tags and queue before this edge
+    trigger := false;
+    seen := false;
+    if ck != PREFETCH & !compare.replay then
+      if parked_on(ce) then
+        trigger := !demand_parked_on(ce);
+      elsif hit_exists(ce) then
+        cover "first use of an entry that a prefetch installed" prefetched[hit_way(ce)];
+        trigger := prefetched[hit_way(ce)];
+        seen := true;
+      else
+        trigger := true;
+      endif;
+      trigger := trigger & rob[cs].asks;
+      undefine rob[cs].asks;
+    elsif ck != PREFETCH then
+      seen := hit_exists(ce);
+    endif;
+    if seen then
+      prefetched[hit_way(ce)] := false;
+    endif;
+    if trigger then
+      if prefetch_before then
+        cover "prefetch pair lost while one waits" true;
+      else
+        count := 0;
+        for e : entry_index do
+          if e != ce & !asked[e] then
+            count := count + 1;
+          endif;
+        endfor;
+        cover "one lookup asks for two prefetches" count = 2;
+        cover "entry named by the last asking lookup not asked again" count = 1;
+        for e : entry_index do
+          wanted[e] := e != ce & !asked[e];
+          asked[e] := e != ce;
+        endfor;
+      endif;
+    endif;
+
+    undefine entry_record;
+    entry_record.kind := ck;
+    entry_record.slot := cs;
+    entry_record.entry := ce;
+    if ck != PREFETCH then
+      entry_record.line := cl;
+    endif;
+    entry_record.fill := NO_FILL;
+
+    if ck = PREFETCH & !compare.replay then
+      finish(cs, PREFETCH, WAITING, COMPLETE);
+      if hit_exists(ce) | parked_on(ce) then
+      elsif needs_victim then
+        assert eligible(victim_way) "victim way not eligible";
+        cover "prefetch parks while the victim register is busy" victim.valid;
+        pending[victim_way] := true;
+        entry_record.park := RESERVED;
+        entry_record.way := victim_way;
+        entry_record.victim := tags[victim_way];
+        queued := true;
+        held[cs] := true;
+      endif;
+    elsif ck = PREFETCH then
+      cover "prefetch replays after its slot is reused" rob[cs].phase != FREE &
+        (rob[cs].kind = READ | rob[cs].kind = WRITE);
     elsif compare_parks() then
-      rob[cs].park := FOLLOWER;
+      entry_record.park := FOLLOWER;
+      queued := true;
     elsif hit_exists(ce) then
       cw := hit_way(ce);
-      switch rob[cs].kind
+      switch ck
       case READ:
         if buffered(ce) then
-          fresh := buffer.data[rob[cs].line];
+          fresh := buffer.data[cl];
         else
-          fresh := sizes[cw][rob[cs].line];
+          fresh := sizes[cw][cl];
         endif;
         assert fresh "read saw an old size";
         assert order_kept(cs) "read issued out of order";
         push(DATA_READ, cs);
         pushes := pushes + 1;
-        rob[cs].phase := PUSHED;
+        finish(cs, READ, WAITING, PUSHED);
       case WRITE:
         assert order_kept(cs) "write issued out of order";
         push(DATA_WRITE, cs);
         pushes := pushes + 1;
         dirty[cw] := true;
         if buffered(ce) then
-          written(ce, rob[cs].line);
+          written(ce, cl);
           buffer.modified := true;
-          rob[cs].phase := COMPLETE;
+          finish(cs, WRITE, WAITING, COMPLETE);
         else
           assert !buffer.valid | (!buffer.loading & !buffer.modified) "no buffer slot for a write";
           buffer.valid := true;
@@ -716,54 +977,56 @@ begin
           buffer.writer := cs;
           buffer.modified := false;
           undefine buffer.data;
-          rob[cs].phase := PUSHED;
+          finish(cs, WRITE, WAITING, PUSHED);
         endif;
-      case PREFETCH:
-        rob[cs].phase := COMPLETE;
       else
       endswitch;
-      if compare.replay then
-        unpark(cs);
-      endif;
     elsif needs_victim then
       assert eligible(victim_way) "victim way not eligible";
       pending[victim_way] := true;
-      rob[cs].park := RESERVED;
-      rob[cs].way := victim_way;
-      rob[cs].victim := tags[victim_way];
-    elsif rob[cs].kind = PREFETCH then
-      rob[cs].phase := COMPLETE;
       if compare.replay then
-        unpark(cs);
+        queue[0].park := RESERVED;
+        queue[0].way := victim_way;
+        queue[0].victim := tags[victim_way];
+      else
+        entry_record.park := RESERVED;
+        entry_record.way := victim_way;
+        entry_record.victim := tags[victim_way];
+        queued := true;
       endif;
     else
-      rob[cs].park := NO_VICTIM;
-      undefine rob[cs].way;
-      undefine rob[cs].victim;
-    endif;
-    if compare.replay then
-      rob[cs].busy := false;
+      if compare.replay then
+        queue[0].park := NO_VICTIM;
+        undefine queue[0].way;
+        undefine queue[0].victim;
+      else
+        cover "miss finds both ways pending" forall w : way_index do pending[w] endforall;
+        entry_record.park := NO_VICTIM;
+        queued := true;
+      endif;
     endif;
   endif;
 
   -- install
   if install_go then
-    cs := install.slot;
-    cw := rob[cs].way;
-    assert rob[cs].park = FILLING & tags[cw].valid & tags[cw].entry = rob[cs].entry "install into a wrong way";
-    sizes[cw] := rob[cs].fill_data;
+    cw := queue[install_index].way;
+    assert tags[cw].valid & tags[cw].entry = queue[install_index].entry "install into a wrong way";
+    sizes[cw] := queue[install_index].fill_data;
     dirty[cw] := false;
     pending[cw] := false;
-    rob[cs].park := INSTALLED;
-    rob[cs].fill := NO_FILL;
-    undefine rob[cs].fill_data;
+    prefetched[cw] := queue[install_index].kind = PREFETCH;
+    queue[install_index].park := INSTALLED;
+    queue[install_index].fill := NO_FILL;
+    undefine queue[install_index].fill_data;
   endif;
 
   -- fill issue
   if fill_go then
-    cw := rob[fill_slot].way;
-    assert tags[cw].valid = rob[fill_slot].victim.valid &
-           (!tags[cw].valid | tags[cw].entry = rob[fill_slot].victim.entry) "victim way changed while reserved";
+    cw := queue[fill_index].way;
+    assert tags[cw].valid = queue[fill_index].victim.valid &
+           (!tags[cw].valid | tags[cw].entry = queue[fill_index].victim.entry) "victim way changed while reserved";
+    assert !(rob[queue[fill_index].slot].phase = PUSHED & rob[queue[fill_index].slot].kind = READ)
+      "fill issued under the tag of a read";
     took_buffer := false;
     if writeback then
       x := tags[cw].entry;
@@ -784,14 +1047,14 @@ begin
       buffer.valid := false;
     endif;
     tags[cw].valid := true;
-    tags[cw].entry := rob[fill_slot].entry;
+    tags[cw].entry := queue[fill_index].entry;
     undefine sizes[cw];
     dirty[cw] := false;
-    rob[fill_slot].park := FILLING;
-    rob[fill_slot].fill := QUEUED;
-    undefine rob[fill_slot].victim;
+    queue[fill_index].park := FILLING;
+    queue[fill_index].fill := QUEUED;
+    undefine queue[fill_index].victim;
     next_fill_first.valid := true;
-    next_fill_first.slot := fill_slot;
+    next_fill_first.slot := queue[fill_index].slot;
     next_fill_first.writeback := writeback;
   endif;
 
@@ -813,40 +1076,72 @@ begin
   endif;
   assert pushes <= 1 "two work items pushed at one edge";
 
-  -- lookup start
-  if start then
-    if start_replay then
-      next_compare.valid := true;
-      next_compare.replay := true;
-      next_compare.slot := start_slot;
-      rob[start_slot].busy := true;
-    else
-      tail := (rob_head + rob_count) % SLOTS;
-      rob[tail].phase := WAITING;
-      rob[tail].kind := request;
-      rob[tail].entry := request_entry;
-      rob[tail].park := NOT_PARKED;
-      rob[tail].busy := false;
-      rob[tail].fill := NO_FILL;
-      if request != PREFETCH then
-        rob[tail].line := request_line;
+  -- miss queue pop or push
+  if pop then
+    for q : queue_index do
+      if q + 1 < queue_length then
+        queue[q] := queue[q + 1];
       endif;
-      rob_count := rob_count + 1;
-      made := made + 1;
-      next_compare.valid := true;
-      next_compare.replay := false;
-      next_compare.slot := tail;
+    endfor;
+    undefine queue[queue_length - 1];
+    queue_length := queue_length - 1;
+  endif;
+  if queued then
+    assert queue_length < MISS_QUEUE "miss queue overflow";
+    queue[queue_length] := entry_record;
+    queue_length := queue_length + 1;
+  endif;
+
+  -- retire, pass and allocation
+  if retire_go then
+    undefine rob[rob_head];
+    rob[rob_head].phase := FREE;
+    rob_head := (rob_head + 1) % SLOTS;
+    rob_count := rob_count - 1;
+  endif;
+  if pass then
+    cover "slot passed after its fill has returned" !prefetch_holds(passed_slot);
+    cover "lookup takes the slot after a passed one" accept;
+    assert rob[passed_slot].phase = FREE "passed slot in use";
+    undefine rob[passed_slot];
+    rob[passed_slot].phase := COMPLETE;
+    rob[passed_slot].kind := PASSED;
+    rob_count := rob_count + 1;
+  endif;
+  if accept then
+    assert rob[new_slot].phase = FREE "slot taken twice";
+    assert !prefetch_holds(new_slot) "request given a slot whose tag a prefetch holds";
+    cover "slot of a parked prefetch taken by a new lookup" exists q : queue_index do
+      q < queue_length & queue[q].kind = PREFETCH & queue[q].slot = new_slot
+    endexists;
+    undefine rob[new_slot];
+    rob[new_slot].phase := WAITING;
+    rob[new_slot].kind := request;
+    rob[new_slot].entry := request_entry;
+    if request != PREFETCH then
+      rob[new_slot].line := request_line;
+      rob[new_slot].asks := request_asks;
+    endif;
+    rob_count := rob_count + 1;
+    made := made + 1;
+    if request = PREFETCH then
+      assert prefetch_before & wanted[request_entry] "prefetch that was not asked for";
+      wanted[request_entry] := false;
     endif;
   endif;
 
-  -- retire
-  if rob_count > 0 then
-    if rob[rob_head].phase = COMPLETE then
-      assert rob[rob_head].park = NOT_PARKED "retired while parked";
-      undefine rob[rob_head];
-      rob[rob_head].phase := FREE;
-      rob_head := (rob_head + 1) % SLOTS;
-      rob_count := rob_count - 1;
+  -- lookup start and hold register
+  if start then
+    next_compare.valid := true;
+    next_compare.replay := start_replay;
+    next_compare.slot := start_slot;
+  endif;
+  if (hold.valid | accept) & !start_new then
+    next_hold.valid := true;
+    if hold.valid then
+      next_hold.slot := hold.slot;
+    else
+      next_hold.slot := new_slot;
     endif;
   endif;
 
@@ -854,15 +1149,22 @@ begin
   install := next_install;
   fill_first := next_fill_first;
   fill_second := next_fill_second;
+  hold := next_hold;
+  replay_wanted := next_replay_wanted;
+  replay_next := next_replay_next;
+  head_busy := next_head_busy;
+  next_held := next_next_held;
+  after_held := next_after_held;
   undefine request;
   undefine request_entry;
   undefine request_line;
+  undefine request_asks;
 end;
 
 function environment_ok(victim_way : way_index; returned : return_choice) : boolean;
 begin
   if returned < SLOTS then
-    if rob[returned].phase != WAITING | rob[returned].fill != SENT then
+    if !owner_exists(returned, SENT) then
       return false;
     endif;
   endif;
@@ -875,38 +1177,41 @@ end;
 ruleset victim_way : way_index; take : boolean; returned : return_choice do
 
   rule "cycle without a lookup"
-    environment_ok(victim_way, returned)
+    !(prefetch_waits() & port_ready()) & environment_ok(victim_way, returned)
   ==>
   begin
     request := NO_REQUEST;
     cycle(victim_way, take, returned);
   end;
 
-  ruleset e : entry_index; l : line_index do
+  -- CTRL.prefetch_en is chosen for each request
+  ruleset e : entry_index; l : line_index; prefetch_en : boolean do
     rule "read lookup"
-      environment_ok(victim_way, returned) & new_lookup_starts(READ, e)
+      port_ready() & !prefetch_waits() & environment_ok(victim_way, returned)
     ==>
     begin
       request := READ;
       request_entry := e;
       request_line := l;
+      request_asks := prefetch_en;
       cycle(victim_way, take, returned);
     end;
 
     rule "write lookup"
-      environment_ok(victim_way, returned) & new_lookup_starts(WRITE, e)
+      port_ready() & !prefetch_waits() & environment_ok(victim_way, returned)
     ==>
     begin
       request := WRITE;
       request_entry := e;
       request_line := l;
+      request_asks := prefetch_en;
       cycle(victim_way, take, returned);
     end;
   end;
 
   ruleset e : entry_index do
     rule "prefetch lookup"
-      environment_ok(victim_way, returned) & new_lookup_starts(PREFETCH, e)
+      wanted[e] & port_ready() & environment_ok(victim_way, returned)
     ==>
     begin
       request := PREFETCH;
@@ -925,13 +1230,22 @@ begin
     tags[w].valid := false;
     dirty[w] := false;
     pending[w] := false;
+    prefetched[w] := false;
   endfor;
   undefine rob;
   for s : slot_index do
     rob[s].phase := FREE;
+    held[s] := false;
   endfor;
   rob_head := 0;
   rob_count := 0;
+  undefine queue;
+  queue_length := 0;
+  head_busy := false;
+  replay_wanted := false;
+  replay_next := false;
+  undefine hold;
+  hold.valid := false;
   undefine compare;
   compare.valid := false;
   undefine install;
@@ -950,12 +1264,17 @@ begin
     for l : line_index do
       memory[e][l] := true;
     endfor;
+    wanted[e] := false;
+    asked[e] := false;
   endfor;
+  next_held := false;
+  after_held := false;
   writeback_open := false;
   made := 0;
   undefine request;
   undefine request_entry;
   undefine request_line;
+  undefine request_asks;
 end;
 
 -- ownership
@@ -970,11 +1289,32 @@ invariant "the victim register's entry is in no way"
 invariant "the buffer holds only an entry that its way holds"
   buffer.valid -> (tags[buffer.way].valid & tags[buffer.way].entry = buffer.entry);
 
--- the newest merged size of every line is where a lookup would take it
-function filling_slot_exists(e : entry_index) : boolean;
+-- tags
+function tag_users(s : slot_index) : 0..MISS_QUEUE + 1;
+var n : 0..MISS_QUEUE + 1;
 begin
-  return exists s : slot_index do
-    rob[s].phase = WAITING & rob[s].entry = e & rob[s].park = FILLING
+  n := 0;
+  for q : queue_index do
+    if fill_tag(q, s) then
+      n := n + 1;
+    endif;
+  endfor;
+  if rob[s].phase = PUSHED & rob[s].kind = READ then
+    n := n + 1;
+  endif;
+  return n;
+end;
+
+invariant "one use per tag"
+  forall s : slot_index do
+    tag_users(s) <= 1
+  endforall;
+
+-- the newest merged size of every line is where a lookup would take it
+function filling_entry_exists(e : entry_index) : boolean;
+begin
+  return exists q : queue_index do
+    q < queue_length & queue[q].entry = e & queue[q].park = FILLING
   endexists;
 end;
 
@@ -983,13 +1323,13 @@ begin
   if buffered(e) then
     return buffer.data[l];
   endif;
-  if hit_exists(e) & !filling_slot_exists(e) then
+  if hit_exists(e) & !filling_entry_exists(e) then
     return sizes[hit_way(e)][l];
   endif;
-  for s : slot_index do
-    if rob[s].phase = WAITING & rob[s].entry = e & rob[s].park = FILLING &
-       (rob[s].fill = SENT | rob[s].fill = RETURNED) then
-      return rob[s].fill_data[l];
+  for q : queue_index do
+    if q < queue_length & queue[q].entry = e & queue[q].park = FILLING &
+       (queue[q].fill = SENT | queue[q].fill = RETURNED) then
+      return queue[q].fill_data[l];
     endif;
   endfor;
   if victim.valid & victim.entry = e then
@@ -1003,38 +1343,45 @@ invariant "no merged size is lost"
     newest_found(e, l)
   endforall endforall;
 
--- Deadlock freedom. From every reachable state, with no new lookups, the
--- trimmer taking an item every cycle and the oldest sent fill returning, every
--- accepted request retires within DRAIN_CYCLES. The rule leaves the state as
--- it found it.
+-- Deadlock freedom. From every reachable state, with no new lookups or
+-- prefetches taken, the trimmer taking an item every cycle and the oldest
+-- sent fill returning, every accepted request and passed slot retires, and
+-- every parked prefetch is installed and leaves the queue, within
+-- DRAIN_CYCLES. The rule leaves the state as it found it.
 function returned_first() : return_choice;
-var best : return_choice;
 begin
-  best := SLOTS;
-  for s : slot_index do
-    if rob[s].phase = WAITING & rob[s].fill = SENT then
-      if best = SLOTS then
-        best := s;
-      elsif older(s, best) then
-        best := s;
-      endif;
+  for q : queue_index do
+    if q < queue_length & queue[q].park = FILLING & queue[q].fill = SENT then
+      return queue[q].slot;
     endif;
   endfor;
-  return best;
+  return SLOTS;
+end;
+
+function drained() : boolean;
+begin
+  return rob_count = 0 & queue_length = 0 & !hold.valid;
 end;
 
 rule "every accepted request retires"
-  rob_count > 0
+  !drained()
 ==>
 var saved_tags : array [way_index] of tag_word;
 var saved_sizes : array [way_index] of size_word;
 var saved_dirty : array [way_index] of boolean;
 var saved_pending : array [way_index] of boolean;
+var saved_prefetched : array [way_index] of boolean;
 var saved_rob : array [slot_index] of slot_record;
 var saved_rob_head : slot_index;
 var saved_rob_count : slot_count;
+var saved_queue : array [queue_index] of queue_record;
+var saved_queue_length : queue_count;
+var saved_head_busy : boolean;
+var saved_replay_wanted : boolean;
+var saved_replay_next : boolean;
+var saved_hold : slot_stage;
 var saved_compare : lookup_stage;
-var saved_install : lookup_stage;
+var saved_install : slot_stage;
 var saved_fill_first : fill_stage;
 var saved_fill_second : fill_stage;
 var saved_buffer : buffer_slot;
@@ -1042,6 +1389,11 @@ var saved_victim : victim_register;
 var saved_work : array [work_count] of work_item;
 var saved_work_length : work_count;
 var saved_memory : array [entry_index] of size_word;
+var saved_held : array [slot_index] of boolean;
+var saved_next_held : boolean;
+var saved_after_held : boolean;
+var saved_wanted : array [entry_index] of boolean;
+var saved_asked : array [entry_index] of boolean;
 var saved_made : request_count;
 var saved_writeback_open : boolean;
 var steps : 0..DRAIN_CYCLES;
@@ -1052,9 +1404,16 @@ begin
   saved_sizes := sizes;
   saved_dirty := dirty;
   saved_pending := pending;
+  saved_prefetched := prefetched;
   saved_rob := rob;
   saved_rob_head := rob_head;
   saved_rob_count := rob_count;
+  saved_queue := queue;
+  saved_queue_length := queue_length;
+  saved_head_busy := head_busy;
+  saved_replay_wanted := replay_wanted;
+  saved_replay_next := replay_next;
+  saved_hold := hold;
   saved_compare := compare;
   saved_install := install;
   saved_fill_first := fill_first;
@@ -1064,11 +1423,18 @@ begin
   saved_work := work;
   saved_work_length := work_length;
   saved_memory := memory;
+  saved_held := held;
+  saved_next_held := next_held;
+  saved_after_held := after_held;
+  saved_wanted := wanted;
+  saved_asked := asked;
   saved_made := made;
   saved_writeback_open := writeback_open;
 
+  -- no lookup is taken, the waiting prefetches included
+  made := REQUESTS;
   steps := 0;
-  while rob_count > 0 & steps < DRAIN_CYCLES do
+  while !drained() & steps < DRAIN_CYCLES do
     chosen := false;
     for w : way_index do
       if !chosen & (!compare_needs_victim() | eligible(w)) then
@@ -1080,15 +1446,23 @@ begin
     cycle(way, true, returned_first());
     steps := steps + 1;
   endwhile;
-  assert rob_count = 0 "requests left after draining";
+  assert drained() "requests left after draining";
+  assert forall s : slot_index do !held[s] endforall "slot still held after draining";
 
   tags := saved_tags;
   sizes := saved_sizes;
   dirty := saved_dirty;
   pending := saved_pending;
+  prefetched := saved_prefetched;
   rob := saved_rob;
   rob_head := saved_rob_head;
   rob_count := saved_rob_count;
+  queue := saved_queue;
+  queue_length := saved_queue_length;
+  head_busy := saved_head_busy;
+  replay_wanted := saved_replay_wanted;
+  replay_next := saved_replay_next;
+  hold := saved_hold;
   compare := saved_compare;
   install := saved_install;
   fill_first := saved_fill_first;
@@ -1098,6 +1472,11 @@ begin
   work := saved_work;
   work_length := saved_work_length;
   memory := saved_memory;
+  held := saved_held;
+  next_held := saved_next_held;
+  after_held := saved_after_held;
+  wanted := saved_wanted;
+  asked := saved_asked;
   made := saved_made;
   writeback_open := saved_writeback_open;
 end;

@@ -142,3 +142,203 @@ A copy of the model with a liveness property (every run can still complete
 from every state) also found no error, but the property's final pass took
 190 s of the 284 s total. The progress error above takes its place. The
 pipeline model was not rerun, and ``make model`` was not run as a whole.
+
+Models brought to the prefetch and slot rules
+---------------------------------------------
+
+Commit ``3ed2933`` changed rules 1, 2, 8 and 10 of the metadata cache. A
+prefetch is now asked for at the first use of an entry and runs two entries
+ahead, it completes in the ROB at its lookup and holds only its slot's tag
+until its install, the request port passes over a held slot, a busy victim
+register no longer drops a prefetch, and a replay start holds new lookups
+for a cycle. Both models still had the old rules. The message model completed
+a prefetch at its replay and passed no slot, and the pipeline model took
+prefetch lookups of any entry from its environment, dropped a prefetch while
+the victim register was busy and left retirement out.
+
+``model/messages.m`` now keeps the ROB as a ring of slots with passed
+entries, a held bit per slot and a slot per request. A prefetch that parks
+stays in the miss queue after it has left the ROB, and its replay does not
+touch the ROB. The first use of an entry asks for the next two entries
+modulo four, at most one request goes ahead of the pair, and a pair asked
+for while a prefetch waits is lost. The size went from four requests and one
+prefetch in four slots to three requests and two prefetches in three slots.
+A version with four requests and two prefetches in four slots had passed
+11 million states when the five minutes ran out, and with three requests in
+four slots the port never takes the slot after a passed one.
+
+``model/pipeline.m`` now has the request port (hold register, held bits read
+a cycle late, passes, prefetches first), the ROB's retirement at the edge
+after a slot completes, the miss queue apart from the ROB, the prefetch
+trigger and marks of rule 8, and the registered replay flags of rule 2. Its
+ROB went from four slots to three, and its work-item queue from two to
+three, because with two a lookup can't start while a writeback waits, so no
+prefetch ever parked beside a busy victim register.
+
+Both models were run by hand with the Makefile's commands (rumur 2025.02.02,
+4 threads), in a build folder outside the checkout, on the working tree based
+on ``b298135``::
+
+   rumur --threads 4 --deadlock-detection stuck --output messages.c messages.m
+   cc -O2 -mcx16 -pthread -o messages messages.c
+   timeout 300 ./messages
+   rumur --threads 4 --deadlock-detection off --output pipeline.c pipeline.m
+   cc -O2 -mcx16 -pthread -o pipeline pipeline.c
+   timeout 300 ./pipeline
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Message model before
+     - Message model after
+     - Pipeline model before
+     - Pipeline model after
+   * - Requests, prefetches, slots
+     - 4, 1, 4
+     - 3, 2, 3
+     - 5 lookups, 4 slots
+     - 5 lookups, 3 slots
+   * - States
+     - 5,292,021
+     - 1,874,166
+     - 1,137,909
+     - 1,180,399
+   * - Rules fired
+     - 11,137,325
+     - 4,013,039
+     - 8,590,288
+     - 10,279,166
+   * - Time
+     - 98 s
+     - 50 s
+     - 130 s
+     - 123 s
+   * - Result
+     - no error, 13 covers hit
+     - no error, 17 covers hit
+     - no error
+     - no error, 12 covers hit
+
+The before columns are the models of ``b280544`` run the same way on the same
+day. The machine's load average stayed between 10 and 15 on 15 cores during
+these runs, so the times are rough. The end of each report::
+
+   cover "slot taken after a passed one" hit 21698 times
+   cover "slot passed before its prefetch's fill is issued" hit 48908 times
+   cover "prefetch pair lost while one waits" hit 28900 times
+   ...
+   	1874166 states, 4013039 rules fired in 50s.
+
+   cover "new lookup waits for the next replay" hit 170310 times
+   cover "prefetch parks while the victim register is busy" hit 517 times
+   cover "lookup takes the slot after a passed one" hit 16320 times
+   cover "slot of a parked prefetch taken by a new lookup" hit 4800 times
+   ...
+   	1180399 states, 10279166 rules fired in 123s.
+
+Each scratch copy below changes one rule. The copies are not kept in the
+repository. The state count at an error changes from run to run, because the
+four threads search in their own order. The four earlier message model copies were run again at the new
+size, and the pipeline model's copy of the R2 victim read as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrong rule in the copy
+     - Model
+     - Report
+     - States
+   * - The port does not pass over a held slot
+     - message
+     - assertion "request given a slot whose tag a prefetch holds"
+     - 7,528
+   * - The same, with that assertion taken out
+     - message
+     - invariant "one use per tag"
+     - 3,730
+   * - The held bit is cleared at the fill issue
+     - message
+     - assertion "request given a slot whose tag a prefetch holds"
+     - 4,889
+   * - A prefetch's replay completes the request in its old slot
+     - message
+     - error "read data for a slot that expects none"
+     - 14,442
+   * - A replay, like a new lookup, may not take a way whose entry has a
+       parked request
+     - message
+     - error "ready head replays without progress"
+     - 24,242
+   * - A new write does not park behind a parked write
+     - message
+     - assertion "write command takes another write's data"
+     - 486
+   * - A fill issues while the victim register is busy
+     - message
+     - invariant "memory owns every other entry"
+     - 47,658
+   * - A prefetch is not dropped when its entry is parked
+     - message
+     - invariant "one way per entry"
+     - 1,801
+   * - The port does not pass over a held slot
+     - pipeline
+     - assertion "request given a slot whose tag a prefetch holds"
+     - 2,993
+   * - The same, with that assertion taken out
+     - pipeline
+     - invariant "one use per tag"
+     - 21,237
+   * - The held bit is cleared at the fill issue
+     - pipeline
+     - assertion "request given a slot whose tag a prefetch holds"
+     - 3,109
+   * - A prefetch's replay completes its old slot
+     - pipeline
+     - assertion "ROB update reaches another request's slot"
+     - 10,494
+   * - A dirty victim is read from its macro while the merge buffer holds a
+       newer word
+     - pipeline
+     - invariant "no merged size is lost"
+     - 14,452
+
+Three more pipeline copies pass, because the rule that each changes is not
+needed for ordering or progress: without the wait of new lookups after a
+replay start (1,267,361 states, 138 s), with a prefetch dropped while the
+victim register is busy (1,182,355 states, 133 s) and with a slot freed at
+the edge where it completes (1,109,463 states, 126 s). The port reads the
+held bits a cycle late, but five lookups do not reach a slot freed at the
+edge of its prefetch's lookup, so these runs do not show that the RTL's
+longer retirement is needed. Size copies leave covers unhit, which rumur
+reports as errors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - States
+     - Covers not hit
+   * - Message model with four slots
+     - 2,161,956
+     - "prefetch replays after its slot is reused", "slot taken after a
+       passed one"
+   * - Pipeline model with two slots
+     - 196,628
+     - "miss finds both ways pending", "lookup takes the slot after a
+       passed one"
+   * - Pipeline model with four lookups
+     - 344,234
+     - "prefetch replays after its slot is reused", "lookup takes the slot
+       after a passed one", "slot of a parked prefetch taken by a new
+       lookup"
+   * - Pipeline model with a work-item queue of two
+     - 819,336
+     - "prefetch parks while the victim register is busy"
+
+``make model`` was not run as a whole, and the testbench was not run. The
+models do not check the rate that the replay wait restores to a parked
+stream, and the message model leaves out the test against the last asking
+lookup, since both of its prefetches come from one asking lookup. No bench
+run is yet aimed at the traces of the wrong-rule copies.
