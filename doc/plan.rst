@@ -1042,20 +1042,24 @@ and a new write parks behind any parked write. A miss reserves its victim
 way when it is looked up, the oldest reserved miss issues its fill, and the
 fill issue rewrites the way's tag, so the evicted entry can still hit until
 then. A replay chooses its victim without the parked-entry test of rule 3. A
-read or write whose lookup is the first use of its entry asks for
-prefetches of the next two entries (rule 8), and at most one later request
-goes ahead of them. A prefetch completes in the ROB at its lookup, one that
+read or write whose lookup is the first use of its entry asks for prefetches
+of the next two entries (rule 8), and at most one later request goes ahead
+of them. A lookup that asks while a prefetch waits is kept in the asker
+register, and its pair is asked for in the step in which the last waiting
+prefetch takes its slot. An entry that the previous asking lookup named is
+left out of a pair. A prefetch completes in the ROB at its lookup, one that
 parks holds its slot's tag until its install, and the port passes over a
 held slot (rules 1 and 10). One set of a two-way cache is shared by four
-entries, and entry 0 holds two lines. A run makes three L2 requests and the
-two prefetches of one asking lookup in three ROB slots, with two credits, a
-miss queue of three and a trimmer queue of four. At this size the head finds
-both ways reserved by younger misses when it replays, a replay evicts an
-entry on which a younger request is parked, the port wraps onto a held slot
-and takes the slot after it, and a request finds the miss queue full while a
-prefetch that has left the ROB is parked. With four slots no request takes
-the slot after a passed one and no prefetch replays after its slot has been
-reused.
+entries, and entry 0 holds two lines. A run makes three L2 requests and at
+most three prefetches in three ROB slots, with two credits, a miss queue of
+three and a trimmer queue of four. A pair that would go past the third
+prefetch is cut short, so a kept pair or a second asking lookup gives one
+prefetch. At this size the head finds both ways reserved by younger misses
+when it replays, a replay evicts an entry on which a younger request is
+parked, the port wraps onto a held slot and takes the slot after it, and a
+request finds the miss queue full while a prefetch that has left the ROB is
+parked. With four slots no request takes the slot after a passed one and no
+prefetch replays after its slot has been reused.
 
 It checks that an entry has one way and one owner, that a reserved or
 filling way belongs to exactly one parked request, that no lookup hits an
@@ -1066,12 +1070,15 @@ data, that commands to one line keep request order, that each write command
 takes its own write's data from the write buffer and that a writeback
 carries the newest word. No slot's tag may be used by two outstanding fills
 or reads, a fill's tag counting from its reservation to its install, and no
-request may be given a slot whose tag a prefetch holds. A message that a
-state does not expect (read data for a free or passed slot, read data under
-the tag of a pending fill, fill data with no fill pending, a credit beyond
-the reset count) is an error. So are a ready head whose replay leaves it as
-it was and a state with no step left before every request has retired and
-the miss queue is empty.
+request may be given a slot whose tag a prefetch holds. The model also keeps
+a list, in lookup order, of the asking lookups that rule 8 does not drop.
+Each ask must take the oldest of them, and the list must be empty whenever
+no prefetch waits, so each kept pair is asked for exactly once, without
+delay and never after a newer one. A message that a state does not expect
+(read data for a free or passed slot, read data under the tag of a pending
+fill, fill data with no fill pending, a credit beyond the reset count) is an
+error. So are a ready head whose replay leaves it as it was and a state with
+no step left before every request has retired and the miss queue is empty.
 
 It leaves out the lookup pipeline, the merge buffer, the tag sweep, the
 pseudo-LRU order, the wait of new lookups between two replays, resets, lane
@@ -1079,42 +1086,42 @@ errors and response back-pressure. A line travels as one command, one read
 beat and one response. Lookups, replays, fill issues and installs are single
 steps that interleave freely. The RTL gives a ready fill and a ready replay
 priority over new lookups, except in the cycle after a reservation or an
-install, so the model allows more orders than the RTL. Entries E + 1 and
-E + 2 are taken modulo the four entries, and ``CTRL.prefetch_en`` is chosen
-for each lookup that would ask. Both prefetches of a run come from one
-asking lookup, so the test against the last asking lookup never applies and
-is left out, and a prefetch never finds the miss queue full. Every write
-sets its line to the size it did not have at reset, so a lost update of a
-second write to one line would go unseen. It explores about 1.9 million
-states.
+install, so the model allows more orders than the RTL. Entries E + 1 and E + 2
+are taken modulo the four entries, and ``CTRL.prefetch_en`` is chosen for
+each lookup that would ask. Every write sets its line to the size it did not
+have at reset, so a lost update of a second write to one line would go
+unseen. It explores about 6.6 million states.
 
 The pipeline model (``model/pipeline.m``) follows the metadata pipeline and
 the request port cycle by cycle, with the tags, pending and prefetch marks,
 miss queue states, registered replay flags, merge buffer, victim register,
 install register, fill stages, work-item queue, the port's hold register,
-the held bits and the port's registered copies of them, and the ROB's
-slots. In each cycle the environment chooses an L2 request or none (and
+the held bits and the port's registered copies of them, and the ROB's slots.
+In each cycle the environment chooses an L2 request or none (and
 ``CTRL.prefetch_en`` for it), a returned fill or none, whether the trimmer
-takes an item, which eligible way a miss takes and which asked-for entry
-the port's prefetch takes first. The trigger, the pair, its loss while a
-prefetch waits and the test against the last asking lookup follow rule 8.
-The model's entries stand for entries of one set, so the first use of an
-entry asks for the other two. One set of two ways is shared by three
-entries of two lines each. A run makes five lookups (requests and the
-prefetches that they ask for) in three ROB slots, with a miss queue of
-three, one merge buffer entry and a work-item queue of three. With two slots
-no lookup takes the slot after a passed one, with four lookups no parked
-prefetch's slot is taken again, and with a work-item queue of two no
-prefetch parks while the victim register is busy. A size is reduced to one
-flag per copy of a line, set while that copy holds the newest merged size.
-It checks one access per macro per edge, one way per entry, that the
-victim's entry and the buffered entry sit where they should, that no merged
-size is lost and a read sees the newest one, that reads and writes reach the
-trimmer in order and that a writeback is pushed just ahead of its fill. It
-also checks that no slot's tag is used by two fills or by a fill and a read
-at once, that no request is given a slot whose tag a prefetch holds, and
-that every ROB update reaches its own request's slot, so a passed slot is
-never completed by a lookup or a read. From every reachable state, once new
+takes an item, which eligible way a miss takes and which asked-for entry the
+port's prefetch takes first. The trigger, the pair, the asker register and
+the test against the last asking lookup follow rule 8. The wait of new
+lookups after a replay start follows rule 2, including the lookup in the
+compare stage behind a lone head. The model's entries stand for entries of
+one set, so the first use of an entry asks for the other two. One set of two
+ways is shared by three entries of two lines each. A run makes five lookups
+(requests and the prefetches that they ask for) in three ROB slots, with a
+miss queue of three, one merge buffer entry and a work-item queue of three.
+With two slots no lookup takes the slot after a passed one, with four
+lookups no parked prefetch's slot is taken again, and with a work-item queue
+of two no prefetch parks while the victim register is busy. A size is
+reduced to one flag per copy of a line, set while that copy holds the newest
+merged size. It checks one access per macro per edge, one way per entry,
+that the victim's entry and the buffered entry sit where they should, that
+no merged size is lost and a read sees the newest one, that reads and writes
+reach the trimmer in order and that a writeback is pushed just ahead of its
+fill. It also checks that no slot's tag is used by two fills or by a fill
+and a read at once, that no request is given a slot whose tag a prefetch
+holds, and that every ROB update reaches its own request's slot, so a passed
+slot is never completed by a lookup or a read. The list of asking lookups is
+kept as in the message model, and its oldest pair must be asked for in the
+first cycle in which no prefetch waits. From every reachable state, once new
 lookups and prefetches stop, all accepted requests and passed slots must
 retire and every parked prefetch must leave the queue within 60 cycles. It
 leaves out the tag sweep, the pseudo-LRU order (any eligible way may be
@@ -1125,10 +1132,11 @@ several cycles earlier than the RTL. It explores about 1.2 million states.
 
 The wait of new lookups between two replays (rule 2) is in the pipeline
 model, but it only removes orders, so a copy of the model without it passes
-as well. The rate that it restores to a parked stream is measured by the
-bench run scatter and not by the models. Copies of the models with one of
-the new rules undone fail as listed below (figures in ``runs/models.rst``).
-No bench run is aimed at these traces yet.
+as well. The same holds for its wait behind a lone head, and a copy without
+that case passes. The rate that it restores to a parked stream is measured
+by the bench run scatter and not by the models. Copies of the models with
+one of the new rules undone fail as listed below (figures in
+``runs/models.rst``). No bench run is aimed at these traces yet.
 
 .. list-table::
    :header-rows: 1
@@ -1158,6 +1166,33 @@ No bench run is aimed at these traces yet.
      - The request that has taken the slot is completed before its own
        lookup (pipeline), or its read data find a slot that expects none
        (message).
+   * - No asker register, so a pair asked for while a prefetch waits is
+       lost (the earlier rule).
+     - both
+     - 8
+     - A read of entry 1 asks for the other two entries, and a read of
+       entry 0 taken in the next cycle asks while they wait. Once the
+       second prefetch has taken its slot, the second read's pair is still
+       owed (pipeline). The message model has the same trace with writes.
+   * - The kept pair waits for the next asking lookup and is asked for
+       after that lookup's pair.
+     - both
+     - 8
+     - The kept pair is not asked for once no prefetch waits. With that
+       check taken out, a later read of entry 1 asks while the pair of the
+       read of entry 0 is still kept, and its own pair goes first.
+   * - The register is not cleared when its pair is asked for.
+     - both
+     - 8
+     - The kept pair is asked for a second time once its prefetches have
+       taken their slots.
+
+Two cases of rule 8 are not reached by either model, so they are not
+checked. No lookup asks while the asker register is full, and in the
+pipeline model no lookup asks in the cycle in which the kept pair is asked
+for. In both models the port takes no request while a prefetch waits, and
+at most one lookup is between the port and the compare stage, so only one
+lookup can ask between an ask and the last slot of its pair.
 
 The models found these counterexamples while the rules were written. Each
 became a rule, and each is covered by a bench run except where a gap is

@@ -13,34 +13,44 @@
 -- no fill pending, and a replay may evict an entry on which younger requests
 -- are parked. A replay that misses updates the head in place.
 --
--- Prefetch. A read or write whose lookup is the first use of its entry E
--- asks for prefetches of E + 1 and E + 2, taken modulo the four entries, and
--- the pair is lost while an earlier prefetch waits for its slot. The port
--- serves prefetches first, so at most one request accepted before the asking
--- lookup's compare stage goes ahead of them. A prefetch completes in the ROB
--- at its lookup. One that parks for its fill holds its slot's tag until the
--- install, and the request port passes over a held slot: the slot is entered
--- in the ROB as complete, with no beat, and the next one is taken. The
--- prefetch's replay after the install leaves the ROB alone. CTRL.prefetch_en
--- is chosen for each lookup that would ask.
+-- Prefetch. A read or write whose lookup is the first use of its entry E asks
+-- for prefetches of E + 1 and E + 2, taken modulo the four entries. The pair
+-- is asked for at once when no earlier prefetch waits for its slot. Otherwise
+-- the lookup is kept, with E, in the one-entry asker register, and its pair
+-- is asked for in the step in which the last waiting prefetch takes its slot.
+-- A lookup that asks while the register is full and a prefetch waits is lost.
+-- An entry that the previous asking lookup named is left out of a pair. The
+-- port serves prefetches first, so at most one request goes ahead of each
+-- pair. A list of the asking lookups still owed a pair, kept by the loss rule
+-- alone, checks that each pair is asked for exactly once and never after a
+-- newer one. A prefetch completes in the ROB at its lookup. One that parks
+-- for its fill holds its slot's tag until the install, and the request port
+-- passes over a held slot: the slot is entered in the ROB as complete, with
+-- no beat, and the next one is taken. The prefetch's replay after the install
+-- leaves the ROB alone. CTRL.prefetch_en is chosen for each lookup that would
+-- ask.
 --
 -- Size. One set of a two-way cache is shared by entries 0 to 3, and entry 0
--- holds lines 0 and 1. Three L2 requests and two prefetches are made in a
--- run, in three ROB slots, with two credits, a miss queue of three and a
--- trimmer queue of four. A parked prefetch holds a way but no slot, so three
--- requests and the two prefetches of one asking lookup are enough for the
--- head to find both ways reserved by younger misses when it replays, and for
--- its next replay to evict the entry that a parked request waits on. Three
--- slots let the port wrap onto a held slot and take the one after it, and
--- let a request find the miss queue full while a prefetch that has left the
--- ROB is parked. With four slots neither a slot after a passed one nor a
--- prefetch's slot reused before its replay is reached. The same size also
--- holds a write and a read of two lines in one entry, hits on a way reserved
--- for another entry, a dirty eviction whose entry is asked for again before
--- its writeback is written, fills returned out of order, a prefetch parked
--- while the victim register is busy, slot and tag reuse, and credits at zero
--- with fills, writebacks and data commands queued. A third way or a second
--- set adds no new kind of meeting to these rules.
+-- holds lines 0 and 1. Three L2 requests and at most three prefetches are
+-- made in a run, in three ROB slots, with two credits, a miss queue of three
+-- and a trimmer queue of four. A pair asked for beyond the third prefetch is
+-- cut short, so a kept pair or a second asking lookup gives one prefetch. A
+-- parked prefetch holds a way but no slot, so three requests and the two
+-- prefetches of one asking lookup are enough for the head to find both ways
+-- reserved by younger misses when it replays, and for its next replay to
+-- evict the entry that a parked request waits on. Three slots let the port
+-- wrap onto a held slot and take the one after it, and let a request find the
+-- miss queue full while a prefetch that has left the ROB is parked. With four
+-- slots neither a slot after a passed one nor a prefetch's slot reused before
+-- its replay is reached. The same size also holds a write and a read of two
+-- lines in one entry, hits on a way reserved for another entry, a dirty
+-- eviction whose entry is asked for again before its writeback is written,
+-- fills returned out of order, a prefetch parked while the victim register is
+-- busy, slot and tag reuse, and credits at zero with fills, writebacks and
+-- data commands queued. A third way or a second set adds no new kind of
+-- meeting to these rules. No lookup finds the asker register full, because
+-- only one request goes ahead of a pair, so the loss of a pair is not
+-- reached.
 --
 -- Left out. Each lookup, replay, fill issue and install is one atomic step,
 -- so the lookup pipeline, the merge buffer, the post-reset tag sweep and the
@@ -49,22 +59,20 @@
 -- except that a lookup can start in the cycle after a reservation or an
 -- install. Here these steps interleave freely, which covers those cycles and
 -- more. The pseudo-LRU order is not modelled: a miss takes an empty eligible
--- way if there is one, else any eligible way. The two prefetches of a run
--- come from one asking lookup, so the test against the last asking lookup
--- never applies and is left out. A prefetch never finds the miss queue full
--- at this size. The sectors of a line travel as one command and one read
--- beat, and a response is one message. The scheduler's read data reach the
--- block in the step that executes the command, and its credit comes back in
--- the same step. The trimmer issues as soon as it has a credit. Retires are
--- taken before any other step, since they commute with all of them. Every
--- write sets its line to the size that it did not have at reset, so a lost
--- size update of a second write to one line would go unseen. Resets, lane
--- errors and response back-pressure are not modelled.
+-- way if there is one, else any eligible way. The sectors of a line travel as
+-- one command and one read beat, and a response is one message. The
+-- scheduler's read data reach the block in the step that executes the
+-- command, and its credit comes back in the same step. The trimmer issues as
+-- soon as it has a credit. Retires are taken before any other step, since
+-- they commute with all of them. Every write sets its line to the size that
+-- it did not have at reset, so a lost size update of a second write to one
+-- line would go unseen. Resets, lane errors and response back-pressure are
+-- not modelled.
 
 const
   REQUESTS : 3;
-  PREFETCHES : 2;
-  OPS : 5;
+  PREFETCHES : 3;
+  OPS : 6;
   SLOTS : 3;
   CREDITS : 2;
   MISS_QUEUE : 3;
@@ -158,6 +166,14 @@ var
   prefetch_waiting : prefetch_count;
   prefetch_entry : entry_index;
   request_ahead : boolean;
+  asker_waiting : boolean;
+  asker_entry : entry_index;
+  asked_from_valid : boolean;
+  asked_from : entry_index;
+
+  -- asking lookups whose pair is still owed, oldest first, by the rule alone
+  owed : array [0..1] of entry_index;
+  owed_count : 0..2;
 
   rob_head : slot_index;
   rob_count : slot_count;
@@ -716,6 +732,12 @@ begin
   prefetch_waiting := 0;
   undefine prefetch_entry;
   request_ahead := false;
+  asker_waiting := false;
+  undefine asker_entry;
+  asked_from_valid := false;
+  undefine asked_from;
+  undefine owed;
+  owed_count := 0;
   rob_head := 0;
   rob_count := 0;
   for s : slot_index do
@@ -795,18 +817,73 @@ end;
 
 function asks(entry : entry_index) : boolean;
 begin
-  return first_use(entry) & prefetches_made < PREFETCHES;
+  return first_use(entry) & prefetches_made + prefetch_waiting < PREFETCHES;
 end;
 
+procedure owe(entry : entry_index);
+begin
+  assert owed_count < 2 "more than two asking lookups owed";
+  owed[owed_count] := entry;
+  owed_count := owed_count + 1;
+end;
+
+-- E + 1 first, leaving out an entry that the last asking lookup named, within the run's prefetches
+procedure ask(entry : entry_index);
+var first_wanted : boolean;
+var second_wanted : boolean;
+var count : prefetch_count;
+begin
+  assert owed_count > 0 "pair asked for with no asking lookup owed";
+  assert owed[0] = entry "pair asked for ahead of an older kept one";
+  if owed_count = 2 then
+    owed[0] := owed[1];
+  else
+    undefine owed[0];
+  end;
+  undefine owed[1];
+  owed_count := owed_count - 1;
+
+  first_wanted := !(asked_from_valid & (entry = asked_from | entry = entry_after(asked_from, 1)));
+  second_wanted := !(asked_from_valid & (entry = asked_from | entry_after(entry, 1) = asked_from));
+  cover "entry named by the last asking lookup left out" !first_wanted | !second_wanted;
+  asked_from_valid := true;
+  asked_from := entry;
+
+  count := 0;
+  if first_wanted then
+    prefetch_entry := entry_after(entry, 1);
+    count := 1;
+    if second_wanted then
+      count := 2;
+    end;
+  elsif second_wanted then
+    prefetch_entry := entry_after(entry, 2);
+    count := 1;
+  end;
+  if count > PREFETCHES - prefetches_made then
+    count := PREFETCHES - prefetches_made;
+  end;
+  prefetch_waiting := count;
+  if count = 0 then
+    undefine prefetch_entry;
+  end;
+  request_ahead := false;
+end;
+
+-- A pair that comes while a prefetch waits is kept in the asker register, and lost if that is full.
 procedure trigger(entry : entry_index);
 begin
-  if prefetch_waiting > 0 then
-    cover "prefetch pair lost while one waits" true;
-    return;
+  if !(prefetch_waiting > 0 & owed_count > 0) then
+    owe(entry);
   end;
-  prefetch_waiting := PREFETCHES - prefetches_made;
-  prefetch_entry := entry_after(entry, 1);
-  request_ahead := false;
+
+  if prefetch_waiting = 0 then
+    ask(entry);
+  elsif !asker_waiting then
+    cover "prefetch pair kept while one waits" true;
+    asker_waiting := true;
+    asker_entry := entry;
+  end;
 end;
 
 -- l2 request, accepted and looked up together
@@ -906,6 +983,14 @@ begin
   else
     undefine prefetch_entry;
     request_ahead := false;
+  end;
+
+  -- the kept pair is asked for as soon as no prefetch waits
+  if prefetch_waiting = 0 & asker_waiting then
+    cover "kept prefetch pair asked for" true;
+    asker_waiting := false;
+    ask(asker_entry);
+    undefine asker_entry;
   end;
 end;
 
@@ -1137,6 +1222,11 @@ invariant "victim holds the newest word"
 
 invariant "credits conserved"
   credits + scheduler_count = CREDITS;
+
+-- prefetch pairs
+
+invariant "kept pair asked for once no prefetch waits"
+  prefetch_waiting = 0 -> owed_count = 0;
 
 -- progress
 -- A ready head leaves its state at every replay, so no step repeats a state, and a state with no

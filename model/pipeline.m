@@ -10,17 +10,18 @@
 -- that can't start waits in the hold register, and the port takes no other
 -- until it has started. S1 arbitrates the macro ports and starts the head's
 -- replay, when the registered replay flag is set, or a new lookup, unless the
--- cycle follows a replay start that let the next replay through. C compares
--- tags and selects the field (the macros' read data are the arrays as they
--- stand in that cycle, because no other access may use a macro that a lookup
--- reads), decides the prefetch trigger and completes a prefetch's slot. A
--- write that hits an entry not in the merge buffer allocates a loading buffer
--- slot, which reads the hit way's size word when that macro is free and
--- merges it at the next edge. The install register writes a returned fill.
--- Two fill stages push the writeback and the fill after a fill issue. The
--- work queue stands for the cache's own queue and the trimmer's queue
--- together. The ROB retires its head slot at the edge after the slot
--- completed.
+-- cycle follows a replay start that let the next replay through. When the
+-- head was alone in the queue at that start, the next replay is the lookup
+-- then in C, if it parked. C compares tags and selects the field (the macros'
+-- read data are the arrays as they stand in that cycle, because no other
+-- access may use a macro that a lookup reads), decides the prefetch trigger
+-- and completes a prefetch's slot. A write that hits an entry not in the
+-- merge buffer allocates a loading buffer slot, which reads the hit way's
+-- size word when that macro is free and merges it at the next edge. The
+-- install register writes a returned fill. Two fill stages push the writeback
+-- and the fill after a fill issue. The work queue stands for the cache's own
+-- queue and the trimmer's queue together. The ROB retires its head slot at
+-- the edge after the slot completed.
 --
 -- Size. One set of two ways, entries 0 to 2 and two lines per entry, so three
 -- entries compete for two ways and two lines meet in one entry. Five lookups
@@ -34,13 +35,23 @@
 -- taken again. A work queue of three lets a lookup start while a writeback
 -- and its fill wait for the trimmer, so that a prefetch can park while the
 -- victim register is busy. The RTL's four ways, 64 slots, four buffer slots,
--- eight queue entries and four work items repeat the same cases.
+-- eight queue entries and four work items repeat the same cases. No lookup
+-- finds the asker register full, and none asks in the cycle in which the
+-- kept pair is asked for, because the port takes no request while a
+-- prefetch waits and at most one lookup is between the port and C.
 --
 -- Prefetch targets. The model's entries stand for entries of one set, so the
--- two entries that a first use of entry E asks for are the other two, and
--- the environment chooses which is taken first. The last asking lookup's two
+-- two entries that a first use of entry E asks for are the other two, and the
+-- environment chooses which is taken first. The last asking lookup's two
 -- entries are kept as a set, which gives the RTL's test against the last
--- asking entry. CTRL.prefetch_en is chosen for each L2 request.
+-- asking entry. A lookup that asks while a prefetch waits is kept in the
+-- one-entry asker register, whose pair is asked for in the next cycle in
+-- which no prefetch waits, ahead of a lookup asking in that cycle, which then
+-- takes the register. A lookup that asks while the register is full and a
+-- prefetch waits is lost. A list of the asking lookups still owed a pair,
+-- kept by the loss rule alone, checks that each pair is asked for exactly
+-- once, in the first cycle in which no prefetch waits, and never after a
+-- newer one. CTRL.prefetch_en is chosen for each L2 request.
 --
 -- Sizes are abstracted to one flag per copy of a line: true while that copy
 -- holds the newest merged size. A merge sets the buffer's copy and clears
@@ -178,6 +189,10 @@ var
   after_held : boolean;
   wanted : array [entry_index] of boolean;
   asked : array [entry_index] of boolean;
+  asker_waiting : boolean;
+  asker_entry : entry_index;
+  owed : array [0..1] of entry_index;
+  owed_count : 0..2;
   made : request_count;
   writeback_open : boolean;
   request : request_kind;
@@ -648,6 +663,42 @@ begin
   rob[s].phase := after;
 end;
 
+-- asking lookups still owed a pair, oldest first, by the loss rule alone
+procedure owe(e : entry_index);
+begin
+  assert owed_count < 2 "more than two asking lookups owed";
+  owed[owed_count] := e;
+  owed_count := owed_count + 1;
+end;
+
+-- the other two entries, less those that the last asking lookup named
+procedure ask(from : entry_index);
+var count : 0..2;
+begin
+  assert owed_count > 0 "pair asked for with no asking lookup owed";
+  assert owed[0] = from "pair asked for ahead of an older kept one";
+  if owed_count = 2 then
+    owed[0] := owed[1];
+  else
+    undefine owed[0];
+  endif;
+  undefine owed[1];
+  owed_count := owed_count - 1;
+
+  count := 0;
+  for e : entry_index do
+    if e != from & !asked[e] then
+      count := count + 1;
+    endif;
+  endfor;
+  cover "one lookup asks for two prefetches" count = 2;
+  cover "entry named by the last asking lookup not asked again" count = 1;
+  for e : entry_index do
+    wanted[e] := e != from & !asked[e];
+    asked[e] := e != from;
+  endfor;
+end;
+
 procedure cycle(victim_way : way_index; take : boolean; returned : return_choice);
 var cs : slot_index;
 var ck : request_kind;
@@ -689,6 +740,8 @@ var next_next_held : boolean;
 var next_after_held : boolean;
 var prefetch_before : boolean;
 var trigger : boolean;
+var owed_before : 0..2;
+var asked_now : boolean;
 var seen : boolean;
 var pop : boolean;
 var queued : boolean;
@@ -697,7 +750,6 @@ var item : work_item;
 var x : entry_index;
 var took_buffer : boolean;
 var needs_victim : boolean;
-var count : 0..2;
 begin
   pushes := 0;
   undefine next_compare;
@@ -727,6 +779,8 @@ begin
   needs_victim := compare_needs_victim();
   pop := compare_pops();
   prefetch_before := prefetch_waits();
+  owed_before := owed_count;
+  trigger := false;
 
   -- request port
   accept := request != NO_REQUEST;
@@ -790,7 +844,10 @@ begin
   else
     next_replay_wanted := queue_length != 0 & !head_busy & (ready_at(0) | installing_at(0)) & !start_replay;
   endif;
-  next_replay_next := start_replay & queue_length > 1 & (ready_at(1) | installing_at(1));
+  -- a lone head's follower is the lookup in C that parks, which is not queued yet
+  cover "replay start with a lone head and a parking lookup in C" start_replay & queue_length = 1 & compare_parks();
+  next_replay_next := start_replay & ((queue_length > 1 & (ready_at(1) | installing_at(1))) |
+                      (queue_length = 1 & compare_parks()));
   next_head_busy := head_busy;
   if start_replay then
     next_head_busy := true;
@@ -877,7 +934,6 @@ begin
     endif;
 
     -- prefetch trigger and mark, from the tags and queue before this edge
-    trigger := false;
     seen := false;
     if ck != PREFETCH & !compare.replay then
       if parked_on(ce) then
@@ -897,23 +953,8 @@ begin
     if seen then
       prefetched[hit_way(ce)] := false;
     endif;
-    if trigger then
-      if prefetch_before then
-        cover "prefetch pair lost while one waits" true;
-      else
-        count := 0;
-        for e : entry_index do
-          if e != ce & !asked[e] then
-            count := count + 1;
-          endif;
-        endfor;
-        cover "one lookup asks for two prefetches" count = 2;
-        cover "entry named by the last asking lookup not asked again" count = 1;
-        for e : entry_index do
-          wanted[e] := e != ce & !asked[e];
-          asked[e] := e != ce;
-        endfor;
-      endif;
+    if trigger & !(prefetch_before & owed_count > 0) then
+      owe(ce);
     endif;
 
     undefine entry_record;
@@ -1006,6 +1047,28 @@ begin
       endif;
     endif;
   endif;
+
+  -- asker register, the kept pair first
+  asked_now := false;
+  if !prefetch_before & asker_waiting then
+    cover "kept prefetch pair asked for" true;
+    ask(asker_entry);
+    asked_now := true;
+    asker_waiting := trigger;
+    if trigger then
+      asker_entry := ce;
+    else
+      undefine asker_entry;
+    endif;
+  elsif !prefetch_before & trigger then
+    ask(ce);
+    asked_now := true;
+  elsif trigger & !asker_waiting then
+    cover "prefetch pair kept while one waits" true;
+    asker_waiting := true;
+    asker_entry := ce;
+  endif;
+  assert prefetch_before | owed_before = 0 | asked_now "kept pair not asked for in a cycle in which no prefetch waits";
 
   -- install
   if install_go then
@@ -1267,6 +1330,10 @@ begin
     wanted[e] := false;
     asked[e] := false;
   endfor;
+  asker_waiting := false;
+  undefine asker_entry;
+  undefine owed;
+  owed_count := 0;
   next_held := false;
   after_held := false;
   writeback_open := false;
@@ -1394,6 +1461,10 @@ var saved_next_held : boolean;
 var saved_after_held : boolean;
 var saved_wanted : array [entry_index] of boolean;
 var saved_asked : array [entry_index] of boolean;
+var saved_asker_waiting : boolean;
+var saved_asker_entry : entry_index;
+var saved_owed : array [0..1] of entry_index;
+var saved_owed_count : 0..2;
 var saved_made : request_count;
 var saved_writeback_open : boolean;
 var steps : 0..DRAIN_CYCLES;
@@ -1428,6 +1499,12 @@ begin
   saved_after_held := after_held;
   saved_wanted := wanted;
   saved_asked := asked;
+  saved_asker_waiting := asker_waiting;
+  if asker_waiting then
+    saved_asker_entry := asker_entry;
+  endif;
+  saved_owed := owed;
+  saved_owed_count := owed_count;
   saved_made := made;
   saved_writeback_open := writeback_open;
 
@@ -1477,6 +1554,14 @@ begin
   after_held := saved_after_held;
   wanted := saved_wanted;
   asked := saved_asked;
+  asker_waiting := saved_asker_waiting;
+  if asker_waiting then
+    asker_entry := saved_asker_entry;
+  else
+    undefine asker_entry;
+  endif;
+  owed := saved_owed;
+  owed_count := saved_owed_count;
   made := saved_made;
   writeback_open := saved_writeback_open;
 end;

@@ -342,3 +342,171 @@ models do not check the rate that the replay wait restores to a parked
 stream, and the message model leaves out the test against the last asking
 lookup, since both of its prefetches come from one asking lookup. No bench
 run is yet aimed at the traces of the wrong-rule copies.
+
+Models brought to the asker register
+------------------------------------
+
+Commit ``9f1d40b`` changed rules 2 and 8. A lookup that asks for prefetches
+while an earlier prefetch waits for its slot is now kept, with its entry, in
+a one-entry asker register (``asker_waiting``, ``asker_entry`` in
+``rtl/mcfe_meta.sv``). The kept pair is asked for in the first cycle in
+which no prefetch waits, ahead of a lookup asking in that cycle, which then
+takes the register. Only a lookup that asks while the register is full is
+lost. The replay wait of rule 2 now also holds new lookups when the head is
+alone in the queue and the lookup in the compare stage parks. Both models
+still dropped every pair asked for while a prefetch waited, and the pipeline
+model judged the replay wait by the second queue entry alone.
+
+``model/messages.m`` now keeps the asker register and the entry of the last
+ask. The kept pair is asked for in the step in which the last waiting
+prefetch takes its slot, and an entry that the last asking lookup named is
+left out. The run may make three prefetches instead of two, so that a kept
+pair or a second asking lookup gives a prefetch. A pair that would go past
+the third is cut short. ``model/pipeline.m`` has the register cycle by
+cycle, and its replay wait takes the compare stage's parking lookup when
+the head is alone. Both models gained a list of the asking lookups still
+owed a pair, kept by the loss rule alone. An ask must take the oldest entry
+of the list, so a pair asked for twice or after a newer one fails an
+assertion. The message model's invariant requires the list to be empty
+once no prefetch waits, and the pipeline model's assertion requires its
+oldest pair to be asked for in the first cycle in which no prefetch waits.
+
+Both models were run by hand with the Makefile's commands (rumur 2025.02.02,
+4 threads), in a build folder outside the checkout, on the working tree based
+on ``2d71ca9``, one run at a time::
+
+   rumur --threads 4 --deadlock-detection stuck --output messages.c messages.m
+   cc -O2 -mcx16 -pthread -o messages messages.c
+   timeout 300 ./messages
+   rumur --threads 4 --deadlock-detection off --output pipeline.c pipeline.m
+   cc -O2 -mcx16 -pthread -o pipeline pipeline.c
+   timeout 300 ./pipeline
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Message model before
+     - Message model after
+     - Pipeline model before
+     - Pipeline model after
+   * - Requests, prefetches, slots
+     - 3, 2, 3
+     - 3, at most 3, 3
+     - 5 lookups, 3 slots
+     - 5 lookups, 3 slots
+   * - States
+     - 1,874,166
+     - 6,555,080
+     - 1,180,399
+     - 1,187,211
+   * - Rules fired
+     - 4,013,039
+     - 14,331,170
+     - 10,279,166
+     - 10,269,923
+   * - Time
+     - 50 s
+     - 171 s
+     - 133 s
+     - 128 s
+   * - Result
+     - no error, 17 covers hit
+     - no error, 19 covers hit
+     - no error, 12 covers hit
+     - no error, 14 covers hit
+
+The before columns are the models of ``2d71ca9`` run the same way on the
+same day. The load average was between 14 and 21 on 15 cores, so the times
+are rough. A first run of the message model, before the comments were
+finished, took 181 s for the same states, which is the longest of these
+runs and leaves 119 s of the 300 s allowed. The new covers at the end of each report::
+
+   cover "entry named by the last asking lookup left out" hit 170212 times
+   cover "prefetch pair kept while one waits" hit 28900 times
+   cover "kept prefetch pair asked for" hit 67264 times
+   ...
+   	6555080 states, 14331170 rules fired in 171s.
+
+   cover "replay start with a lone head and a parking lookup in C" hit 33222 times
+   cover "kept prefetch pair asked for" hit 3628 times
+   cover "prefetch pair kept while one waits" hit 34668 times
+   ...
+   	1187211 states, 10269923 rules fired in 128s.
+
+Two cases of rule 8 are never reached. A first run of the new models had
+covers for them, which rumur reported as not hit, and they were taken out.
+No lookup asks while the register is full, in either model, and in the
+pipeline model no lookup asks in the cycle in which the kept pair is asked
+for. In both models the port takes no request while a prefetch waits, and
+at most one lookup is between the port and the compare stage (in the hold
+register or in S1), so only one lookup can ask between an ask and the last
+slot of its pair. The loss of a pair and the hand-over of the register in
+one cycle are therefore not checked by the models.
+
+Each scratch copy below changes one rule and fails. The copies are not kept
+in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrong rule in the copy
+     - Model
+     - Report
+     - States
+   * - No asker register, so a pair asked for while a prefetch waits is
+       lost (the earlier rule)
+     - message
+     - invariant "kept pair asked for once no prefetch waits"
+     - 2,860
+   * - The kept pair waits for the next asking lookup and is asked for
+       after that lookup's pair
+     - message
+     - invariant "kept pair asked for once no prefetch waits"
+     - 6,333
+   * - The same, with that invariant taken out
+     - message
+     - assertion "pair asked for ahead of an older kept one"
+     - 15,728
+   * - The register is not cleared when its pair is asked for
+     - message
+     - assertion "pair asked for with no asking lookup owed"
+     - 11,868
+   * - No asker register (the earlier rule)
+     - pipeline
+     - assertion "kept pair not asked for in a cycle in which no prefetch
+       waits"
+     - 220,095
+   * - The kept pair waits for the next asking lookup and is asked for
+       after that lookup's pair
+     - pipeline
+     - assertion "kept pair not asked for in a cycle in which no prefetch
+       waits"
+     - 208,698
+   * - The same, with that assertion taken out
+     - pipeline
+     - assertion "pair asked for ahead of an older kept one"
+     - 68,601
+   * - The register is not cleared when its pair is asked for
+     - pipeline
+     - assertion "pair asked for with no asking lookup owed"
+     - 40,544
+
+In the first message copy a write to line 0 misses and asks for entries 1
+and 2. A write to line 2 (entry 1), accepted ahead of the prefetches, asks
+while they wait, and its pair is dropped. Once the second
+prefetch has taken its slot no prefetch waits, and that pair is still owed.
+The first pipeline copy has the same trace cycle by cycle. A read of entry
+1 asks for the other two, a read of entry 0 taken in the next cycle asks
+while they wait, and in the cycle after the prefetch of
+entry 2 is taken no pair is asked for. In the third pipeline copy the kept
+pair of the read of entry 0 is still in the register when a later read of
+entry 1 asks in a cycle in which no prefetch waits, and that read's pair is
+asked for first.
+
+A copy of the pipeline model without the lone-head case of the replay wait
+passes (1,214,168 states, 135 s), because that wait only removes orders,
+like the rest of it. ``make model`` was not run as a whole, and the
+testbench was not run. No bench run is aimed at the traces above, and the
+rate that the asker register gives two streams in step is not checked by
+the models.
