@@ -8,7 +8,8 @@ variants), each on a build folder of its own, with ``make targets`` and
 with the 5% derate, from the extracted final layout unless said otherwise.
 Placements: P1 is that of commit ``f358b9e`` (RTL ``7b67d30``, the capture
 flops moved under their pins), P2 that of commit ``3ed2933`` (the prefetch
-change, 49,344 cells synthesized).
+change, 49,344 cells synthesized), P3 that of ``9f1d40b`` (the review fixes,
+49,245 cells), built in the release run.
 
 Read lane capture
 -----------------
@@ -81,8 +82,10 @@ core_clk and cfg_clk
      - placement estimate 361.4 to 374.0 ps against 362.8 ps: more drivers on
        each tap slow it more than the lighter gates gain. Not routed
 
-The top of the distribution holds across placements: A gives 364.0 ps on P1
-and 363.8 ps on P2, C 385.1 and 378.0 ps. The estimate during placement
+The top of the distribution holds across placements: A gives 364.0 ps on P1,
+363.8 ps on P2 and 375.2 ps on P3, the placement of the final RTL in the
+release run (runs/release-1.0.rst), a spread of 11.4 ps; C gives 385.1 and
+378.0 ps. The estimate during placement
 priced C's wide rule and read 319.7 ps; the final DEF shows why it did not
 hold: every segment of a net with a non-default rule is a taper, so the
 router laid the trunk and the branches at the default width. Per level, A on

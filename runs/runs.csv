@@ -13,3 +13,7 @@ route-second-F,e55cb9e,eco,28.9,0,10.6,0,0,,route-second.rst
 signoff-first,e55cb9e,signoff,-1.7,-14.2,1.2,0,0,19684,signoff-first.rst
 signoff-second,3e3d927,signoff,37.8,0,4.9,0,0,19649,signoff-second.rst
 signoff-third,f358b9e,signoff,37.8,0,4.9,0,0,19649,signoff-third.rst
+clocks-A-P1,f2e0bfa,eco,21.8,0,4.6,0,0,,clocks-designed.rst
+clocks-C-P1,f2e0bfa,eco,16.5,0,10.0,0,0,,clocks-designed.rst
+clocks-C-P2,3ed2933,eco,24.8,0,10.0,0,0,,clocks-designed.rst
+clocks-A-P2,3ed2933,eco,27.0,0,10.0,0,0,,clocks-designed.rst
