@@ -219,49 +219,48 @@ exchange no signals, so the top need not balance ``core_clk`` between copies.
      - west, y = 48.972 um
      - 1.0 GHz
      - master, high time 48% to 52%
-     - sinks 375.3 to 438.6 ps / 233.0 to 290.0 ps after the pin, skew with
-       ``cfg_clk`` 63.3 / 62.4 ps
+     - sinks 306.6 to 375.2 ps / 213.3 to 258.4 ps after the pin, skew with
+       ``cfg_clk`` 79.3 / 59.4 ps
    * - ``cfg_clk``
      - west, y = 50.076 um
      - 500 MHz
      - rising edges aligned with ``core_clk``
-     - sinks 392.4 to 394.2 ps / 227.6 to 230.0 ps after the pin
+     - sinks 295.9 to 316.5 ps / 199.0 to 217.2 ps after the pin
    * - ``rx_clk0``
      - south, x = 95.244 um
      - 1.0 GHz
      - from the PHY, asynchronous
-     - capture flops at most 199.0 / 113.1 ps after the pin, skew 11.2 /
+     - capture flops at most 126.8 / 77.3 ps after the pin, skew 10.3 /
        10.1 ps
    * - ``rx_clk1``
      - south, x = 323.964 um
      - 1.0 GHz
      - from the PHY, asynchronous
-     - capture flops at most 160.1 / 93.5 ps after the pin, skew 12.5 /
-       12.1 ps
+     - capture flops at most 140.7 / 82.7 ps after the pin, skew 10.5 /
+       10.2 ps
    * - ``tx_fclk0``
      - south, x = 95.916 um
      - 1.0 GHz
      - output, ``core_clk`` inverted
-     - rising edge 457.8 to 524.1 ps / 283.3 to 323.7 ps after the falling
-       edge at the ``core_clk`` pin, data pins -76.7 to +41.2 ps / -44.2 to
-       +22.1 ps from it
+     - rising edge 405.8 to 464.9 ps / 262.1 to 300.6 ps after the falling
+       edge at the ``core_clk`` pin, data pins -65.8 to +37.5 ps / -36.8 to
+       +21.3 ps from it
    * - ``tx_fclk1``
      - south, x = 324.636 um
      - 1.0 GHz
      - output, ``core_clk`` inverted
-     - rising edge 432.5 to 493.7 ps / 272.7 to 311.1 ps after the falling
-       edge at the ``core_clk`` pin, data pins -59.6 to +37.2 ps / -40.1 to
-       +24.2 ps from it
+     - rising edge 413.1 to 473.5 ps / 267.9 to 308.0 ps after the falling
+       edge at the ``core_clk`` pin, data pins -79.4 to +33.1 ps / -44.9 to
+       +17.0 ps from it
 
 The figures inside the block come from ``make targets`` in ``make signoff`` at
-commit ``3e3d927`` (run record ``signoff-second``), with extracted wires and
+commit ``b298135`` (run record ``release-1.0``), with extracted wires and
 the derates of the constraints. They are late arrivals, except that the
 forwarded clocks are given from their early to their late arrival. The
 insertion of ``core_clk`` and ``cfg_clk`` at SS misses its 350 ps target
 (``signoff/pending``). The miss moves the arrival that the top must match,
-while the block's own timing is met. The capture insertion of lane 0 also
-misses its 180 ps at SS, which costs hold margin in the read window, and the
-lane table of the interface timing sheet shows that window still met.
+while the block's own timing is met. Both read lanes meet their capture
+targets.
 
 ``rx_clk0`` and ``rx_clk1`` come with the read data from the PHY. They run at
 the same frequency, have any phase to ``core_clk`` and to each other, and must
@@ -323,7 +322,7 @@ The top must follow this order at power-up, and for a channel reset with
 .. figure from the release run
 
 In the four-state reset check on the final netlist of ``make signoff`` at
-commit ``3e3d927``, ``l2_req_ready`` rose 70 ``core_clk`` cycles after the
+commit ``b298135``, ``l2_req_ready`` rose 70 ``core_clk`` cycles after the
 core reset ended.
 
 A cfg reset alone needs none of these steps. It abandons the AXI4-Lite
@@ -381,14 +380,14 @@ copies, it adds lockup latches at the joins as their clock arrivals require.
      - Domain
      - Length
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 4, 6, 8
+   * - 0 and 5
      - ``core_clk``
-     - 817
-     - inverted
-   * - 1, 3, 5, 7, 9, 10
-     - ``core_clk``
-     - 818
+     - 856
      - true
+   * - 1 to 4, 6 to 10
+     - ``core_clk``
+     - 857
+     - inverted
    * - 11
      - ``cfg_clk``
      - 103
@@ -402,20 +401,20 @@ copies, it adds lockup latches at the joins as their clock arrivals require.
      - 623 and 624
      - inverted and true
 
-The 11,590 scan flops have only an inverted output, so a chain of odd length
+The 12,022 scan flops have only an inverted output, so a chain of odd length
 returns ``scan_in`` inverted. The chains are those of the stitch stage in
-``make signoff`` at commit ``3e3d927``, whose shift simulation on the final
-netlist passed through all 16 chains. The stitch orders each chain by
+``make signoff`` at commit ``b298135`` (run record ``release-1.0``), whose
+shift simulation on the final netlist passed through all 16 chains. The stitch orders each chain by
 position, so the lengths can move by a flop in another build.
 
 Not checked, and estimates
 ==========================
 
-The block is not signed off. The last whole sign-off run (commit
-``3e3d927``) failed on crossings and on the drop, and each fix has passed its
-check alone on the same layout but not yet in a whole run. The insertion of
-``core_clk`` and ``cfg_clk`` at SS, the capture insertion of lane 0 at SS and
-the rate of sequential one-sector writes stay open in ``signoff/pending``.
+The block is not signed off: the insertion of ``core_clk`` and ``cfg_clk``
+at SS (375.2 ps against 350 ps) and the reorder depth with prefetches on (full
+rate up to about 252 ns of read round trip against 256 ns) stay open in
+``signoff/pending``. The result of the sign-off command on the release layout
+is in the run record ``release-1.0``.
 
 These figures rest on estimates or were not checked:
 

@@ -17,3 +17,4 @@ clocks-A-P1,f2e0bfa,eco,21.8,0,4.6,0,0,,clocks-designed.rst
 clocks-C-P1,f2e0bfa,eco,16.5,0,10.0,0,0,,clocks-designed.rst
 clocks-C-P2,3ed2933,eco,24.8,0,10.0,0,0,,clocks-designed.rst
 clocks-A-P2,3ed2933,eco,27.0,0,10.0,0,0,,clocks-designed.rst
+release-1.0,b298135,signoff,,,,0,0,,release-1.0.rst

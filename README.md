@@ -8,90 +8,131 @@ that the line needs. Write data wait in a 128-sector write buffer and leave on
 two forwarded write lanes. Read data return on two forwarded read lanes, cross
 into `core_clk` and are put back in request order by a 64-slot reorder buffer.
 The die carries 24 copies. The block is flat (level and top module `mcfe`),
-about 47,000 cells and 20 SRAM macros, with four clocks and two forwarded
+about 49,000 cells and 20 SRAM macros, with four clocks and two forwarded
 ones, signed off in the modes `func` and `shift`.
 
-![routed block](runs/route-second.png)
+![final layout](runs/release-1.0.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), whose interface timing sheet includes
-the per-lane table; the review of the plan is
-[doc/design_review.rst](doc/design_review.rst).
+the per-lane table; the review of the plan and of later changes is
+[doc/design_review.rst](doc/design_review.rst), and the notes for the chip
+top are [doc/integration.rst](doc/integration.rst).
 
 The design is one level, so the sign-off's timing is already flat and needs
 no timing script of the project's own across levels.
 
-The RTL is frozen at commit `7b67d30`, with the outline that 52% utilization
-gives: a die of 418.554 x 83.700 um and a core of 414.234 x 79.380 um.
+The RTL was frozen at commit `7b67d30`, with the outline that 52% utilization
+gave then: a die of 418.554 x 83.700 um and a core of 414.234 x 79.380 um,
+which the floorplan now takes as fixed figures. One architecture change came
+after the freeze: the metadata prefetch runs two entries ahead from an
+entry's first use (commit `3ed2933`, with the review fixes of `9f1d40b`),
+because sequential one-sector writes ran at 0.313 sectors a cycle where the
+specification asks for a sector a cycle (design review case S3). It took the
+block from 46,807 to 49,245 synthesized cells and the floorplan to
+52.7% utilization.
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean build of commit
-`3e3d927` ([signoff-second](runs/signoff-second.rst)) unless the row names
-another run. The block is **not signed off**: that run ended in SIGNOFF FAIL on
-two checks, crossings and ir, whose fixes (commits `b80ec6d` and `e4452ad`)
-each passed the same check alone on the same layout but have not yet had a
-whole run, and two clock targets and the compressed write rate stay open.
+The figures come from `make signoff SIGNOFF_FLAGS=--record` at commit
+`b298135` ([release-1.0](runs/release-1.0.rst)), its flow built from a clean
+clone, unless the row names another run. The block is **not signed off**. The sign-off command fails on its electrical check, which finds one pin, `rebuffer9074/A`, at 336.6 ps of slew against 320 ps, which the repair stage's own extraction reads under the limit. Of the project's own checks, `make targets` misses the `core_clk` and `cfg_clk` insertion at SS (375.2 ps against 350); the floorplan check, the shift through every chain and the reset check of the final netlist pass.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Read and write throughput, sequential uncompressed | 0.99 sectors a cycle or more | 0.998 and 0.998 | bench `workload` |
+| Read and write throughput, sequential uncompressed | 0.99 sectors a cycle or more | 0.997 and 0.998 | bench `workload` |
 | Metadata hit to command | 5 cycles or fewer | 4 | bench `workload` |
-| One-sector writes, sequential / two entries / scattered | one sector a cycle asked, rates stated | 0.313 / 0.767 / 0.040, **open** | bench `scatter` |
-| Size | about 50,000 instances | 46,807 cells synthesized, 66,742 placed with the tree, repair and buffers | sign-off size, placement |
-| Utilization at the floorplan | 52% | 51.7% | `make check-floorplan` |
-| Setup and hold, both modes, SS and FF, 5% OCV, extracted | no negative slack | func +37.8 / +4.9 ps, shift +976.7 / +4.9 ps (worst setup / hold) | sign-off slack |
-| core_clk and cfg_clk skew / insertion | 80 / 350 ps | 63.3 / 438.6 ps at SS, **insertion open**; 62.4 / 290.0 ps at FF | `make targets` |
-| Read lane capture skew / insertion | 40 / 180 ps | lane 0 11.2 / 199.0 ps at SS, **insertion open**; lane 1 12.5 / 160.1 ps; FF 10.1 to 12.1 / 93.5 to 113.1 ps | `make targets` |
-| Write lane clock to data offset | within 100 ps at SS and FF | -76.7 to +41.2 ps at SS, -44.2 to +24.2 ps at FF | `make targets` |
-| SLVT share | 28% at most | 8.9% of 66,742 cells | `make targets` |
-| Static drop per rail | 2% (the block's share of 3%) | 0.47% (VDD) and 0.54% (VSS), with the macros at the specification's power | sign-off ir alone on the same layout, commit `e4452ad`; 2.4% in the whole run, whose macros also drew their views' placeholder power |
-| Coverage, lines and branches | 90% | 100% and 100% | sign-off coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | sign-off mutants |
+| Sequential one-sector writes at a 200 ns fill round trip | a sector a cycle asked; 0.948 derived (clean victims), 0.941 (dirty) | 0.950; two streams in step 0.966 | bench `scatter` |
+| One-sector writes to two entries / scattered | stated when measured | 1.000 / 0.055 | bench `scatter` |
+| Lane-to-lane lag absorbed | 2 ns (specification) | every read returned at 2 ns; leading lane's overflow flagged at 3, 5 and 10 ns | bench `lane_errors` |
+| Size | about 50,000 instances | 49,245 cells synthesized, 68,004 placed cells with the tree, repair and buffers | sign-off size, `make targets` |
+| Utilization at the floorplan | 52% | 52.7% (outline frozen at 51.7%) | `make check-floorplan` |
+| Setup and hold, both modes, SS and FF, 5% OCV, extracted | no negative slack | no negative slack in either mode at SS, TT and FF (sign-off slack, 39 of 39 items) | sign-off slack |
+| core_clk and cfg_clk skew / insertion | 80 / 350 ps | 79.3 / **375.2 ps at SS, open**; 59.4 / 258.4 ps at FF | `make targets` |
+| Read lane capture skew / insertion | 40 / 180 ps | lane 0 10.3 / 126.8 ps, lane 1 10.5 / 140.7 ps at SS; 10.1 / 77.3 ps and below at FF | `make targets` |
+| Write lane clock to data offset | within 100 ps at SS and FF | -79.4 to +37.5 ps at SS, -44.9 to +17.0 ps and within at FF | `make targets` |
+| SLVT share | 28% at most | 5.7% of 68,004 cells | `make targets` |
+| Static drop per rail | 2% (the block's share of 3%) | 0.53% (3.7 mV) VDD, 0.59% (4.2 mV) VSS | sign-off ir |
+| Power at the workload (TT) | stated | the power check passes (6 of 6 items); 46.8 mW on the layout of `f358b9e` (signoff-third) | sign-off power |
+| Coverage, lines and branches | 90% | 3 of 3 items pass | sign-off coverage |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | pass; control survivors 93, 102 and 110 (the earlier 108) | sign-off mutants |
 | Equivalence and RTL match of the final netlist | proved | proved (scan enable low, scan outputs left out) | sign-off equiv, rtl |
 | Gate-level bench, synthesized and final netlists | every run from three random starts and all ones | 24 of 24 | sign-off gatesim |
-| Routing, DRC, LVS | clean | no marker; deck and trace clean | sign-off routing, drc, lvs |
+| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 | sign-off routing, drc, lvs |
 | Scan shift through every chain, final netlist | 16 chains | pass | `make scan-shift-final` |
 | No unknown control output after reset, final netlist | none | pass | `make reset-x-final` |
+| Hand-off views against the flat block | agree | within 1.03 ps on every port at SS, TT and FF, on the layout of `3e3d927` | `make handoff-check`, [handoff-first](runs/handoff-first.rst) |
 
-The lane table for the scheduler and PHY owner is in the interface timing
-sheet ([doc/lane_timing.rst](doc/lane_timing.rst)).
+The per-lane table for the scheduler and PHY owner is
+[doc/lane_timing.rst](doc/lane_timing.rst), generated by `make targets`.
 
 ## Closed and open
 
-Closed: the specification and review table, the two protocol models (`make
-model`), the RTL of every unit at full size (frozen), the self-checking
-testbench with twelve runs that pass in both simulators with full line and
-branch coverage, constraints for both modes, and the whole flow from synthesis
-through scan stitching, clock trees, routing and a repair stage to the GDS and
-the hand-off views. The routed design meets setup and hold in both modes at
-both corners and routes without a marker, and the sign-off's logic, layout,
-timing, DRC and LVS checks pass on it, crossings and the drop aside (see the
-table). The own checks (floorplan and
-targets, shift simulation through every chain and the reset check on the final
-netlist) run with `make signoff`, and each has been seen to fail on a bad input
-([targets-first](runs/targets-first.rst), [scan-first](runs/scan-first.rst),
-[reset-x](runs/reset-x.rst), [coverage-first](runs/coverage-first.rst) for the
-four-state bench runs).
+Closed: the specification and review tables (including the review of the
+prefetch change and the bench's lane-lag finding), both protocol models at the
+design's rules (`make model`), the RTL, the self-checking testbench with twelve
+runs that pass in both simulators, constraints for both modes, and the whole
+flow from synthesis through scan stitching, the designed clock distribution,
+routing and a scripted repair stage to the GDS and the hand-off views. The
+read lanes' capture targets are met (capture flops under their pins, capture
+root at the clock pin), the sequential one-sector write rate reaches its
+derived figure, the lane release flags' crossing is driven by the bench
+(`core_reset`, phases "lane release"), each reset alone is tested in
+mid-traffic with an access in the first cycle after it on every port it
+affects (`core_reset`, `cfg_reset`), and the lane lag of the interface sheet
+rests on a bench run. The own checks each have been seen to fail on a bad
+input ([targets-first](runs/targets-first.rst), [scan-first](runs/scan-first.rst),
+[reset-x](runs/reset-x.rst), [coverage-first](runs/coverage-first.rst),
+[handoff-first](runs/handoff-first.rst)).
 
-Open, each in `signoff/pending` with its figure and cause: the insertion of
-`core_clk` and `cfg_clk` at SS, lane 0's capture insertion at SS, and the rate
-of sequential one-sector writes.
+Open, each in `signoff/pending` with its figure and cause:
 
-The sign-off configuration changes since the whole run (the lane chains' scan
-outputs as a crossing, and the macros' views without their placeholder power)
-were each checked by the check they concern alone ([signoff-second](runs/signoff-second.rst));
-the next `make signoff` is to confirm them in a whole run.
+- `clock_insertion`: `core_clk` and `cfg_clk` insertion 375.2 ps at SS
+  against 350 ps. Five attempts are recorded in
+  [clocks-designed](runs/clocks-designed.rst): the router lays the wide
+  rule's nets at the default width, so the 207 um trunk alone takes 40 to 45
+  ps, and the gated registers arrive 20 ps after the others.
+- `reorder_depth`: with prefetches on, 64 slots hold full rate up to about
+  252 ns of read round trip (3.94 ns per entry against 4 ns); 256 ns with
+  them off. Derived, not measured.
+- `electrical_slew`: one pin at 336.6 ps of slew against 320 ps in the
+  sign-off's extraction, under the limit in the repair stage's; a margin in
+  that stage's resizing step would take in 36 drivers, logic gates among
+  them, which the step does not resize yet.
 
-Weaknesses that are known and not yet tested away: the lane release flags'
-asynchronous set and clear from the raw core reset are listed as a crossing of
-scheme `other`, which the sign-off takes unverified; the 3 ns lane-to-lane lag
-of the interface sheet is not driven by any bench run; mutant 108 survives and
-is argued, not proved, unobservable; the message model checks the planned
-per-entry replay rule, while the design's head retry is checked by the pipeline
-model only; the macros have typical timing views only, so every path through
-them and the macros' share of power and drop are estimates; one set of RC
-rules serves both corners.
+Weaknesses that are known and not tested away: mutant `fill_way == 2'(w)`
+stuck at 1 on way 0's size macro address (numbered 108, then 110) survives and
+is argued, not proved, unobservable, and two newer control survivors (93,
+102) are not analysed; the replay hold of rule 2 and the pass of a held slot
+are checked by the models, while no bench run targets the models' wrong-rule
+traces; the macros have typical timing views only, so every path through them
+and the macros' share of power and drop are estimates; one set of RC rules
+serves both corners; hold repair adds about 10,400 buffers, 8,300 of them for
+func at FF ([cell growth](runs/release-1.0.rst)).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`: the records of this release on top of
+the layout built by `make signoff` at `b298135`
+([release-1.0](runs/release-1.0.rst)); the commits after `b298135` change
+documents, records and models only.
+
+The hand-off, built by `make handoff` from the final database alone
+(`build/flow/handoff/`): the GDS; a LEF abstract with pins on M4 and M5,
+supplies on M7 and obstructions on M1 to M7, M8 and M9 left to the top's grid;
+Liberty timing models and SPEF at SS, TT and FF, each corner from a session of
+its own; the final netlist; and an SDC for each mode without the environment's
+drivers. `make handoff-check` times the block's ports from its Liberty model in
+a small top-level session and compares each port's worst setup and hold with
+the flat figures, and fails on a spoiled view (`make handoff-check-spoiled`).
+The notes for the top's owner are [doc/integration.rst](doc/integration.rst),
+and the scheduler/PHY owner's interface timing sheet is in
+[doc/interface.rst](doc/interface.rst) with the per-lane table.
+
+To rebuild: `make signoff` from a clean checkout (about 25 minutes of flow on
+8 threads and an hour of sign-off), then `make handoff handoff-check`.
+
+Known limitations: the three open items above (core_clk insertion, reorder depth with prefetches on, one pin over its slew limit in the sign-off's extraction); the macros have typical views only, so paths through them, their power and the drop are estimates; one set of RC rules serves both corners; no copy has been placed in a top; the release run of the sign-off command (`signoff run --release`) was started on this layout and stopped unfinished, and has no record.
 
 ## Building
 
@@ -99,8 +140,8 @@ The test command is `make ci`: the testbench with coverage and mutants on the
 RTL (`make function`), every bench run again in the four-state simulator
 (`make bench-4state`), the four-state reset check (`make reset-x`), the flow
 through placement and scan stitching (`make place stitch`), the equivalence
-proof of the stitched netlist (`make equivalence`), the early sign-off run on the
-stitched DEF (`make early`), the floorplan and scan target check (`make
+proof of the stitched netlist (`make equivalence`), the early sign-off run on
+the stitched DEF (`make early`), the floorplan and scan target check (`make
 check-floorplan`) and the shift simulation through every chain (`make
 scan-shift`).
 
@@ -109,9 +150,12 @@ sign-off command, then the project's own checks: the floorplan check, the
 clock, lane and SLVT targets (`make targets`), the shift simulation and the
 reset check on the final netlist, and the timing reports of both modes at both
 corners (`make final-report`). `make handoff` writes the hand-off views (GDS,
-LEF, Liberty for each corner, netlist, SPEF, SDC) to `build/flow/handoff/`,
-`make model` runs the two protocol models, and `make picture` draws the placed
-and the final block.
+LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC for each mode) to
+`build/flow/handoff/`, and `make handoff-check` compares the Liberty views'
+port timing with the flat block's. `make clock-levels` and `make cell-growth`
+report the clock distribution by level and the cells added from synthesis to
+the final layout. `make model` runs the two protocol models, and `make
+picture` draws the placed and the final block.
 
 The project needs the installed `signoff` command (its sign-off), the
 synthesis, layout, simulation and equivalence tools described in
@@ -126,6 +170,6 @@ the ASAP7 platform files under `$FLOW_HOME`, and `rumur` for the models.
 | `constraints/` | SDC for `func` and `shift`, by clock and interface |
 | `flow/` | one script per layout stage |
 | `scripts/` | the project's own checks and the scripts that feed them |
-| `tools/` | tool commands and versions |
+| `tools/` | tool commands, hooks and versions |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `runs/` | table of runs and a record of each deciding run |
