@@ -12,9 +12,7 @@ commits after ``b298135`` change documents, records and the models only.
 
 .. image:: release-1.0.png
 
-The sign-off command's lines as far as the run had come when this record was
-written (the checks exceptions, clocks, constrained and sdc were still
-running; every earlier whole run passed them):
+The sign-off command's lines (64 minutes on 12 threads):
 
 ::
 
@@ -43,6 +41,12 @@ running; every earlier whole run passed them):
    PASS  mutants      2 of 2 items passed, 2534 s
    PASS  power        6 of 6 items passed, 2727 s
    PASS  ir           2 of 2 items passed, 2974 s
+   PASS  exceptions   3 of 3 items passed, 3863 s
+   PASS  clocks       13 of 13 items passed, 3864 s
+   PASS  constrained  19 of 19 items passed, 3865 s
+   PASS  sdc          23 of 23 items passed, 3867 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL mcfe (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The electrical check fails on one pin: ``rebuffer9074/A`` at 336.6 ps of slew
 against the library's 320 ps at SS. The repair stage's own extraction reads

@@ -36,7 +36,7 @@ block from 46,807 to 49,245 synthesized cells and the floorplan to
 
 The figures come from `make signoff SIGNOFF_FLAGS=--record` at commit
 `b298135` ([release-1.0](runs/release-1.0.rst)), its flow built from a clean
-clone, unless the row names another run. The block is **not signed off**. The sign-off command fails on its electrical check, which finds one pin, `rebuffer9074/A`, at 336.6 ps of slew against 320 ps, which the repair stage's own extraction reads under the limit. Of the project's own checks, `make targets` misses the `core_clk` and `cfg_clk` insertion at SS (375.2 ps against 350); the floorplan check, the shift through every chain and the reset check of the final netlist pass.
+clone, unless the row names another run. The block is **not signed off**. The sign-off command ends in SIGNOFF FAIL, 27 checks passed and one failed: its electrical check finds one pin, `rebuffer9074/A`, at 336.6 ps of slew against 320 ps, which the repair stage's own extraction reads under the limit. Of the project's own checks, `make targets` misses the `core_clk` and `cfg_clk` insertion at SS (375.2 ps against 350); the floorplan check, the shift through every chain and the reset check of the final netlist pass.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
