@@ -44,7 +44,34 @@ proc limit_drivers {} {
       }
     }
   }
+  foreach port $::constant_ports {
+    lappend drivers {*}[constant_tree_drivers $port]
+  }
   lsort -unique $drivers
+}
+
+# The sign-off's engine takes the slew of a driver whose input is constant at the driver's whole load, not at
+# the effective one, so a BUFx2 on 118 um of the scan_mode tree read 336.6 ps there and 214.5 ps here
+# (rebuffer9074/A, runs/release-1.0.rst). The buffers and inverters of those trees are therefore sized to the
+# tighter figure.
+proc constant_tree_drivers {port} {
+  set drivers {}
+  set nets [list [get_nets -of_objects [get_ports $port]]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_property $load instance]
+      if {[regexp {^(BUF|INV)x} [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+      if {$driver ne "" && [get_property $load slew_max] > $::constant_net_slew} {
+        lappend drivers [get_full_name [get_property $driver instance]]
+      }
+    }
+  }
+  return $drivers
 }
 set larger {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 set inverters {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}

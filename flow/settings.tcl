@@ -42,3 +42,8 @@ set cfg_clock_padding 1
 set clock_bands {root_y 62.0 centre_top 58.0 centre_bottom 30.0 top 74.4 bottom 10.2 middle 42.3 twin_offset 1.08}
 set clock_masters {root BUFx24_ASAP7_75t_L centre BUFx24_ASAP7_75t_L level BUFx24_ASAP7_75t_L
   tap BUFx24_ASAP7_75t_L leaf BUFx12f_ASAP7_75t_L macro BUFx12f_ASAP7_75t_L}
+
+# repair on routes: the ports whose trees case analysis holds constant, and the slew in ps that every load on
+# those trees keeps, half the library's limit (flow/eco.tcl)
+set constant_ports {scan_mode scan_en}
+set constant_net_slew 160
