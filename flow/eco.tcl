@@ -73,13 +73,16 @@ proc constant_tree_drivers {port} {
   }
   return $drivers
 }
-set larger {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+set larger {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set inverters {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 set block [ord::get_db_block]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {1} {incr round} {
   set drivers [limit_drivers]
   puts "eco: [llength $drivers] drivers over a slew or capacitance limit, round $round"
   if {![llength $drivers]} break
+  if {$round == 3} {
+    error "eco: drivers still over a limit after three rounds: $drivers"
+  }
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
@@ -92,7 +95,10 @@ for {set round 0} {$round < 3} {incr round} {
       error "eco: $name ($master) is over a limit and is no buffer or inverter"
     }
     set sizes [expr {$kind eq "BUF" ? $larger : $inverters}]
-    set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+    if {[lsearch -exact $sizes $size] < 0} {
+      error "eco: $name ($master) has no place among the sizes $sizes"
+    }
+    set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
     if {$next eq ""} {
       error "eco: $name ($master) is over a limit at its largest size"
     }
