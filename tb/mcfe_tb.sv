@@ -229,6 +229,7 @@ module mcfe_tb;
   line_t slot_line [64];
   longint last_return [logic [42:0]];
   entry_t fill_order [$];
+  longint fill_order_cycle [$];
   longint fill_return_cycle [entry_t];
   longint fill_issue_cycle [entry_t];
   channel_return_t pending_returns [$];
@@ -933,6 +934,7 @@ module mcfe_tb;
         end
         schedule_return(tag, channel.size_word(entry), 1'b1, address, extra);
         fill_order.push_back(entry);
+        fill_order_cycle.push_back(cycle);
         fill_return_cycle[entry] = last_return[{1'b1, address}];
         fill_issue_cycle[entry] = cycle;
       end else begin
@@ -1929,6 +1931,56 @@ module mcfe_tb;
         fail($sformatf("fill of entry %h issued before the fill of the older waiting entry %h", ways[5], ways[4]));
       end
     end
+
+    // The same order while a way of the set is free for new lookups. The first miss returns early and
+    // leaves the queue, so its way is neither pending nor waited on, while three long fills keep the
+    // fifth entry waiting behind the new head. A sixth entry then looks up and must park behind it.
+    phase_name = "waiting miss beside a free way";
+    for (int round = 0; round < 2; round++) begin
+      ways.delete();
+      for (int k = 0; k < 6; k++) begin
+        ways.push_back(entry_at('h1D28 + round + 64 * k));
+      end
+      for (int k = 1; k < 4; k++) begin
+        fill_extra[ways[k]] = 300;
+      end
+      first_fill = fill_order.size();
+      for (int k = 0; k < 5; k++) begin
+        push_read(line_of(ways[k], 9));
+      end
+      while (!fill_return_cycle.exists(ways[0])) begin
+        @(posedge core_clk);
+      end
+      wait_cycle(fill_return_cycle[ways[0]] + 40 + 100 * round);
+      push_read(line_of(ways[5], 9));
+      wait_idle();
+      held_return = 0;
+      for (int k = 1; k < 4; k++) begin
+        if (fill_return_cycle[ways[k]] > held_return) begin
+          held_return = fill_return_cycle[ways[k]];
+        end
+        fill_extra.delete(ways[k]);
+      end
+      waiting_fill = -1;
+      younger_fill = -1;
+      for (int i = first_fill; i < fill_order.size(); i++) begin
+        if (fill_order[i] == ways[4] && waiting_fill < 0) begin
+          waiting_fill = i;
+        end
+        if (fill_order[i] == ways[5] && younger_fill < 0) begin
+          younger_fill = i;
+        end
+      end
+      if (waiting_fill < 0 || younger_fill < 0) begin
+        fail($sformatf("entries %h and %h were not both filled", ways[4], ways[5]));
+      end
+      if (fill_order_cycle[waiting_fill] <= held_return) begin
+        fail($sformatf("fill of entry %h issued before the held ways of its set returned at cycle %0d", ways[4], held_return));
+      end
+      if (younger_fill < waiting_fill) begin
+        fail($sformatf("fill of entry %h issued before the fill of the older waiting entry %h", ways[5], ways[4]));
+      end
+    end
     register_write(REG_CTRL, 32'h1);
 
     // counterexample M1 at four ways: a prefetch and three misses hold every way of one set, the next
@@ -2543,6 +2595,8 @@ module mcfe_tb;
     entry_t neighbour;
     entry_t first;
     entry_t second;
+    int first_fill;
+    int fills;
     bit completed;
     logic [31:0] value;
     logic [31:0] status;
@@ -2698,6 +2752,40 @@ module mcfe_tb;
       end
       wait_idle();
     end
+
+    // Three misses to one set in consecutive lookups, with every way empty, take a way each, so each
+    // entry is filled once. The third lookup reads the tags before the first fill rewrites its way, so
+    // only the pending mark keeps it off that way. Prefetches are off to keep the lookups adjacent,
+    // and every set is tried after one reset.
+    phase_name = "three misses in each fresh set";
+    assert_core_reset();
+    cycles(20);
+    release_core_reset();
+    wait_ready();
+    register_write(REG_CTRL, 32'h0);
+    read_latency = 20;
+    read_jitter = 0;
+    for (int set_index = 0; set_index < 64; set_index++) begin
+      first_fill = fill_order.size();
+      for (int k = 0; k < 3; k++) begin
+        push_read(line_of(entry_at('h3000 + set_index + 64 * k), set_index));
+      end
+      wait_idle();
+      for (int k = 0; k < 3; k++) begin
+        fills = 0;
+        for (int i = first_fill; i < fill_order.size(); i++) begin
+          if (fill_order[i] == entry_at('h3000 + set_index + 64 * k)) begin
+            fills = fills + 1;
+          end
+        end
+        if (fills != 1) begin
+          fail($sformatf("entry %h filled %0d times by one miss in set %0d", entry_at('h3000 + set_index + 64 * k), fills, set_index));
+        end
+      end
+    end
+    register_write(REG_CTRL, 32'h1);
+    read_latency = 100;
+    read_jitter = 60;
 
     lane_release();
     core_reset_at_ports();
