@@ -105,7 +105,7 @@ set_cts_config -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -tree_buf B
 # and each copy stands in the middle of its group, so that gated registers are clocked from the same depth of
 # the tree as the others.
 set gate_group 24
-set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gate_copies 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue

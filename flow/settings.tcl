@@ -32,18 +32,16 @@ set max_routing_layer M7
 # Clock distribution of core_clk and cfg_clk (flow/clock_top.tcl): the split at each level of a band's tree;
 # registers a leaf buffer; drivers a tap before a region gets several taps; one middle buffer for both bands or
 # one a band; delay cells after cfg_clk's test clock mux, which match its twin buffers to core_clk's; heights
-# in um of the root, the middle buffers and the bands' rows of taps; the cells of each level; the clock gate
-# cell of the leaf copies. The settings are those of run clocks-designed E, the best of the designed variants
-# once extracted.
+# in um of the root, the middle buffers and the bands' rows of taps; the cells of each level. The settings are
+# those of run clocks-designed A, the best of the designed variants once extracted.
 set clock_tree_split {2 8}
 set clock_leaf_size 24
-set clock_tap_load 25
+set clock_tap_load 100
 set clock_centre_per_band 0
 set cfg_clock_padding 1
 set clock_bands {root_y 62.0 centre_top 58.0 centre_bottom 30.0 top 74.4 bottom 10.2 middle 42.3 twin_offset 1.08}
 set clock_masters {root BUFx24_ASAP7_75t_L centre BUFx24_ASAP7_75t_L level BUFx24_ASAP7_75t_L
   tap BUFx24_ASAP7_75t_L leaf BUFx12f_ASAP7_75t_L macro BUFx12f_ASAP7_75t_L}
-set clock_gate_master ICGx8DC_ASAP7_75t_L
 
 # repair on routes: the ports whose trees case analysis holds constant, and the slew in ps that every load on
 # those trees keeps, half the library's limit (flow/eco.tcl)
