@@ -43,7 +43,7 @@ export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place equivalence early check-floorplan clean model bench function ci picture reset-x reset-x-netlist bench-4state macro-views stitch scan-shift scan-shift-final reset-x-final signoff
+.PHONY: synth floorplan pdn scan place equivalence early check-floorplan clean model bench function ci picture reset-x reset-x-netlist bench-4state reorder-depth macro-views stitch scan-shift scan-shift-final reset-x-final signoff
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -315,6 +315,14 @@ reset-x:
 bench-4state:
 	scripts/bench_4state.sh -o build/bench4 -j 4
 
+# Uncompressed read streams at the round trips that 64 slots must carry. The run stays out of the sign-off's
+# list, since it misses and the coverage and mutation checks need every listed run to pass.
+reorder-depth:
+	status=0; \
+	scripts/bench_4state.sh -o build/reorder_depth -j 1 -t +test=reorder_depth || status=$$?; \
+	grep -h -e '^reorder depth:' -e '^BENCH' build/reorder_depth/*.log; \
+	exit $$status
+
 reset-x-netlist: $(BUILD_DIR)/place.def
 	scripts/reset_x_check.sh -o build/xcheck/place -n $(BUILD_DIR)/place.v
 
@@ -330,7 +338,7 @@ reset-x-final: $(BUILD_DIR)/final.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS =
-OWN_CHECKS = check-floorplan targets scan-shift-final reset-x-final final-report
+OWN_CHECKS = check-floorplan targets scan-shift-final reset-x-final final-report reorder-depth
 
 signoff: $(BUILD_DIR)/final.gds $(MACRO_VIEWS)
 	status=0; \

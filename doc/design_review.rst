@@ -400,3 +400,17 @@ Bench findings
        run past the lag, which must end in the leading lane's overflow flag
        or in every read returned.
      - bench run ``lane_errors``
+   * - B2
+     - Sequential uncompressed reads at a 256 ns round trip with prefetches
+       off run at 0.993 sectors per cycle, where the specification derived
+       full rate up to 256 ns. A slot is taken again about 2 cycles after the
+       round trip at the ports, because it is released once its last beat
+       has left the macros and the free count has been updated. Full rate
+       holds to about 254 ns without prefetches and 248 ns with them (0.983
+       at 256 ns).
+     - low
+     - None in the frozen RTL. The specification states the measured bound,
+       and the reorder depth stays open at about 3.97 ns per entry without
+       prefetches.
+     - bench run ``reorder_depth`` (``make reorder-depth``, fails, listed as
+       open)

@@ -2,18 +2,25 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: $0 [-o DIR] [-j JOBS] [-r FILE]..." >&2
+  echo "usage: $0 [-o DIR] [-j JOBS] [-r FILE]... [-t PLUSARGS]..." >&2
   exit 2
 }
 
 out=build/bench4
 jobs=4
 replacements=()
-while getopts "o:j:r:" option; do
+selected=()
+while getopts "o:j:r:t:" option; do
   case $option in
     o) out=$OPTARG ;;
     j) jobs=$OPTARG ;;
     r) replacements+=("$(realpath "$OPTARG")") ;;
+    t)
+      case $OPTARG in
+        +*) selected+=("$OPTARG") ;;
+        *) usage ;;
+      esac
+      ;;
     *) usage ;;
   esac
 done
@@ -41,11 +48,12 @@ bench=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))[
 printf '%s\n' $sources tb/cells/*.sv tb/macros/*.sv $bench > "$out/files.f"
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
-# one run a line of plusargs, with the first clock's period last, as the bench expects
-python3 -c 'import json
+# One run a line of plusargs, with the first clock's period last, as the bench expects. Runs given with -t
+# take the place of the sign-off's list.
+python3 -c 'import json, sys
 d = json.load(open("design.json"))
-for plusargs in d["bench"]["plusargs"]:
-    print(plusargs + " +period_ns=%g" % d["clocks"][0]["period_ns"])' > "$out/runs.txt"
+for plusargs in sys.argv[1:] or d["bench"]["plusargs"]:
+    print(plusargs + " +period_ns=%g" % d["clocks"][0]["period_ns"])' "${selected[@]}" > "$out/runs.txt"
 
 run() {
   local plusargs=$1

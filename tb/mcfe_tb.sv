@@ -261,6 +261,13 @@ module mcfe_tb;
   real round_trip_most = 0.0;
   int round_trips = 0;
 
+  // read round trip at the l2 ports, from the acceptance edge to the edge of the last beat
+  bit timing_reads = 1'b0;
+  longint request_accept_cycle [logic [7:0]];
+  longint read_trip_least = 0;
+  longint read_trip_most = 0;
+  int read_trips = 0;
+
   // rx edges and register accesses, for the reset checks
   longint rx_edges [2] = '{0, 0};
   real lane_fifth_edge [2] = '{0.0, 0.0};
@@ -611,6 +618,7 @@ module mcfe_tb;
       writes_accepted = writes_accepted + 1;
     end else begin
       response = reference.read(request.line, request.id);
+      request_accept_cycle[request.id] = cycle;
       for (int k = 0; k <= int'(response.size); k++) begin
         if (expected_reads.exists({request.line, 2'(k)})) begin
           expected_reads[{request.line, 2'(k)}] = expected_reads[{request.line, 2'(k)}] + 1;
@@ -697,6 +705,7 @@ module mcfe_tb;
 
   always @(posedge core_clk) begin : response_monitor
     response_t expected;
+    longint trip;
     if (core_rst_n) begin
       if (rsp_stalled) begin
         if (!l2_rsp_valid || l2_rsp_data != stalled_data || l2_rsp_id != stalled_id || l2_rsp_size != stalled_size || l2_rsp_last != stalled_last) begin
@@ -729,6 +738,16 @@ module mcfe_tb;
         activity = activity + 1;
         if (recording) begin
           response_cycles.push_back(cycle);
+        end
+        if (l2_rsp_last && timing_reads && request_accept_cycle.exists(l2_rsp_id)) begin
+          trip = cycle - request_accept_cycle[l2_rsp_id];
+          if (read_trips == 0 || trip < read_trip_least) begin
+            read_trip_least = trip;
+          end
+          if (read_trips == 0 || trip > read_trip_most) begin
+            read_trip_most = trip;
+          end
+          read_trips = read_trips + 1;
         end
         if (l2_rsp_last) begin
           void'(reference.expected.pop_front());
@@ -1448,6 +1467,69 @@ module mcfe_tb;
     return DATA_ENTRY + 33'(offset);
   endfunction
 
+  // a lone read's round trip less the channel's read latency
+  localparam int READ_TRIP_INSIDE = 24;
+
+  // Sequential uncompressed reads through six entries at one read round trip. The rate is taken over
+  // entries 1 to 4 whole, so that the window holds each entry's own prefetch and passed slots and leaves
+  // out the start of the stream and its drain.
+  task automatic reorder_stream(entry_t base, int trip, bit prefetch, output real measured, output real derived);
+    sector_t uncompressed;
+    entry_t probe;
+    string state;
+    probe = base - 33'd1;
+    state = prefetch ? "on" : "off";
+    for (int k = 0; k < 128; k++) begin
+      uncompressed[2*k +: 2] = 2'd3;
+    end
+    for (int k = -1; k < 8; k++) begin
+      channel.write_size_word(base + 33'(k), uncompressed);
+      reference.memory.write_size_word(base + 33'(k), uncompressed);
+    end
+    register_write(REG_CTRL, {31'd0, prefetch});
+    read_latency = trip - READ_TRIP_INSIDE;
+    read_jitter = 0;
+
+    // entries present before the stream, by the probe's prefetches or by a read of each
+    push_read(line_of(probe, 0));
+    if (!prefetch) begin
+      for (int k = 0; k < 6; k++) begin
+        push_read(line_of(base + 33'(k), 0));
+      end
+    end
+    wait_idle();
+
+    // round trip of lone reads
+    timing_reads = 1'b1;
+    read_trips = 0;
+    for (int i = 1; i < 3; i++) begin
+      push_read(line_of(probe, i));
+      wait_idle();
+    end
+    timing_reads = 1'b0;
+    if (read_trip_least < longint'(trip - 1) || read_trip_most > longint'(trip + 1)) begin
+      fail($sformatf("read round trip %0d to %0d ns, %0d ns intended", read_trip_least, read_trip_most, trip));
+    end
+
+    response_cycles.delete();
+    recording = 1'b1;
+    for (int i = 0; i < 6 * 128; i++) begin
+      push_read(line_of(base + 33'(i / 128), i % 128));
+      throttle(8);
+    end
+    wait_idle();
+    recording = 1'b0;
+    while (response_cycles.size() > 5 * 512) begin
+      void'(response_cycles.pop_back());
+    end
+    measured = rate(response_cycles, 512);
+    derived = (prefetch ? 64.0 * 4.0 * 128.0 / 130.0 : 64.0 * 4.0) / real'(trip);
+    if (derived > 1.0) begin
+      derived = 1.0;
+    end
+    $display("reorder depth: round trip %0d to %0d ns, prefetch %s, %0.3f sectors per cycle, derived %0.3f", read_trip_least, read_trip_most, state, measured, derived);
+  endtask
+
   task automatic background_traffic(int write_percent);
     generator_stop = 1'b0;
     generator_running = 1'b1;
@@ -1690,6 +1772,38 @@ module mcfe_tb;
     $display("FIGURE interleaved_write_sectors_per_cycle %0.3f", interleaved_rate);
     $display("FIGURE scattered_write_sectors_per_cycle %0.3f", scattered_rate);
     $display("FIGURE compressed_write_sectors_per_cycle %0.3f", compressed_rate);
+    finish_run();
+  endtask
+
+  task automatic test_reorder_depth();
+    int trip [3];
+    bit prefetch [3];
+    real measured [3];
+    real derived [3];
+    string state;
+    watchdog_cycles = 30000;
+    start_block(META_BASE);
+
+    // With prefetches on, an entry of 128 uncompressed lines also takes a prefetch slot and at most one
+    // passed slot, so 64 slots hold full rate up to a round trip of 252 ns, and up to 256 ns with
+    // prefetches off. A window of whole entries can still gain or lose one entry's two extra slots at its
+    // ends, 8 cycles in about 2,080, so each rate must lie within 0.005 of the derived one.
+    phase_name = "reorder depth";
+    trip = '{248, 256, 256};
+    prefetch = '{1'b1, 1'b1, 1'b0};
+    for (int i = 0; i < 3; i++) begin
+      reorder_stream(entry_at('h1029 + 72 * i), trip[i], prefetch[i], measured[i], derived[i]);
+    end
+    check_counters();
+
+    // every rate is printed before the first is judged
+    phase_name = "reorder depth";
+    for (int i = 0; i < 3; i++) begin
+      state = prefetch[i] ? "on" : "off";
+      if (measured[i] < derived[i] - 0.005 || measured[i] > derived[i] + 0.005) begin
+        fail($sformatf("uncompressed reads at a %0d ns round trip, prefetches %s, run at %0.3f sectors per cycle, derived %0.3f", trip[i], state, measured[i], derived[i]));
+      end
+    end
     finish_run();
   endtask
 
@@ -3251,6 +3365,7 @@ module mcfe_tb;
       "rx_phase": test_rx_phase();
       "lane_errors": test_lane_errors();
       "registers": test_registers();
+      "reorder_depth": test_reorder_depth();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
