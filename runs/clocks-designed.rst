@@ -118,3 +118,51 @@ Outcome: the capture targets are met on both lanes (``rx_insertion`` closed).
 ``core_clk`` and ``cfg_clk`` insertion stays at 363.8 ps against 350 ps, with
 skew within the target (``clock_insertion`` in ``signoff/pending``); the
 settings of A are those of the flow.
+
+Stronger gate copies, a trunk repeater and split taps
+-----------------------------------------------------
+
+On the placement of the release (P3), the final layout of A read 375.2 ps,
+set by the registers behind clock gates, with the macros at 372.7 ps and the
+registers behind leaf buffers at 356.2 ps. Two variants followed, each run
+from the release's stitched placement to the final layout in a build folder
+of its own with 4 threads (the flow gives the same layout at 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - Variant
+     - Settings
+     - Insertion / skew at SS
+   * - D
+     - A with ICGx8DC gate copies in place of ICGx4 (at 25 fF, 32 ps and
+       37 ps of slew against 52 ps and 72 ps), and one BUFx24 repeater halfway
+       along the trunk (a trial change of the clock top script, not kept)
+     - placement estimate 393.1 ps; extracted 388.7 / 83.9 ps, the skew over
+       its limit
+   * - E
+     - A with ICGx8DC gate copies, and a tap region split once its leaves
+       exceed 25 drivers (34 taps), commit ``65aeed1``
+     - placement estimate 362.4 ps; extracted at the route stage
+       357.8 / 65.9 ps; final layout 357.8 / 71.0 ps, with hold at -7.9 ps
+       at FF
+
+The repeater costs more than it saves: it takes 39 ps itself, and the two
+half trunks still take 14 and 17 ps, so the middle buffer's output comes
+11 ps later than in A (153.3 against 142.5 ps). The stronger gate copies load
+each tap with 5.7 fF a gate rather than 2.1 fF, which slowed the taps and the
+wires below them by about 10 ps; splitting the most loaded regions gives that
+back. In E the three kinds of sink end within 1 ps of each other at the route
+stage (357.8, 357.3 and 357.7 ps for leaf-buffered registers, gated registers
+and macros), so no single level is left to trim: the rest of the miss is the
+depth of the top, five buffer levels and the trunk at the default width.
+
+E is the best of the designed variants, 17.4 ps under A on the same
+placement, but it is not the flow's setting. On its routed layout the repair
+stage found 237 hold endpoints, and each of its rounds was undone because it
+took a few pins past their slew limit, so the hold misses stayed (-3.4 ps at
+SS and -7.9 ps at FF after the stage). A's layout of the same placement
+repairs clean, so the release keeps A (commit ``0a9a73b``). A hold step after
+the resizing step, on the routed database, would be the next change before E
+can be taken.

@@ -18,3 +18,5 @@ clocks-C-P1,f2e0bfa,eco,16.5,0,10.0,0,0,,clocks-designed.rst
 clocks-C-P2,3ed2933,eco,24.8,0,10.0,0,0,,clocks-designed.rst
 clocks-A-P2,3ed2933,eco,27.0,0,10.0,0,0,,clocks-designed.rst
 release-1.0,b298135,signoff,,,,0,0,,release-1.0.rst
+clocks-D-P3,cd6d557,eco,9.5,0,7.9,0,0,,clocks-designed.rst
+clocks-E-P3,65aeed1,eco,26.5,0,-7.9,0,0,,clocks-designed.rst
