@@ -164,20 +164,17 @@ M8 straps at the feed points.
      - VDD
      - VSS
    * - worst static drop from the feed points
-     - 3.29 mV (0.47%)
-     - 3.79 mV (0.54%)
+     - 3.72 mV (0.53%)
+     - 4.16 mV (0.59%)
    * - block's limit
      - 12.6 mV (2%)
      - 12.6 mV (2%)
 
-The block draws 46.8 mW at the activity of the bench run workload, or 74 mA
-at 0.63 V, of which 24.4 mW are the macros' full-rate figures from the
-specification. The 24 copies draw about 1.12 W at this activity. These figures
-come from ``signoff run signoff/mcfe.toml --only power,ir --record`` at commit
-``e4452ad``, on the layout of ``make signoff`` at commit ``3e3d927`` (run
-record ``signoff-second``). The whole run at ``3e3d927`` had failed the drop
-at 2.4%, because it also counted the placeholder power of the kit's macro
-views. The figures will be renewed from the release run.
+The block draws 48.8 mW at the activity of the bench run workload, or 78 mA
+at 0.63 V, of which 24.6 mW are the macros' full-rate figures from the
+specification. The 24 copies draw about 1.17 W at this activity. These figures
+and the drop come from ``make signoff`` at commit ``0a9a73b`` (run record
+``release-second``), at TT for power as the sign-off command takes it.
 
 Clocks
 ======
@@ -219,13 +216,13 @@ exchange no signals, so the top need not balance ``core_clk`` between copies.
      - west, y = 48.972 um
      - 1.0 GHz
      - master, high time 48% to 52%
-     - sinks 306.6 to 375.2 ps / 213.3 to 258.4 ps after the pin, skew with
-       ``cfg_clk`` 79.3 / 59.4 ps
+     - sinks 306.7 to 375.4 ps / 213.4 to 258.6 ps after the pin, skew with
+       ``cfg_clk`` 79.4 / 59.5 ps
    * - ``cfg_clk``
      - west, y = 50.076 um
      - 500 MHz
      - rising edges aligned with ``core_clk``
-     - sinks 295.9 to 316.5 ps / 199.0 to 217.2 ps after the pin
+     - sinks 296.0 to 316.6 ps / 199.0 to 217.2 ps after the pin
    * - ``rx_clk0``
      - south, x = 95.244 um
      - 1.0 GHz
@@ -242,19 +239,19 @@ exchange no signals, so the top need not balance ``core_clk`` between copies.
      - south, x = 95.916 um
      - 1.0 GHz
      - output, ``core_clk`` inverted
-     - rising edge 405.8 to 464.9 ps / 262.1 to 300.6 ps after the falling
-       edge at the ``core_clk`` pin, data pins -65.8 to +37.5 ps / -36.8 to
+     - rising edge 405.9 to 465.0 ps / 262.2 to 300.7 ps after the falling
+       edge at the ``core_clk`` pin, data pins -65.9 to +37.5 ps / -36.9 to
        +21.3 ps from it
    * - ``tx_fclk1``
      - south, x = 324.636 um
      - 1.0 GHz
      - output, ``core_clk`` inverted
-     - rising edge 413.1 to 473.5 ps / 267.9 to 308.0 ps after the falling
+     - rising edge 413.3 to 473.6 ps / 268.1 to 308.1 ps after the falling
        edge at the ``core_clk`` pin, data pins -79.4 to +33.1 ps / -44.9 to
        +17.0 ps from it
 
 The figures inside the block come from ``make targets`` in ``make signoff`` at
-commit ``b298135`` (run record ``release-1.0``), with extracted wires and
+commit ``0a9a73b`` (run record ``release-second``), with extracted wires and
 the derates of the constraints. They are late arrivals, except that the
 forwarded clocks are given from their early to their late arrival. The
 insertion of ``core_clk`` and ``cfg_clk`` at SS misses its 350 ps target
@@ -322,7 +319,7 @@ The top must follow this order at power-up, and for a channel reset with
 .. figure from the release run
 
 In the four-state reset check on the final netlist of ``make signoff`` at
-commit ``b298135``, ``l2_req_ready`` rose 70 ``core_clk`` cycles after the
+commit ``0a9a73b``, ``l2_req_ready`` rose 70 ``core_clk`` cycles after the
 core reset ended.
 
 A cfg reset alone needs none of these steps. It abandons the AXI4-Lite
@@ -403,7 +400,7 @@ copies, it adds lockup latches at the joins as their clock arrivals require.
 
 The 12,022 scan flops have only an inverted output, so a chain of odd length
 returns ``scan_in`` inverted. The chains are those of the stitch stage in
-``make signoff`` at commit ``b298135`` (run record ``release-1.0``), whose
+``make signoff`` at commit ``0a9a73b`` (run record ``release-second``), whose
 shift simulation on the final netlist passed through all 16 chains. The stitch orders each chain by
 position, so the lengths can move by a flop in another build.
 
@@ -411,10 +408,11 @@ Not checked, and estimates
 ==========================
 
 The block is not signed off: the insertion of ``core_clk`` and ``cfg_clk``
-at SS (375.2 ps against 350 ps) and the reorder depth with prefetches on (full
-rate up to about 252 ns of read round trip against 256 ns) stay open in
-``signoff/pending``. The result of the sign-off command on the release layout
-is in the run record ``release-1.0``.
+at SS (375.4 ps against 350 ps) and the reorder depth (full rate for
+uncompressed reads up to about 254 ns of read round trip without prefetches
+and 248 ns with them, against 256 ns) stay open in ``signoff/pending``. The
+sign-off command passes on the release layout (run record
+``release-second``).
 
 These figures rest on estimates or were not checked:
 

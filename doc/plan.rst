@@ -665,7 +665,9 @@ the extracted final layout, run "A on P2" of ``runs/clocks-designed.rst``.
 Against the budget, the trunk's 40 ps of wire at the default width leave the
 middle buffer 122 ps of input slew, and the registers behind clock gates
 arrive 20 ps after those behind leaf buffers (344.3 ps). The insertion misses
-the specification by 14 ps (``signoff/pending``).
+the specification by 14 ps (``signoff/pending``). On the placement of the
+release the same settings read 375.4 ps (``runs/release-second.rst``), and
+variant E, whose gate copies are ICGx8DC, 357.8 ps.
 
 Duty cycle
 ----------
