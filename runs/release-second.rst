@@ -177,6 +177,26 @@ Not run or open
 ---------------
 
 ``core_clk`` and ``cfg_clk`` insertion (375.4 ps against 350) and the reorder
-depth stay in ``signoff/pending``. The sign-off command's release run
-(``signoff run --release``) on this layout was started beside this one, and
-had not ended when this record was written.
+depth stay in ``signoff/pending``, under the project's own keys.
+
+Release run
+-----------
+
+``signoff run signoff/mcfe.toml --release --out build/signoff-release -j 5``
+in the same clone, on the same layout, started once the GDS was written and
+run beside the whole run above (95 minutes). Its record check compares the
+figures with those that the whole run wrote to ``runs/signoff.csv``::
+
+   PASS  slack        39 of 39 items passed, 2747 s
+   PASS  gatesim      24 of 24 items passed, 5396 s
+   PASS  drc          3 of 3 items passed, 5520 s
+   PASS  mutants      2 of 2 items passed, 5692 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mcfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in the whole run. The release bars hold the sign-off
+command's checks; the insertion target and the reorder depth are the
+project's own and stay open.

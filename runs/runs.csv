@@ -21,3 +21,4 @@ release-1.0,b298135,signoff,,,,0,0,,release-1.0.rst
 clocks-D-P3,cd6d557,eco,9.5,0,7.9,0,0,,clocks-designed.rst
 clocks-E-P3,65aeed1,eco,26.5,0,-7.9,0,0,,clocks-designed.rst
 release-second,0a9a73b,signoff,42.2,0,3.8,0,0,9928,release-second.rst
+release-second-bars,0a9a73b,signoff --release,42.2,0,3.8,0,0,9928,release-second.rst

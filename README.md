@@ -155,7 +155,7 @@ handoff-check`.
 Known limitations: the two open items above (core_clk insertion and the
 reorder depth); the macros have typical views only, so paths through them,
 their power and the drop are estimates; one set of RC rules serves both
-corners; no copy has been placed in a top. The release run of the sign-off command (`signoff run --release`) on this layout is recorded in [release-second](runs/release-second.rst) once it ends; it had not ended at this commit.
+corners; no copy has been placed in a top. The release run of the sign-off command (`signoff run --release`) on this layout gives SIGNOFF PASS with 29 checks ([release-second](runs/release-second.rst)); the release bars judge the command's own checks, while the two open items are the project's own targets.
 
 ## Building
 
