@@ -324,10 +324,10 @@ foreach lane {0 1} {
   puts "cts: lane $lane capture tree, $groups leaves"
 }
 
-# The clock's upper nets get twice the layer's width and spacing, the leaf nets the default rule, because their
-# pins crowd M1 to M3. The router lays these nets at the default width all the same (each segment is a taper in
-# the final DEF), so that only the estimate until routing sees them wide; runs/clocks-designed.rst.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The clock's upper nets are drawn wide on M4 to M7, the leaf nets at the default rule, because their pins crowd
+# M1 to M3. Each width must be one of the layer's width table (0.12 um on M4 and M5, 0.16 um on M6 and M7), since
+# the router lays a net whose rule width is not in the table at the default width; spacing is the wide wires' 0.072.
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M1:M3 0.036 M4:M7 0.072}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
