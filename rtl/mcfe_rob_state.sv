@@ -49,6 +49,7 @@ module mcfe_rob_state #(
   logic [SLOTS-1:0]       slot_complete;
 
   logic [5:0]  head;
+  logic        head_lap;
   logic [5:0]  head_plus1;
   logic [5:0]  head_plus2;
   logic [1:0]  beat;
@@ -67,6 +68,10 @@ module mcfe_rob_state #(
   logic        launch;
   logic        advance;
   logic [5:0]  retire_slot;
+  logic        retire_lap;
+  logic        retire_behind;
+  logic [5:0]  retire_next;
+  logic        retire_is_read;
   logic [1:0]  beats_released;
   logic        retire_ready;
 
@@ -185,6 +190,7 @@ module mcfe_rob_state #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 6'd0;
+      head_lap <= 1'b0;
       head_plus1 <= 6'd1;
       head_plus2 <= 6'd2;
       beat <= 2'd0;
@@ -193,6 +199,7 @@ module mcfe_rob_state #(
     end else begin
       if (advance) begin
         head <= head_plus1;
+        head_lap <= head_lap ^ (head == 6'(SLOTS - 1));
         head_plus1 <= head_plus2;
         head_plus2 <= (head_plus2 + 6'd1) & 6'(SLOTS - 1);
         beat <= 2'd0;
@@ -229,21 +236,46 @@ module mcfe_rob_state #(
   // retire pulses, in slot order
   // A read frees its slot only when its last beat has left the macros, because a held beat is
   // read again. Writes behind it wait, since the port counts free slots and allocates in order.
-  assign retire_ready = retire_slot != head && (slot_kind[retire_slot] != KIND_READ || beats_released != 2'd0);
+  // The last beat frees its slot in the same cycle, and retire reaches the request port
+  // unregistered, as a path from the beat registers to l2_req_ready and the free count. The
+  // retiring slot's kind is a registered copy, which keeps the 64-way select off that path.
+  // While a held last beat keeps its slot, the head can pass every other slot and come round to
+  // the retire pointer, so each pointer carries a lap bit that tells that case from an empty one.
+  assign retire_behind = retire_slot != head || retire_lap != head_lap;
+  assign retire = retire_ready;
+  assign retire_ready = retire_behind && (!retire_is_read || beats_released != 2'd0 || beat_retired);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_slot <= 6'd0;
+      retire_lap <= 1'b0;
+      retire_next <= 6'd1;
       beats_released <= 2'd0;
-      retire <= 1'b0;
     end else begin
-      retire <= retire_ready;
       if (retire_ready) begin
-        retire_slot <= (retire_slot + 6'd1) & 6'(SLOTS - 1);
+        retire_slot <= retire_next;
+        retire_lap <= retire_lap ^ (retire_slot == 6'(SLOTS - 1));
+        retire_next <= (retire_next + 6'd1) & 6'(SLOTS - 1);
       end
-      beats_released <= beats_released + 2'(beat_retired) - 2'(retire_ready && slot_kind[retire_slot] == KIND_READ);
+      beats_released <= beats_released + 2'(beat_retired) - 2'(retire_ready && retire_is_read);
     end
   end
+
+  // A slot's kind is written at least two cycles before the head passes it and stays until it
+  // retires, so a copy taken one cycle early is exact while the retire pointer is behind the head.
+  always_ff @(posedge clk) begin
+    if (retire_ready) begin
+      retire_is_read <= slot_kind[retire_next] == KIND_READ;
+    end else begin
+      retire_is_read <= slot_kind[retire_slot] == KIND_READ;
+    end
+  end
+
+  retire_kind_copy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                      retire_behind |-> retire_is_read == (slot_kind[retire_slot] == KIND_READ));
+
+  retire_within_lap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                       retire_lap != head_lap |-> head <= retire_slot);
 
   beats_released_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_retired && beats_released == 2'd3));
 
