@@ -166,3 +166,56 @@ SS and -7.9 ps at FF after the stage). A's layout of the same placement
 repairs clean, so the release keeps A (commit ``0a9a73b``). A hold step after
 the resizing step, on the routed database, would be the next change before E
 can be taken.
+
+The wide rule at the layers' table widths
+-----------------------------------------
+
+The trunk and the upper clock nets had a rule of twice the default width and
+spacing, but every segment of those nets came out of the router as a taper at
+the default width (2,964 um of tapered wire at the route stage of the
+release). M4 to M7 allow only the widths of their width tables (0.024, 0.12,
+0.216 um and up on M4 and M5; 0.032, 0.16, 0.288 um and up on M6 and M7), and
+0.064 um is not among them. The rule now takes 0.12 um on M4 and M5 and
+0.16 um on M6 and M7, with the wide wires' spacing of 0.072 um, and M1 to M3 at
+their default width (commit ``eaaca78``). The router then tapered 6 um, at the
+pins. Both runs below started from the release's stitched placement (P3) in
+a build folder of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level (SS, ps)
+     - A, default width (release)
+     - A, table widths (F)
+   * - trunk wire
+     - 45.6, 138.4 ps of slew at the end
+     - 22.1, 77.5 ps of slew
+   * - middle buffer
+     - 58.2
+     - 59.7
+   * - branches along the bands
+     - 26.3 to 31.9
+     - 13.1 to 14.7
+   * - taps out
+     - 276.4 to 301.0
+     - 243.3 to 267.7
+   * - registers behind clock gates
+     - 375.4
+     - 341.0
+   * - macro clock pins
+     - 372.9
+     - 338.7
+
+From ``make clock-levels`` on each final layout. The final layout of F reads
+341.0 ps of insertion and 74.6 ps of skew at SS, 214.2 ps and 49.0 ps at FF,
+and every other target of ``make targets`` passes (rx0 123.4 ps, rx1
+151.2 ps, tx offsets -56.5 to +42.0 ps, SLVT 6.5%). Its repair stage ended
+with setup at +28.0 ps and hold at +8.2 ps at FF, and with no routing marker.
+
+E with the table widths read 342.3 ps at the route stage against 337.4 ps for
+A with them (A's route stage and final layout differ by 3.6 ps). The stronger
+gate copies now cost more on the wires to the leaf buffers (127.7 ps of slew
+against 87.9 ps) than they save, so A stays the flow's setting. The middle
+buffer, the branch buffers and the taps (about 55 ps each) are now most of the
+insertion, with 9 ps left to the target.

@@ -22,3 +22,5 @@ clocks-D-P3,cd6d557,eco,9.5,0,7.9,0,0,,clocks-designed.rst
 clocks-E-P3,65aeed1,eco,26.5,0,-7.9,0,0,,clocks-designed.rst
 release-second,0a9a73b,signoff,42.2,0,3.8,0,0,9928,release-second.rst
 release-second-bars,0a9a73b,signoff --release,42.2,0,3.8,0,0,9928,release-second.rst
+clocks-F-P3,eaaca78,eco,28.0,0,8.2,0,0,,clocks-designed.rst
+clocks-EF-P3,eaaca78 with the settings of 65aeed1,route,4.9,0,4.2,0,,,clocks-designed.rst
