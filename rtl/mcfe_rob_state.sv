@@ -38,6 +38,7 @@ module mcfe_rob_state #(
 
   localparam logic [1:0] KIND_READ = 2'd0;
   localparam logic [1:0] KIND_PASSED = 2'd3;
+  localparam int RELEASED_BITS = $clog2(SLOTS + 1);
 
   logic [SLOTS-1:0]       slot_valid;
   logic [SLOTS-1:0][1:0]  slot_kind;
@@ -72,7 +73,7 @@ module mcfe_rob_state #(
   logic        retire_behind;
   logic [5:0]  retire_next;
   logic        retire_is_read;
-  logic [1:0]  beats_released;
+  logic [RELEASED_BITS-1:0] beats_released;
   logic        retire_ready;
 
   logic        allocation_valid;
@@ -241,23 +242,26 @@ module mcfe_rob_state #(
   // retiring slot's kind is a registered copy, which keeps the 64-way select off that path.
   // While a held last beat keeps its slot, the head can pass every other slot and come round to
   // the retire pointer, so each pointer carries a lap bit that tells that case from an empty one.
+  // Once such a beat is taken, the reads behind the passed writes can release their last beats one
+  // a cycle while the retire pointer still walks the writes, so the count of released last beats
+  // can reach the number of slots.
   assign retire_behind = retire_slot != head || retire_lap != head_lap;
   assign retire = retire_ready;
-  assign retire_ready = retire_behind && (!retire_is_read || beats_released != 2'd0 || beat_retired);
+  assign retire_ready = retire_behind && (!retire_is_read || beats_released != '0 || beat_retired);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_slot <= 6'd0;
       retire_lap <= 1'b0;
       retire_next <= 6'd1;
-      beats_released <= 2'd0;
+      beats_released <= '0;
     end else begin
       if (retire_ready) begin
         retire_slot <= retire_next;
         retire_lap <= retire_lap ^ (retire_slot == 6'(SLOTS - 1));
         retire_next <= (retire_next + 6'd1) & 6'(SLOTS - 1);
       end
-      beats_released <= beats_released + 2'(beat_retired) - 2'(retire_ready && retire_is_read);
+      beats_released <= beats_released + RELEASED_BITS'(beat_retired) - RELEASED_BITS'(retire_ready && retire_is_read);
     end
   end
 
@@ -277,7 +281,8 @@ module mcfe_rob_state #(
   retire_within_lap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                        retire_lap != head_lap |-> head <= retire_slot);
 
-  beats_released_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_retired && beats_released == 2'd3));
+  beats_released_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                          !(beat_retired && beats_released == RELEASED_BITS'(SLOTS)));
 
   assign launch_valid = launch;
   assign launch_slot = head;
