@@ -409,8 +409,66 @@ Bench findings
        holds to about 254 ns without prefetches and 248 ns with them (0.983
        at 256 ns).
      - low
-     - None in the frozen RTL. The specification states the measured bound,
-       and the reorder depth stays open at about 3.97 ns per entry without
-       prefetches.
-     - bench run ``reorder_depth`` (``make reorder-depth``, fails, listed as
-       open)
+     - A read's slot is freed in the cycle its last beat leaves the macros,
+       and the retire pulse reaches the request port without a register
+       (commit ``e6b8ada``). A slot is then taken again one round trip after
+       its previous take, and full rate without prefetches holds to 256 ns.
+       With prefetches the prefetch's slot still costs 1 of 129 slots, which
+       stays open.
+     - bench run ``reorder_depth`` (``make reorder-depth``)
+   * - B3
+     - A four-sector read whose last beat the L2 holds for 150 cycles or
+       more, followed by 63 one-sector writes: writes retire without beats,
+       so the head passes every other slot and comes round to the retire
+       pointer, which took equal pointers for an empty buffer and never
+       freed the read's slot. The request port then had no free slot and the
+       block stopped (head 3, retire pointer 3, free count 0).
+     - high
+     - Each pointer carries a lap bit (commit ``e6b8ada``).
+     - bench phase ``held beat over a lap``
+
+Review of the reorder buffer change
+===================================
+
+The change for B2 and B3 (commit ``e6b8ada``) was reviewed against the
+requirements and the specification by working cases through it cycle by cycle
+on a scratch testbench of the request port and the ROB: reset, full buffers
+of reads, writes and prefetches, a held last beat over 62 to 100 writes,
+back-to-back retires, the free count and the skid, the retiring slot's kind,
+32 slots, and the new path's timing by estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A four-sector read whose last beat the L2 holds, four one-sector
+       writes and eight one-sector reads whose data are in. When the L2 takes
+       the beat, the reads' last beats leave one a cycle while the retire
+       pointer walks the writes, and the 2-bit count of released last beats
+       wraps at 4. Four read slots are never freed, and with more traffic the
+       request port stops at 0 free slots. The fault was in the frozen RTL
+       too.
+     - high
+     - The count takes up to the number of slots (commit ``b1a0353``).
+     - bench phase ``released beats past three``
+   * - C2
+     - The specification said a freed slot is taken in the next cycle. A
+       request at the pins takes it two cycles later, after the ready flop
+       and the pin register. Only a prefetch or a request already in the
+       port's skid takes it in the next cycle.
+     - low
+     - The specification says so.
+     - documents
+   * - C3
+     - A build with a reorder depth other than 32 or 64 slots truncates the
+       6-bit slot numbers and fails without an error at elaboration.
+     - low
+     - None. The specification fixes 64 slots, and the 6-bit slot field of
+       the sector tag rules out 96.
+     - none

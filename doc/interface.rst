@@ -360,11 +360,13 @@ waiting for a later request to be accepted or for any response.
 
 ``l2_req_ready`` is low while the core logic is in reset, until both lanes
 have left reset and the tag sweep is done, and while the skid buffer or the
-ROB is full. Prefetches take ROB slots as well, and a slot whose tag an
-outstanding prefetch fill carries is passed over until the fill has returned.
-A prefetch and a passed slot are complete when they enter the ROB, but slots
-are freed in slot order, so behind outstanding reads each of them keeps its
-slot until the older reads have retired, as a read does.
+ROB is full. While the L2 holds a read's last beat, that slot and every slot
+behind it stay taken, so the port stops accepting once the ROB is full, and it
+accepts again once the beat is taken. Prefetches take ROB slots as well, and a
+slot whose tag an outstanding prefetch fill carries is passed over until the
+fill has returned. A prefetch and a passed slot are complete when they enter
+the ROB, but slots are freed in slot order, so behind outstanding reads each
+of them keeps its slot until the older reads have retired, as a read does.
 ``l2_wdat_ready`` is low in reset and while the write buffer has no free
 sector (it holds 128).
 
@@ -903,10 +905,12 @@ Timing
        L2 ports stay blocked. Only a core reset, with the scheduler and PHY
        reset with it, recovers. The block has no interrupt output.
    * - round trip
-     - 64 slots hold full rate for uncompressed lines while the read round
-       trip at the L2 ports stays under about 252 ns, because each entry of
-       128 lines also takes a prefetch slot and up to one passed slot for a
-       round trip (see the specification, Throughput and reorder depth).
+     - Without prefetches, 64 slots hold full rate for uncompressed lines
+       while the read round trip at the L2 ports stays at or under 256 ns.
+       With prefetches on, each entry of 128 lines also takes a prefetch
+       slot for a round trip, so full rate (less the fill commands, 0.998)
+       holds to about 254 ns (see the specification, Throughput and reorder
+       depth).
        The block's own share
        (lookup, command, capture and retire) is to be measured. Of that
        share, a read that hits has its first command on the pins 4

@@ -406,33 +406,53 @@ rate. A beat that the skid can't take is read again from the macros in the
 next cycle, so a read's slot is freed only when its last beat has left the
 macros. Slots are freed to the request port in slot order.
 
+The retire pointer follows the head and frees slots in slot order. A read's
+slot is freed in the cycle its last beat leaves the macros, and the retire
+pulse reaches the request port's free count and ready without a register. A
+prefetch, or a request waiting in the port's skid, can take the freed slot in
+the next cycle, and a request at the pins one cycle later, after the ready
+flop and the pin register. The kind of the slot at the
+retire pointer is kept in a register of its own, which keeps the 64-way select
+off that path. While the L2 holds a read's last beat, the head can pass every
+other slot (writes and prefetches retire without beats) and come round to the
+retire pointer. Each pointer therefore carries a lap bit, and the retire
+pointer is behind the head whenever the slot numbers or the lap bits differ.
+Without it that case looked like an empty buffer and the block stopped. Once
+the L2 takes the held beat, the reads behind the passed writes release their
+last beats one a cycle while the retire pointer still walks the writes, so the
+count of released last beats can reach the number of slots, and it is sized
+for that.
+
 Throughput and reorder depth
 ============================
 
 Full rate is one 32-byte sector per cycle in either direction, 32 GB/s at
 1.0 GHz. This matches an x16 channel at 16 Gb/s per pin (256 Gb/s).
 
-A slot lives from acceptance to its last beat. An uncompressed line needs four
-cycles of channel time. Slots are freed in slot order, so in read traffic a
-prefetch's slot and a passed slot stay taken for a round trip like a read's,
-although both are complete when entered. For each entry of 128 lines
-(512 cycles) a sequential stream of uncompressed reads takes 128 read slots,
-one prefetch slot and at most one passed slot, because a held slot comes
-round about every 256 cycles and is released about a fill round trip after
-its lookup. 64 slots then hold full rate while the read round trip, measured
-at the L2 ports, stays under 64 x 4 ns x 128 / 130 = 252 ns. That is 3.94 ns
-per slot, slightly less than the target of 4 ns per ROB entry, which
-64 slots would reach without the prefetch's slots (256 ns). The bench
-measures less than this count gives (``make reorder-depth``). A
-slot is taken again about 2 cycles after the round trip at the ports, because
-it is freed once its last beat has left the macros and the free count has
-been updated. Without prefetches, full rate holds to about 254 ns (0.993
-sectors per cycle at 256 ns), and with them to about 248 ns (0.983 at
-256 ns), so the target of 4 ns per entry is not met. A read of
-s sectors per line reaches at most min(1, 64 x s / R) sectors per cycle for a
-round trip of R cycles. Compressed one-sector reads are therefore limited to
-64 slots per round trip (0.32 sectors per cycle at 200 ns), and the block does
-not promise full rate for them.
+A slot lives from its lookup until its last beat has left the macros. In a
+stream the next request already waits in the port's skid and takes it in the
+next cycle, so a slot comes round exactly once a read round trip R, measured at the L2 ports from the acceptance of a lone read to
+its last beat. An uncompressed line needs four cycles of channel time, so
+64 slots hold full rate without prefetches while R stays at or under
+64 x 4 ns = 256 ns, the target of 4 ns per ROB entry.
+
+Slots are freed in slot order, so in read traffic a prefetch's slot stays
+taken for a round trip like a read's, although it is complete when entered.
+For each entry of 128 lines (512 cycles) a sequential stream of uncompressed
+reads takes 128 read slots and one prefetch slot. No slot is passed, because
+the prefetch's fill has returned before the port comes round to its slot. The
+command port also carries one fill command beside each entry's 512 read
+commands. With prefetches on, the rate is therefore
+min(512 / 513, 64 x 4 x 128 / 129 / R) sectors per cycle, 0.998 up to
+254 ns and 0.992 at 256 ns (``make reorder-depth``). The prefetch's slot
+costs 1 of 129 slots because its fill needs a sector tag, and the 8-bit tags
+are exactly the 64 slots' 256 sectors. Full rate with prefetches on is
+therefore not met between 254 and 256 ns.
+
+A read of s sectors per line reaches at most min(1, 64 x s / R) sectors per
+cycle for a round trip of R cycles. Compressed one-sector reads are therefore
+limited to 64 slots per round trip (0.32 sectors per cycle at 200 ns), and the
+block does not promise full rate for them.
 
 A stream asks for the prefetch of entry E + 2 when it first uses entry E
 (rule 8), so the prefetch has two entries of lead. For uncompressed lines an
@@ -1334,10 +1354,9 @@ specification and has these runs:
    * - reorder_depth
      - sequential uncompressed reads at round trips of 248 and 256 ns with
        prefetches on and 256 ns with them off, each within 0.005 of the rate
-       that 4 ns per entry gives in `Throughput and reorder depth`_. It fails
-       without prefetches, so it runs only in ``make reorder-depth`` and stays
-       out of the sign-off's list, whose coverage and mutation checks need
-       every run to pass.
+       derived in `Throughput and reorder depth`_. It runs in
+       ``make reorder-depth``, one of the checks of ``make signoff``, and is
+       not in the sign-off's list of runs.
 
 Each run prints ``BENCH PASS`` only when all its checks passed.
 

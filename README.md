@@ -30,7 +30,13 @@ entry's first use (commit `3ed2933`, with the review fixes of `9f1d40b`),
 because sequential one-sector writes ran at 0.313 sectors a cycle where the
 specification asks for a sector a cycle (design review case S3). It took the
 block from 46,807 to 49,245 synthesized cells and the floorplan to
-52.7% utilization.
+52.7% utilization. A second change came after release 1.0: the reorder
+buffer's head and retire pointers carry lap bits, and a read's slot is freed
+in the cycle its last beat leaves the macros (commit `e6b8ada`,
+[reorder-release](runs/reorder-release.rst)). A read whose last beat the L2
+held while 63 writes went past stopped the block for good (design review B3),
+and full rate without prefetches ended 2 ns short of 256 ns of read round
+trip (B2).
 
 ## Targets and results
 
