@@ -1471,12 +1471,13 @@ module mcfe_tb;
   localparam int READ_TRIP_INSIDE = 24;
 
   // Sequential uncompressed reads through six entries at one read round trip. The rate is taken over
-  // entries 1 to 4 whole, so that the window holds each entry's own prefetch and passed slots and leaves
-  // out the start of the stream and its drain.
+  // entries 1 to 4 whole, so that the window holds each entry's own prefetch slot and leaves out the
+  // start of the stream and its drain.
   task automatic reorder_stream(entry_t base, int trip, bit prefetch, output real measured, output real derived);
     sector_t uncompressed;
     entry_t probe;
     string state;
+    real limit;
     probe = base - 33'd1;
     state = prefetch ? "on" : "off";
     for (int k = 0; k < 128; k++) begin
@@ -1523,9 +1524,10 @@ module mcfe_tb;
       void'(response_cycles.pop_back());
     end
     measured = rate(response_cycles, 512);
-    derived = (prefetch ? 64.0 * 4.0 * 128.0 / 130.0 : 64.0 * 4.0) / real'(trip);
-    if (derived > 1.0) begin
-      derived = 1.0;
+    derived = (prefetch ? 64.0 * 4.0 * 128.0 / 129.0 : 64.0 * 4.0) / real'(trip);
+    limit = prefetch ? 512.0 / 513.0 : 1.0;
+    if (derived > limit) begin
+      derived = limit;
     end
     $display("reorder depth: round trip %0d to %0d ns, prefetch %s, %0.3f sectors per cycle, derived %0.3f", read_trip_least, read_trip_most, state, measured, derived);
   endtask
@@ -1784,10 +1786,10 @@ module mcfe_tb;
     watchdog_cycles = 30000;
     start_block(META_BASE);
 
-    // With prefetches on, an entry of 128 uncompressed lines also takes a prefetch slot and at most one
-    // passed slot, so 64 slots hold full rate up to a round trip of 252 ns, and up to 256 ns with
-    // prefetches off. A window of whole entries can still gain or lose one entry's two extra slots at its
-    // ends, 8 cycles in about 2,080, so each rate must lie within 0.005 of the derived one.
+    // A slot is taken again one round trip after its previous take. With prefetches on, an entry of 128
+    // uncompressed lines also takes a prefetch slot, and its fill command leaves beside the 512 reads, so
+    // the rate is at most 512 / 513. A window of whole entries can still gain or lose an entry's prefetch
+    // slot at its ends, 4 cycles in about 2,060, so each rate must lie within 0.005 of the derived one.
     phase_name = "reorder depth";
     trip = '{248, 256, 256};
     prefetch = '{1'b1, 1'b1, 1'b0};
@@ -2234,8 +2236,47 @@ module mcfe_tb;
     finish_run();
   endtask
 
+  // The reads go out with l2_rsp_ready low, followed by 100 one-sector writes. Three beats fit between
+  // the macros and the pins, and a read whose last beat is the fourth keeps its slot, so the writes
+  // behind it take every other slot. The head then passes them all and comes round to the held slot.
+  // Ready returns a given number of cycles after the first beat reaches the pins.
+  task automatic held_read(line_t reads [$], entry_t entry, int taken, int release_after);
+    int accepted_before;
+    int accepted;
+    int waited;
+    rsp_hold_low = 1'b1;
+    cycles(2);
+    accepted_before = reads_accepted + writes_accepted;
+    foreach (reads[i]) begin
+      push_read(reads[i]);
+    end
+    for (int i = 0; i < 100; i++) begin
+      push_write(line_of(entry, 20 + i), 2'd0);
+    end
+
+    waited = 0;
+    while (!l2_rsp_valid) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+      if (waited > 1000) begin
+        fail("no response beat at the pins with the response held");
+      end
+    end
+    cycles(release_after);
+
+    // the port takes requests until every slot is taken
+    accepted = reads_accepted + writes_accepted - accepted_before;
+    if (accepted != taken || (taken < reads.size() + 100 && (!l2_req_valid || l2_req_ready))) begin
+      fail($sformatf("%0d requests taken with the response held, %0d expected", accepted, taken));
+    end
+    rsp_hold_low = 1'b0;
+    wait_idle();
+  endtask
+
   task automatic test_backpressure();
     entry_t ways [$];
+    entry_t entry;
+    line_t reads [$];
     watchdog_cycles = 60000;
     read_latency = 150;
     read_jitter = 60;
@@ -2289,6 +2330,34 @@ module mcfe_tb;
       credit_hold = 1'b0;
       wait_idle();
     end
+
+    // prefetches are off, so that every slot goes to a request
+    phase_name = "held read, port full";
+    register_write(REG_CTRL, 32'h0);
+    entry = entry_at('h1F00);
+    push_write(line_of(entry, 0), 2'd3);
+    wait_idle();
+    reads = '{line_of(entry, 0)};
+    held_read(reads, entry, 64, 3000);
+
+    // The head passes a slot a cycle, so it comes round to the held slot about 63 cycles after the first
+    // beat reaches the pins. Ready returns in each cycle of a window around that point.
+    phase_name = "held read, released at the wrap";
+    for (int offset = 56; offset <= 68; offset++) begin
+      held_read(reads, entry, 64, offset);
+    end
+
+    // A lone two-sector read frees its slot with its response held, so every request is taken. Behind
+    // another such read its last beat is the fourth and stays in the macros.
+    phase_name = "held two-sector read";
+    push_write(line_of(entry, 1), 2'd1);
+    push_write(line_of(entry, 2), 2'd1);
+    wait_idle();
+    reads = '{line_of(entry, 1)};
+    held_read(reads, entry, 101, 200);
+    reads = '{line_of(entry, 1), line_of(entry, 2)};
+    held_read(reads, entry, 65, 3000);
+    register_write(REG_CTRL, 32'h1);
     finish_run();
   endtask
 
