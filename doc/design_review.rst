@@ -425,7 +425,8 @@ Bench findings
        block stopped (head 3, retire pointer 3, free count 0).
      - high
      - Each pointer carries a lap bit (commit ``e6b8ada``).
-     - bench phase ``held beat over a lap``
+     - bench phases ``held read, port full`` and ``held read, released at
+       the wrap`` (run ``backpressure``)
 
 Review of the reorder buffer change
 ===================================

@@ -1326,7 +1326,11 @@ specification and has these runs:
        looks up while the fifth entry waits must be filled after it.
    * - backpressure
      - ``l2_rsp_ready`` low for long stretches, credits at zero with dirty
-       evictions and full-rate read returns
+       evictions and full-rate read returns. A read whose last beat is held
+       while 100 one-sector writes follow, held for 3,000 cycles and
+       released in each cycle around the head's return to its slot, and the
+       same with two two-sector reads. A held read with writes and completed
+       one-sector reads behind it, released and followed by a lap of writes
    * - core_reset
      - core reset alone in mid-traffic with the rx clocks paused and
        restarted, a reset in a write burst, a request in the first ready

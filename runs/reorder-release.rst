@@ -135,8 +135,9 @@ free slot::
 A hold of 100 cycles passed, one of 150 cycles or more did not. Commit
 ``e6b8ada`` gives each pointer a lap bit; with it the same probe ran to
 ``BENCH PASS`` (head 39, retire pointer 39, free count 64 after the release).
-The bench gains a phase for the case (``held beat over a lap``), which fails
-on the frozen RTL.
+The run ``backpressure`` gains phases for the case (``held read, port full``,
+``held read, released at the wrap`` and ``held two-sector read``), which fail
+with no progress on the frozen RTL.
 
 A review of that change on a scratch testbench of the request port and the
 ROB found a second stop, also in the frozen RTL (design review C1). A held
