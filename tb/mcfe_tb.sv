@@ -2277,6 +2277,8 @@ module mcfe_tb;
     entry_t ways [$];
     entry_t entry;
     line_t reads [$];
+    int accepted_before;
+    int waited;
     watchdog_cycles = 60000;
     read_latency = 150;
     read_jitter = 60;
@@ -2357,6 +2359,45 @@ module mcfe_tb;
     held_read(reads, entry, 101, 200);
     reads = '{line_of(entry, 1), line_of(entry, 2)};
     held_read(reads, entry, 65, 3000);
+
+    // A held four-sector read, four writes and eight one-sector reads whose data arrive during the hold.
+    // Once the held beat is taken, the reads release their last beats one a cycle while the retire
+    // pointer still walks the writes, so more than three released beats wait to be counted.
+    phase_name = "released beats past three";
+    rsp_hold_low = 1'b1;
+    cycles(2);
+    accepted_before = reads_accepted + writes_accepted;
+    push_read(line_of(entry, 0));
+    for (int i = 0; i < 4; i++) begin
+      push_write(line_of(entry, 120 + i), 2'd0);
+    end
+    for (int i = 0; i < 8; i++) begin
+      push_read(line_of(entry, 20 + i));
+    end
+
+    waited = 0;
+    while (!l2_rsp_valid) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+      if (waited > 1000) begin
+        fail("no response beat at the pins with the response held");
+      end
+    end
+    cycles(100);
+    if (reads_accepted + writes_accepted - accepted_before != 13) begin
+      fail($sformatf("%0d of 13 requests taken with the response held", reads_accepted + writes_accepted - accepted_before));
+    end
+    if (tags_outstanding != 0) begin
+      fail($sformatf("%0d read tags still outstanding at the release", tags_outstanding));
+    end
+    rsp_hold_low = 1'b0;
+
+    // traffic behind the release
+    for (int i = 0; i < 64; i++) begin
+      push_write(line_of(entry, 40 + i), 2'd0);
+    end
+    push_read(line_of(entry, 40));
+    wait_idle();
     register_write(REG_CTRL, 32'h1);
     finish_run();
   endtask
