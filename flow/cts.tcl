@@ -472,6 +472,53 @@ foreach lane {0 1} {
   }
 }
 
+# A leaf whose registers the tree reaches far ahead of the latest, such as a region's small last group, gets a
+# delay buffer ahead of its driver, so that the skew of core_clk and cfg_clk keeps some margin under its limit
+# of 80 ps on any placement. The window is taken from the latest sink at the slow corner.
+set leaf_window 70
+# Registers of the read lanes are left out, and those of cfg_clk are taken on cfg_clk, because core_clk
+# reaches both through the test clock muxes as well.
+proc leaf_arrivals {} {
+  set latest {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_clock_gate]} continue
+    with_output_to_variable text {report_arrival -scene slow $pin}
+    if {[string first "(rx_clk0 ^)" $text] >= 0 || [string first "(rx_clk1 ^)" $text] >= 0} continue
+    set clock core_clk
+    if {[string first "(cfg_clk ^)" $text] >= 0} {
+      set clock cfg_clk
+    }
+    if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} continue
+    set driver [get_property [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] instance]
+    set name [get_full_name $driver]
+    if {![dict exists $latest $name] || $late > [lindex [dict get $latest $name] 0]} {
+      dict set latest $name [list $late $driver]
+    }
+  }
+  return $latest
+}
+set delays 0
+for {set round 0} {$round < 2} {incr round} {
+  set latest [leaf_arrivals]
+  set insertion [tcl::mathfunc::max {*}[lmap entry [dict values $latest] {lindex $entry 0}]]
+  set delayed 0
+  dict for {name entry} $latest {
+    lassign $entry late driver
+    if {$late >= $insertion - $leaf_window || ![regexp {_leaf_|gate_leaf} $name]} continue
+    set input [get_pins -of_objects $driver -filter "direction == input && is_clock == 1"]
+    if {![llength $input]} {
+      set input [get_pins -of_objects $driver -filter "direction == input"]
+    }
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $input] \
+      -buffer_name clock_leaf_delay$delays -net_name clock_leaf_delay${delays}_clock]
+    set_dont_touch $buffer
+    incr delays
+    incr delayed
+    puts [format "cts: %s at %.1f ps, %.1f ps under the latest, delayed" $name $late [expr {$insertion - $late}]]
+  }
+  estimate_parasitics -placement
+  puts [format "cts: leaf balance round %d, %d leaves delayed, latest sink %.1f ps" $round $delayed $insertion]
+}
 
 puts "cts: tree built"
 foreach corner {slow fast} {

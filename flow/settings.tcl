@@ -38,7 +38,7 @@ set clock_tree_split {2 8}
 set clock_leaf_size 24
 set clock_tap_load 100
 set clock_centre_per_band 0
-set cfg_clock_padding 1
+set cfg_clock_padding 2
 set clock_bands {root_y 62.0 centre_top 58.0 centre_bottom 30.0 top 74.4 bottom 10.2 middle 42.3 twin_offset 1.08}
 set clock_masters {root BUFx24_ASAP7_75t_L centre BUFx24_ASAP7_75t_L level BUFx24_ASAP7_75t_L
   tap BUFx24_ASAP7_75t_L leaf BUFx12f_ASAP7_75t_L macro BUFx12f_ASAP7_75t_L}
