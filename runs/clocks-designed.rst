@@ -219,3 +219,58 @@ gate copies now cost more on the wires to the leaf buffers (127.7 ps of slew
 against 87.9 ps) than they save, so A stays the flow's setting. The middle
 buffer, the branch buffers and the taps (about 55 ps each) are now most of the
 insertion, with 9 ps left to the target.
+
+Leaf balance on the placement of the reorder buffer change
+----------------------------------------------------------
+
+The RTL change of ``b1a0353`` gave a new placement (P4). Its first layout
+with the table widths read 342.1 ps of insertion at SS but 84.7 ps of skew:
+six ``u_regs`` registers under a leaf buffer of their own at a western tap
+arrived at 257.4 ps, 85 ps ahead of the latest registers, which sit behind a
+clock gate copy in the metadata cache's buffer block (342.1 ps). Small groups
+like that one, where a tap's region holds few registers, see a light leaf and
+a short wire.
+
+The tree stage now delays such leaves (commit ``fe19d78``). After the tree is
+built, the latest register arrival of each leaf buffer and gate copy is taken
+from the placement estimate at SS, and a leaf more than 70 ps ahead of the
+latest sink gets a BUFx2 ahead of it, in two rounds. On P4 the first round
+delayed 78 leaves and the second 18. With that alone the skew read 81.0 ps,
+because ``cfg_clk``'s registers, which the estimate reads about 20 ps later
+than extraction does, were now the earliest (263.2 ps). ``cfg_clk`` then got
+a second delay cell after its mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - P4, final layout at SS
+     - table widths
+     - with leaf balance
+     - and two ``cfg_clk`` delay cells
+   * - earliest sink
+     - 257.4 ps (``u_regs``)
+     - 263.2 ps (``u_axi``, ``cfg_clk``)
+     - 273.8 ps (a size macro)
+   * - latest sink
+     - 342.1 ps
+     - 344.2 ps
+     - 348.4 ps
+   * - skew / insertion
+     - **84.7** / 342.1 ps
+     - **81.0** / 344.2 ps
+     - 74.6 / 348.4 ps
+   * - at FF
+     - not run
+     - not run
+     - 52.0 / 220.5 ps
+
+Every other target of ``make targets`` passes in the last column (rx0
+149.8 ps, rx1 161.4 ps, tx offsets -54.5 to +40.7 ps at SS, SLVT 7.7%), and
+its repair stage ended at +29.3 ps of setup and +10.1 ps of hold at FF with no
+routing marker. The insertion keeps only 1.6 ps of margin. Between the first
+and the last run the trunk and middle buffer came out 7 ps slower (122.8
+against 115.1 ps at the middle buffer's output) on the same placement, so the
+figure moves by several picoseconds from one routing of the trunk to the
+next. The aim of 320 ps is not reached; the five buffer levels of about 55 ps
+each are the bulk of it.

@@ -24,3 +24,6 @@ release-second,0a9a73b,signoff,42.2,0,3.8,0,0,9928,release-second.rst
 release-second-bars,0a9a73b,signoff --release,42.2,0,3.8,0,0,9928,release-second.rst
 clocks-F-P3,eaaca78,eco,28.0,0,8.2,0,0,,clocks-designed.rst
 clocks-EF-P3,eaaca78 with the settings of 65aeed1,route,4.9,0,4.2,0,,,clocks-designed.rst
+clocks-F-P4,b1a0353,eco,33.3,0,10.0,0,0,,clocks-designed.rst
+clocks-FB-P4,fe19d78 with one cfg_clk delay cell,eco,31.4,0,10.1,0,0,,clocks-designed.rst
+clocks-FB2-P4,fe19d78,eco,29.3,0,10.1,0,0,,clocks-designed.rst
