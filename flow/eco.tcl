@@ -52,8 +52,17 @@ proc limit_drivers {} {
 
 # The sign-off's engine takes the slew of a driver whose input is constant at the driver's whole load, not at
 # the effective one, so a BUFx2 on 118 um of the scan_mode tree read 336.6 ps there and 214.5 ps here
-# (rebuffer9074/A, runs/release-1.0.rst). The buffers and inverters of those trees are therefore sized to the
-# tighter figure.
+# (rebuffer9074/A, runs/release-1.0.rst), and an INVx1 on 26 fF read 341 ps there and 80 ps here
+# (rebuffer350/Y, runs/release-third.rst). The buffers and inverters of those trees are therefore sized to the
+# tighter figure, and each keeps its net's whole capacitance under 12 fF for each unit of its drive: at SS that
+# INVx1 gave about 13 ps of transition a femtofarad, so 12 fF a unit stays near half the limit.
+set constant_load_per_drive 12.0
+proc drive_units {master} {
+  if {![regexp {^(BUF|INV)x(p?)([0-9]+)} $master -> kind fraction units]} {
+    error "eco: $master is no buffer or inverter"
+  }
+  expr {$fraction eq "p" ? "0.$units" : $units}
+}
 proc constant_tree_drivers {port} {
   set drivers {}
   set nets [list [get_nets -of_objects [get_ports $port]]]
@@ -70,18 +79,45 @@ proc constant_tree_drivers {port} {
         lappend drivers [get_full_name [get_property $driver instance]]
       }
     }
+    if {$driver ne ""} {
+      set cell [get_property $driver instance]
+      set units [drive_units [get_property $cell ref_name]]
+      if {[get_property $net capacitance] > $::constant_load_per_drive * $units} {
+        lappend drivers [get_full_name $cell]
+      }
+    }
   }
   return $drivers
 }
 set larger {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-set inverters {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set inverters {INVxp33 INVxp67 INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 set block [ord::get_db_block]
+
+# The reset ports carry no timed path, so the repairs may take out their port buffers, where the sign-off wants
+# a buffer between each port and its logic. Such a port gets one again, routed with the first round below.
+set added {}
+foreach port {core_rst_n cfg_rst_n} {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+  set logic 0
+  foreach load $loads {
+    if {![regexp {^BUFx} [get_property [get_property $load instance] ref_name]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} continue
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -buffer_name ${port}_buffer \
+    -net_name ${port}_buffered]
+  set_dont_touch $buffer
+  lappend added [get_full_name $buffer]
+  puts "eco: $port meets logic, ${port}_buffer inserted"
+}
+
 for {set round 0} {1} {incr round} {
   set drivers [limit_drivers]
   puts "eco: [llength $drivers] drivers over a slew or capacitance limit, round $round"
-  if {![llength $drivers]} break
-  if {$round == 3} {
-    error "eco: drivers still over a limit after three rounds: $drivers"
+  if {![llength $drivers] && ![llength $added]} break
+  if {$round == 6} {
+    error "eco: drivers still over a limit after six rounds: $drivers"
   }
   set before {}
   foreach inst [$block getInsts] {
@@ -108,7 +144,8 @@ for {set round 0} {1} {incr round} {
   detailed_placement
   global_route -start_incremental
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $drivers [$inst getName]] < 0 && [dict get $before [$inst getName]] eq [$inst getLocation]} continue
+    set name [$inst getName]
+    if {$name ni $drivers && $name ni $added && [dict get $before $name] eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -120,6 +157,7 @@ for {set round 0} {1} {incr round} {
   detailed_route -droute_end_iter 20 -verbose 0
   mend_routes
   extract_parasitics -for_timing -ext_model_file $rules
+  set added {}
 }
 
 extract_parasitics -for_timing -ext_model_file $rules
