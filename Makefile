@@ -128,7 +128,10 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/settings.tcl fl
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/kit.tcl tools/layout_hooks.tcl $(SDC_FILES)
 	$(call layout,flow/eco.tcl,$(BUILD_DIR)/eco.log,$(ROUTE_THREADS))
 
+# The repair stage writes these beside the database. The recipe stamps them, because make would otherwise keep
+# their times from before the stage and leave the GDS as it was.
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+	touch -c $@
 
 # timing from extracted wires, a session for each mode and corner
 FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_DIR)/final_$(mode)_$(corner).rpt))
