@@ -164,17 +164,17 @@ M8 straps at the feed points.
      - VDD
      - VSS
    * - worst static drop from the feed points
-     - 3.72 mV (0.53%)
-     - 4.16 mV (0.59%)
+     - 3.79 mV (0.54%)
+     - 4.68 mV (0.67%)
    * - block's limit
      - 12.6 mV (2%)
      - 12.6 mV (2%)
 
-The block draws 48.8 mW at the activity of the bench run workload, or 78 mA
+The block draws 49.8 mW at the activity of the bench run workload, or 79 mA
 at 0.63 V, of which 24.6 mW are the macros' full-rate figures from the
-specification. The 24 copies draw about 1.17 W at this activity. These figures
-and the drop come from ``make signoff`` at commit ``0a9a73b`` (run record
-``release-second``), at TT for power as the sign-off command takes it.
+specification. The 24 copies draw about 1.19 W at this activity. These figures
+and the drop come from ``make signoff`` at commit ``661d223`` (run record
+``release-third``), at TT for power as the sign-off command takes it.
 
 Clocks
 ======
@@ -216,48 +216,47 @@ exchange no signals, so the top need not balance ``core_clk`` between copies.
      - west, y = 48.972 um
      - 1.0 GHz
      - master, high time 48% to 52%
-     - sinks 306.7 to 375.4 ps / 213.4 to 258.6 ps after the pin, skew with
-       ``cfg_clk`` 79.4 / 59.5 ps
+     - sinks 273.8 to 348.4 ps / 168.5 to 220.5 ps after the pin, skew with
+       ``cfg_clk`` 74.6 / 52.0 ps
    * - ``cfg_clk``
      - west, y = 50.076 um
      - 500 MHz
      - rising edges aligned with ``core_clk``
-     - sinks 296.0 to 316.6 ps / 199.0 to 217.2 ps after the pin
+     - sinks 291.2 to 299.9 ps / 180.4 to 187.2 ps after the pin
    * - ``rx_clk0``
      - south, x = 95.244 um
      - 1.0 GHz
      - from the PHY, asynchronous
-     - capture flops at most 126.8 / 77.3 ps after the pin, skew 10.3 /
-       10.1 ps
+     - capture flops at most 149.8 / 83.1 ps after the pin, skew 4.2 /
+       4.5 ps
    * - ``rx_clk1``
      - south, x = 323.964 um
      - 1.0 GHz
      - from the PHY, asynchronous
-     - capture flops at most 140.7 / 82.7 ps after the pin, skew 10.5 /
-       10.2 ps
+     - capture flops at most 161.4 / 88.7 ps after the pin, skew 6.7 /
+       5.9 ps
    * - ``tx_fclk0``
      - south, x = 95.916 um
      - 1.0 GHz
      - output, ``core_clk`` inverted
-     - rising edge 405.9 to 465.0 ps / 262.2 to 300.7 ps after the falling
-       edge at the ``core_clk`` pin, data pins -65.9 to +37.5 ps / -36.9 to
-       +21.3 ps from it
+     - rising edge 361.5 to 409.5 ps / 214.2 to 242.8 ps after the falling
+       edge at the ``core_clk`` pin, data pins -52.7 to +37.8 ps / -25.6 to
+       +25.4 ps from it
    * - ``tx_fclk1``
      - south, x = 324.636 um
      - 1.0 GHz
      - output, ``core_clk`` inverted
-     - rising edge 413.3 to 473.6 ps / 268.1 to 308.1 ps after the falling
-       edge at the ``core_clk`` pin, data pins -79.4 to +33.1 ps / -44.9 to
-       +17.0 ps from it
+     - rising edge 368.3 to 419.5 ps / 219.2 to 249.6 ps after the falling
+       edge at the ``core_clk`` pin, data pins -54.5 to +40.7 ps / -29.8 to
+       +23.7 ps from it
 
 The figures inside the block come from ``make targets`` in ``make signoff`` at
-commit ``0a9a73b`` (run record ``release-second``), with extracted wires and
+commit ``661d223`` (run record ``release-third``), with extracted wires and
 the derates of the constraints. They are late arrivals, except that the
-forwarded clocks are given from their early to their late arrival. The
-insertion of ``core_clk`` and ``cfg_clk`` at SS misses its 350 ps target
-(``signoff/pending``). The miss moves the arrival that the top must match,
-while the block's own timing is met. Both read lanes meet their capture
-targets.
+forwarded clocks are given from their early to their late arrival. Every
+clock and lane target is met. The insertion of ``core_clk`` keeps only
+1.6 ps under its 350 ps target, and another routing of the trunk can move it
+by several picoseconds.
 
 ``rx_clk0`` and ``rx_clk1`` come with the read data from the PHY. They run at
 the same frequency, have any phase to ``core_clk`` and to each other, and must
@@ -353,7 +352,7 @@ Scan is entered and left as follows:
    clocks are then unused and may run or stop. The test clock muxes are
    and-or gates, and a change of their select while both clocks run can
    glitch, but only on state that the first load overwrites.
-2. Raise ``scan_en`` and shift. A load takes 818 cycles, the length of the
+2. Raise ``scan_en`` and shift. A load takes 858 cycles, the length of the
    longest chain.
 3. Lower ``scan_en`` for the capture cycles. Capture is timed at the same
    200 MHz, because the shift constraints leave ``scan_en`` free. No
@@ -377,14 +376,10 @@ copies, it adds lockup latches at the joins as their clock arrivals require.
      - Domain
      - Length
      - ``scan_out`` against ``scan_in``
-   * - 0 and 5
+   * - 0 to 10
      - ``core_clk``
-     - 856
+     - 858
      - true
-   * - 1 to 4, 6 to 10
-     - ``core_clk``
-     - 857
-     - inverted
    * - 11
      - ``cfg_clk``
      - 103
@@ -398,21 +393,20 @@ copies, it adds lockup latches at the joins as their clock arrivals require.
      - 623 and 624
      - inverted and true
 
-The 12,022 scan flops have only an inverted output, so a chain of odd length
+The 12,035 scan flops have only an inverted output, so a chain of odd length
 returns ``scan_in`` inverted. The chains are those of the stitch stage in
-``make signoff`` at commit ``0a9a73b`` (run record ``release-second``), whose
+``make signoff`` at commit ``661d223`` (run record ``release-third``), whose
 shift simulation on the final netlist passed through all 16 chains. The stitch orders each chain by
 position, so the lengths can move by a flop in another build.
 
 Not checked, and estimates
 ==========================
 
-The block is not signed off: the insertion of ``core_clk`` and ``cfg_clk``
-at SS (375.4 ps against 350 ps) and the reorder depth (full rate for
-uncompressed reads up to about 254 ns of read round trip without prefetches
-and 248 ns with them, against 256 ns) stay open in ``signoff/pending``. The
-sign-off command passes on the release layout (run record
-``release-second``).
+The block is not signed off: the reorder depth with prefetches on (full rate
+for uncompressed reads up to about 254 ns of read round trip, against under
+256 ns) stays open in ``signoff/pending``. The sign-off command and the
+project's own checks pass on the current layout (run record
+``release-third``).
 
 These figures rest on estimates or were not checked:
 

@@ -638,56 +638,72 @@ The budget is set per level at SS from the kit's figures: a BUFx24 takes 30 to
 upper layers have about 12 ohm and 0.15 fF per um at the default width, so
 200 um of wire take about 40 ps. Late arrivals include the 5% derate. The
 measured columns are the least and most late arrival at each level's output
-(``make clock-levels``), on the placement estimate after the tree stage and on
-the extracted final layout, run "A on P2" of ``runs/clocks-designed.rst``.
+(``make clock-levels``): on the placement estimate after the tree stage and on
+the extracted final layout of run "A on P2" of ``runs/clocks-designed.rst``,
+with the wide rule at the default width, and on the extracted final layout of
+``runs/release-third.rst``, with the wide rule at the layers' table widths and
+the leaf balance.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 22 23
+   :widths: 34 12 18 18 18
 
    * - Level
      - Budget (ps)
-     - Placement estimate
-     - Extracted
+     - A on P2, estimate
+     - A on P2, extracted
+     - release-third, extracted
    * - pin to root input
      - 10
      - 10.7
+     - 8.4
      - 8.4
    * - root buffer
      - 35
      - 45.3
      - 39.0
+     - 44.9
    * - trunk to the middle (207 um)
      - 35
      - 79.6
      - 79.2
+     - 64.2
    * - middle buffer
      - 45
      - 134.5
      - 134.8
+     - 122.8
    * - branches (104 um) and branch buffers
      - 70
      - 212.7 to 213.3
      - 212.1 to 216.2
+     - 191.0 to 192.6
    * - wires to the taps and taps
      - 60
      - 261.3 to 284.9
      - 260.8 to 290.1
+     - 236.7 to 268.4
    * - wires to the leaves and leaf buffers or clock gates
      - 55
      - 291.6 to 362.8
      - 289.9 to 363.8
+     - 273.8 to 348.4
    * - total, at the registers and macros
      - 320 (350 specified)
      - 362.8
      - 363.8
+     - 348.4
 
-Against the budget, the trunk's 40 ps of wire at the default width leave the
-middle buffer 122 ps of input slew, and the registers behind clock gates
-arrive 20 ps after those behind leaf buffers (344.3 ps). The insertion misses
-the specification by 14 ps (``signoff/pending``). On the placement of the
-release the same settings read 375.4 ps (``runs/release-second.rst``), and
-variant E, whose gate copies are ICGx8DC, 357.8 ps.
+At the default width the trunk's 40 ps of wire left the middle buffer 122 ps
+of input slew. The wide rule's widths must come from each layer's width table
+(0.16 um on M6 and M7), or the router lays the nets at the default width. At
+those widths the trunk takes 19 ps and the branches 12 to 13 ps, and the
+insertion meets the specification with 1.6 ps to spare. The budget of 320 ps
+is not reached: the root, middle, branch and tap buffers take 37 to 59 ps
+each against 35 to 45 ps, and the registers behind clock gates still arrive
+up to 22 ps after those behind leaf buffers. Leaves more than 70 ps ahead of
+the latest sink get a delay buffer after the tree is built, which holds the
+skew to 74.6 ps on that placement.
 
 Duty cycle
 ----------

@@ -11,7 +11,7 @@ The die carries 24 copies. The block is flat (level and top module `mcfe`),
 about 49,000 cells and 20 SRAM macros, with four clocks and two forwarded
 ones, signed off in the modes `func` and `shift`.
 
-![final layout](runs/release-second.png)
+![final layout](runs/release-third.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), whose interface timing sheet includes
@@ -41,14 +41,14 @@ trip (B2).
 ## Targets and results
 
 The figures come from `make signoff SIGNOFF_FLAGS=--record` at commit
-`0a9a73b` ([release-second](runs/release-second.rst)), unless the row names
-another run. The sign-off command gives **SIGNOFF PASS** (28 checks), but the
-block is **not signed off** against every target: of the project's own
-checks, `make targets` misses the `core_clk` and `cfg_clk` insertion at SS
-(375.4 ps against 350), and `make reorder-depth` shows full rate for
-uncompressed reads only to about 254 ns of read round trip where 256 ns is
-asked for. The floorplan check, the shift through every chain and the reset
-check of the final netlist pass.
+`661d223` ([release-third](runs/release-third.rst)), unless the row names
+another run. The sign-off command gives **SIGNOFF PASS** (28 checks), and
+every project check of `make signoff` passes: the floorplan check, the clock,
+lane and Vt targets, the shift through every chain, the reset check of the
+final netlist, the final timing reports and the reorder-depth run. The block
+is **not signed off** against every target of the specification: with
+prefetches on, full rate for uncompressed reads holds only to about 254 ns of
+read round trip where under 256 ns is asked for (`signoff/pending`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,17 +56,17 @@ check of the final netlist pass.
 | Metadata hit to command | 5 cycles or fewer | 4 | bench `workload` |
 | Sequential one-sector writes at a 200 ns fill round trip | a sector a cycle asked; 0.948 derived (clean victims), 0.941 (dirty) | 0.950; two streams in step 0.966 | bench `scatter` |
 | One-sector writes to two entries / scattered | stated when measured | 1.000 / 0.055 | bench `scatter` |
-| Full rate for uncompressed reads, read round trip | 4 ns per entry, 256 ns with 64 entries | **0.993 at 256 ns, open**; full rate to about 254 ns without prefetches; 0.998 at 248 ns and 0.983 at 256 ns with them | `make reorder-depth` at `1c35977` |
+| Full rate for uncompressed reads, read round trip | 4 ns per entry, under 256 ns with 64 entries | without prefetches 1.000 at 256 ns; **with prefetches 0.992 at 256 ns, open**, 0.998 (the fill commands' limit) to about 254 ns | `make reorder-depth` |
 | Lane-to-lane lag absorbed | 2 ns (specification) | every read returned at 2 ns; leading lane's overflow flagged at 3, 5 and 10 ns | bench `lane_errors` |
-| Size | about 50,000 instances | 49,225 cells synthesized, 68,004 placed cells with the tree, repair and buffers | sign-off size, `make targets` |
+| Size | about 50,000 instances | 49,366 cells synthesized, 69,173 placed cells with the tree, repair and buffers | sign-off size, `make targets` |
 | Utilization at the floorplan | 52% | 52.7% (outline frozen at 51.7%) | `make check-floorplan` |
-| Setup and hold, both modes, SS and FF, 5% OCV, extracted | no negative slack | setup 42.2 ps, hold 3.8 ps, worst of both modes at SS, TT and FF (sign-off slack, 39 of 39 items) | sign-off slack |
-| core_clk and cfg_clk skew / insertion | 80 / 350 ps | 79.4 / **375.4 ps at SS, open**; 59.5 / 258.6 ps at FF | `make targets` |
-| Read lane capture skew / insertion | 40 / 180 ps | lane 0 10.3 / 126.8 ps, lane 1 10.5 / 140.7 ps at SS; 10.1 / 77.3 ps and below at FF | `make targets` |
-| Write lane clock to data offset | within 100 ps at SS and FF | -79.4 to +37.5 ps at SS, -44.9 to +21.3 ps at FF | `make targets` |
-| SLVT share | 28% at most | 5.7% of 68,004 cells | `make targets` |
-| Static drop per rail | 2% (the block's share of 3%) | 0.53% (3.7 mV) VDD, 0.59% (4.2 mV) VSS | sign-off ir |
-| Power at the workload (TT) | stated | 48.8 mW (macros 24.6 mW, estimate) | sign-off power |
+| Setup and hold, both modes, SS and FF, 5% OCV, extracted | no negative slack | setup 44.6 ps, hold 8.3 ps, worst of both modes at SS, TT and FF (sign-off slack, 39 of 39 items) | sign-off slack |
+| core_clk and cfg_clk skew / insertion | 80 / 350 ps | 74.6 / 348.4 ps at SS; 52.0 / 220.5 ps at FF | `make targets` |
+| Read lane capture skew / insertion | 40 / 180 ps | lane 0 4.2 / 149.8 ps, lane 1 6.7 / 161.4 ps at SS; 5.9 / 88.7 ps and below at FF | `make targets` |
+| Write lane clock to data offset | within 100 ps at SS and FF | -54.5 to +40.7 ps at SS, -29.8 to +25.4 ps at FF | `make targets` |
+| SLVT share | 28% at most | 7.7% of 69,173 cells | `make targets` |
+| Static drop per rail | 2% (the block's share of 3%) | 0.54% (3.8 mV) VDD, 0.67% (4.7 mV) VSS | sign-off ir |
+| Power at the workload (TT) | stated | 49.8 mW (macros 24.6 mW, estimate) | sign-off power |
 | Coverage, lines and branches | 90% | 99.7% and 99.8% | sign-off coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20; control survivor 110 (the earlier 108) | sign-off mutants |
 | Equivalence and RTL match of the final netlist | proved | proved (scan enable low, scan outputs left out) | sign-off equiv, rtl |
@@ -74,7 +74,7 @@ check of the final netlist pass.
 | Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 | sign-off routing, drc, lvs |
 | Scan shift through every chain, final netlist | 16 chains | pass | `make scan-shift-final` |
 | No unknown control output after reset, final netlist | none | pass | `make reset-x-final` |
-| Hand-off views against the flat block | agree | within 0.89 / 0.58 / 0.42 ps on every compared port at SS / TT / FF; three spoiled views fail | `make handoff-check` on the release layout, [release-second](runs/release-second.rst) |
+| Hand-off views against the flat block | agree | within 0.79 / 0.45 / 0.49 ps on every compared port at SS / TT / FF; three spoiled views fail | `make handoff-check` on the same layout, [release-third](runs/release-third.rst) |
 
 The per-lane table for the scheduler and PHY owner is
 [doc/lane_timing.rst](doc/lane_timing.rst), generated by `make targets`.
@@ -93,54 +93,61 @@ derived figure, the lane release flags' crossing is driven by the bench
 (`core_reset`, phases "lane release"), each reset alone is tested in
 mid-traffic with an access in the first cycle after it on every port it
 affects (`core_reset`, `cfg_reset`), and the lane lag of the interface sheet
-rests on a bench run. The sign-off command passes on the final layout, its
-electrical check now too, since the repair stage sizes the constant scan
-trees for the sign-off's timer. Control mutants 93 and 102 are caught by new
-bench phases ([bench-survivors](runs/bench-survivors.rst)). The own checks
-each have been seen to fail on a bad
+rests on a bench run. The `core_clk` and `cfg_clk` targets are met since the
+clock's wide rule takes widths from the layers' width tables, which the
+router honours, and the tree stage balances the leaves
+([clocks-designed](runs/clocks-designed.rst)). Two stops of the reorder
+buffer with the L2 holding a read's last beat (design review B3 and C1) are
+fixed and each has bench phases in the run `backpressure` that fail on the
+earlier RTL ([reorder-release](runs/reorder-release.rst)), and full rate
+without prefetches now holds to 256 ns of read round trip. Control mutants 93
+and 102 are caught by bench phases ([bench-survivors](runs/bench-survivors.rst)).
+The own checks each have been seen to fail on a bad
 input ([targets-first](runs/targets-first.rst), [scan-first](runs/scan-first.rst),
 [reset-x](runs/reset-x.rst), [coverage-first](runs/coverage-first.rst),
 [handoff-first](runs/handoff-first.rst)).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure, cause and attempts:
 
-- `clock_insertion`: `core_clk` and `cfg_clk` insertion 375.4 ps at SS
-  against 350 ps. Seven attempts are recorded in
-  [clocks-designed](runs/clocks-designed.rst). The router lays the wide
-  rule's nets at the default width, so the 207 um trunk alone takes 40 to 45
-  ps, and the gated registers arrive 20 ps after the others. Variant E
-  (stronger gate copies, split taps) reached 357.8 ps with 71.0 ps of skew on
-  the same placement, but its repair stage left hold at -7.9 ps at FF, so the
-  flow keeps A.
-- `reorder_depth`: full rate for uncompressed reads holds to about 254 ns of
-  read round trip without prefetches (0.993 sectors a cycle at 256 ns) and to
-  about 248 ns with them (0.983 at 256 ns), where 4 ns per entry (256 ns) is
-  asked for. A slot is taken again about 2 cycles after the round trip at the
-  ports, and with prefetches each entry also holds a prefetch slot (design
-  review P6 and B2). `make reorder-depth` fails on it; the run stays out of
-  the sign-off's list of bench runs, whose coverage and mutation checks need
-  every listed run to pass.
+- `reorder_depth`: with prefetches on, uncompressed reads run at 0.992
+  sectors a cycle at 256 ns of read round trip where full rate is asked for
+  under 256 ns; full rate, less the fill commands (0.998), holds to about
+  254 ns. A prefetch's fill needs a sector tag, and the 8-bit tags are
+  exactly the 64 slots' 256 sectors, so each entry of 128 lines gives one
+  slot in 129 to its prefetch. Three release attempts are recorded in
+  [reorder-release](runs/reorder-release.rst); none changes the
+  prefetch's slot, and even one tag per fill would end full rate at 255.5 ns.
+  Without prefetches the target is met.
 
-Weaknesses that are known and not tested away: mutant `fill_way == 2'(w)`
+Weaknesses that are known and not tested away: the `core_clk` insertion keeps
+1.6 ps of margin at SS, and the trunk's routing moved it by 7 ps between two
+routings of one placement; mutant `fill_way == 2'(w)`
 stuck at 1 on way 0's size macro address (numbered 108, then 110) survives and
 is argued, not proved, unobservable; the replay hold of rule 2 and the pass of
 a held slot are checked by the models, while no bench run targets the models'
-wrong-rule traces; the macros have typical timing views only, so every path
+wrong-rule traces; the pipeline model leaves out response back-pressure, which
+is where the two reorder buffer stops lay; the bench phases for them catch the
+earlier RTL only through the no-progress watchdog, and their release window
+follows the plan's pipeline figures; a build with a reorder depth other than
+64 or 32 slots is not rejected at elaboration (review C3); `reorder_depth`
+runs only in `make signoff`, since the sign-off's list holds its twelve runs;
+the macros have typical timing views only, so every path
 through them and the macros' share of power and drop are estimates; one set
-of RC rules serves both corners; hold repair adds about 10,400 buffers, 8,300
-of them for func at FF ([cell growth](runs/release-1.0.rst)); the
-repair stage's sizing of the constant `scan_mode` and `scan_en` trees rests
-on one pin's comparison of the two timers' slews.
+of RC rules serves both corners; the repair stage's sizing of the constant
+`scan_mode` and `scan_en` trees rests on a drive rule fitted to two pins'
+comparison of the two timers' slews.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its layout and sign-off are those of
-`make signoff` at `0a9a73b` ([release-second](runs/release-second.rst)),
-which gives SIGNOFF PASS; the commits after `0a9a73b` add the run
-`reorder_depth` outside the sign-off's list of bench runs
-(`make reorder-depth`), records and documents, and change no flow input. The
-release before, at `b298135` ([release-1.0](runs/release-1.0.rst)), failed
-the electrical check on one pin.
+The current layout is that of `make signoff` at `661d223`
+([release-third](runs/release-third.rst)), after the reorder buffer change,
+the clock rule at the layers' table widths and the leaf balance. It gives
+SIGNOFF PASS and passes every project check; its hand-off views were built
+and checked on the same layout. The release run of the sign-off command
+(`signoff run --release`) on it is described in that record only if it was
+made. Release 1.0 (tag `v1.0`, the layout of `0a9a73b`,
+[release-second](runs/release-second.rst)) predates the RTL change and has
+the deadlocks of design review B3 and C1; it should not be used.
 
 The hand-off, built by `make handoff` from the final database alone
 (`build/flow/handoff/`): the GDS; a LEF abstract with pins on M4 and M5,
@@ -154,14 +161,14 @@ The notes for the top's owner are [doc/integration.rst](doc/integration.rst),
 and the scheduler/PHY owner's interface timing sheet is in
 [doc/interface.rst](doc/interface.rst) with the per-lane table.
 
-To rebuild: `make signoff` from a clean checkout (about 25 minutes of flow on
+To rebuild: `make signoff` from a clean checkout (about 20 minutes of flow on
 8 threads, an hour of sign-off on 10 and the own checks), then `make handoff
 handoff-check`.
 
-Known limitations: the two open items above (core_clk insertion and the
-reorder depth); the macros have typical views only, so paths through them,
-their power and the drop are estimates; one set of RC rules serves both
-corners; no copy has been placed in a top. The release run of the sign-off command (`signoff run --release`) on this layout gives SIGNOFF PASS with 29 checks ([release-second](runs/release-second.rst)); the release bars judge the command's own checks, while the two open items are the project's own targets.
+Known limitations: the open item above (the reorder depth with prefetches
+on); the macros have typical views only, so paths through them, their power
+and the drop are estimates; one set of RC rules serves both corners; no copy
+has been placed in a top.
 
 ## Building
 
