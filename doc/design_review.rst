@@ -373,8 +373,9 @@ each with its failing case, and what followed (commit ``9f1d40b``):
        slots hold full rate up to a round trip of about 252 ns, not 256 ns:
        3.94 ns per entry against the 4 ns asked for.
      - medium
-     - The specification states 252 ns with prefetches on and 256 ns with
-       them off. The shortfall stays open in ``signoff/pending``.
+     - The specification states the rate with prefetches on, one slot in 129
+       for the prefetch (0.992 at 256 ns, full rate to about 254 ns). The
+       shortfall stays open in ``signoff/pending``.
      - documents
 
 Bench findings
