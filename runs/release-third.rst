@@ -153,6 +153,46 @@ Figures
 The hand-off views were written again from this layout (``make handoff
 handoff-check handoff-check-spoiled``): the Liberty models agree with flat
 timing within 0.79, 0.45 and 0.49 ps on every compared port at SS, TT and
-FF, and the three spoiled views fail. The release run of the sign-off
-command (``signoff run --release``) was not made on this layout in this
-record.
+FF, and the three spoiled views fail.
+
+The same run from an empty build folder
+----------------------------------------
+
+The run above reached its layout over three commits. ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_THREADS=10`` was therefore run again in a new
+clone at commit ``4e1348b`` (the RTL, flow and constraints of ``661d223``;
+only documents changed since), with an empty build folder. Make took it from
+synthesis to the GDS in 13 minutes on 8 threads, the sign-off command took
+4,623 s on 10 threads, and every own check ran after it. The verdict is again
+SIGNOFF PASS with 28 checks, every own check passes, and the figures are
+those of the table above to the last digit: the repair stage ended at
++29.3 ps of setup and +10.1 ps of hold, the sign-off's slack at 44.6 ps and
+8.3 ps, ``core_clk`` and ``cfg_clk`` at 74.6 / 348.4 ps at SS and
+52.0 / 220.5 ps at FF, the lanes at 4.2 / 149.8 and 6.7 / 161.4 ps, the tx
+offsets at -54.5 to +40.7 ps, SLVT at 7.7% of 69,173 cells, and the reorder
+depth at 0.998, 0.992 and 1.000. The flow repeats exactly with its pinned
+thread counts. ``make handoff-check handoff-check-spoiled`` on that build
+gave the same 0.79, 0.45 and 0.49 ps, with the three spoiled views failing.
+``runs/signoff.csv`` holds this run's figures.
+
+The release bars
+----------------
+
+In the same clone, ``signoff run signoff/mcfe.toml --release --out
+build/signoff-release -j 10`` judged the layout once more with the release
+bars, beside the hand-off check and with two layout experiments running on
+the other cores. Its verdict is SIGNOFF PASS with 29 checks, the check
+``record`` now among them (22 of 22 figures within 2% of
+``runs/signoff.csv``)::
+
+   PASS  exceptions   3 of 3 items passed, 4081 s
+   PASS  clocks       13 of 13 items passed, 4082 s
+   PASS  constrained  19 of 19 items passed, 4082 s
+   PASS  sdc          23 of 23 items passed, 4086 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mcfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other 23 checks passed as in the run above. The reorder depth stays open
+in ``signoff/pending``; that row names no check of the sign-off command, and
+the release run does not judge it.

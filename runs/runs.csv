@@ -28,3 +28,4 @@ clocks-F-P4,b1a0353,eco,33.3,0,10.0,0,0,,clocks-designed.rst
 clocks-FB-P4,fe19d78 with one cfg_clk delay cell,eco,31.4,0,10.1,0,0,,clocks-designed.rst
 clocks-FB2-P4,fe19d78,eco,29.3,0,10.1,0,0,,clocks-designed.rst
 release-third,661d223,signoff,44.6,0,8.3,0,0,10076,release-third.rst
+release-third-empty,4e1348b,signoff and signoff --release,44.6,0,8.3,0,0,10076,release-third.rst
