@@ -2,8 +2,9 @@
 #
 # The pin on the west edge drives a root buffer beside it and a trunk to the middle of the block, where a buffer
 # (one for both bands, or one a band) drives a tree of computed positions along each long band (above and below
-# the macro row) down to a row of taps. Each tap drives the leaves of its share of the band: clock gates, forwarded clock
-# inverters, macro buffers and register groups of at most clock_leaf_size. Placement moves none of it, so the
+# the macro row) down to a row of taps; without a middle buffer the root drives the tree's first level itself.
+# Each tap drives the leaves of its share of the band: clock gates, forwarded clock inverters, macro buffers and
+# register groups of at most clock_leaf_size. Placement moves none of it, so the
 # insertion does not follow the placement. cfg_clk gets a twin of every buffer on the way to its own
 # registers, beside the core_clk one.
 
@@ -71,7 +72,8 @@ proc clock_groups {pins size} {
 # leaf buffers; leaf drivers (clock gates, forwarded clock inverters, macro buffers) hang on the tap as they
 # are. Both come as {x y iterm}. A clock other than core_clk sits beside core_clk's buffers.
 proc build_clock_top {name pin_net sinks leaf_drivers} {
-  global clock_tree_split clock_leaf_size clock_bands clock_masters clock_tap_load clock_centre_per_band
+  global clock_tree_split clock_leaf_size clock_bands clock_masters clock_tap_load clock_centre_per_band \
+    clock_middle_buffer
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
@@ -96,7 +98,10 @@ proc build_clock_top {name pin_net sinks leaf_drivers} {
   set root [clock_buffer ${name}_top_root [dict get $clock_masters root] $pin_net [expr {$x0 + 1.0}] \
     [expr {[dict get $clock_bands root_y] + $offset}]]
   set count 1
-  if {!$clock_centre_per_band} {
+  if {!$clock_middle_buffer} {
+    # the root drives the bands' trees itself, over the trunk and the branches at the wide rule
+    set shared $root
+  } elseif {!$clock_centre_per_band} {
     set shared [clock_buffer ${name}_top_centre [dict get $clock_masters centre] [clock_output $root] \
       $middle_x [expr {[dict get $clock_bands centre_top] + $offset}]]
     incr count
@@ -110,7 +115,7 @@ proc build_clock_top {name pin_net sinks leaf_drivers} {
       }
     }
     if {!$used} continue
-    if {$clock_centre_per_band} {
+    if {$clock_middle_buffer && $clock_centre_per_band} {
       set centre [clock_buffer ${name}_top_centre_$band [dict get $clock_masters centre] [clock_output $root] \
         $middle_x [expr {[dict get $clock_bands centre_$band] + $offset}]]
       incr count
@@ -143,8 +148,15 @@ proc build_clock_top {name pin_net sinks leaf_drivers} {
             dict set next $child ""
             continue
           }
+          set node_x [expr {$x0 + ($child + 0.5) * $width / $across}]
+          if {!$clock_middle_buffer && $level == 1} {
+            # Without a middle buffer the first level's nodes stand together at the trunk's end in the middle, so
+            # that the root's net reaches each of them over the same length; each drives its share of the band.
+            set node_x [expr {$middle_x + ($child - ($split - 1) / 2.0) * 2.0}]
+          }
+          set input [clock_output $parent]
           set node [clock_buffer ${name}_top_${band}_${level}_$child [dict get $clock_masters level] \
-            [clock_output $parent] [expr {$x0 + ($child + 0.5) * $width / $across}] $band_y]
+            $input $node_x $band_y]
           incr count
           dict set next $child $node
         }

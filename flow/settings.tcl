@@ -31,13 +31,16 @@ set max_routing_layer M7
 
 # Clock distribution of core_clk and cfg_clk (flow/clock_top.tcl): the split at each level of a band's tree;
 # registers a leaf buffer; drivers a tap before a region gets several taps; one middle buffer for both bands or
-# one a band; delay cells after cfg_clk's test clock mux, which match its twin buffers to core_clk's; heights
-# in um of the root, the middle buffers and the bands' rows of taps; the cells of each level. The settings are
-# those of run clocks-designed A, the best of the designed variants once extracted.
+# one a band; whether there is a middle buffer at all (without one, the root drives the first level's nodes,
+# which then stand together in the middle); delay cells after cfg_clk's test clock mux, which match its twin
+# buffers to core_clk's; heights in um of the root, the middle buffers and the bands' rows of taps; the cells of
+# each level. The settings are those of run clocks-designed A, the best of the designed variants that meet the
+# skew target once extracted.
 set clock_tree_split {2 8}
 set clock_leaf_size 24
 set clock_tap_load 100
 set clock_centre_per_band 0
+set clock_middle_buffer 1
 set cfg_clock_padding 2
 set clock_bands {root_y 62.0 centre_top 58.0 centre_bottom 30.0 top 74.4 bottom 10.2 middle 42.3 twin_offset 1.08}
 set clock_masters {root BUFx24_ASAP7_75t_L centre BUFx24_ASAP7_75t_L level BUFx24_ASAP7_75t_L

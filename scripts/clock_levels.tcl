@@ -49,6 +49,11 @@ puts $report "core_clk late arrival by level, $stage, $corner corner, ps"
 puts $report [format "%-34s %6s %8s %8s %10s" level pins least most "slew most"]
 foreach level $levels {
   lassign $level key label patterns pin_name
+  # without a middle buffer the root drives the branches, and the trunk is part of the next level's wire
+  if {!$clock_middle_buffer && $key in {centre_in centre}} {
+    puts $report [format "%-34s %6s" $label none]
+    continue
+  }
   set values {}
   set slews {}
   foreach pattern $patterns {
