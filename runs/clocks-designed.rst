@@ -274,3 +274,69 @@ against 115.1 ps at the middle buffer's output) on the same placement, so the
 figure moves by several picoseconds from one routing of the trunk to the
 next. The aim of 320 ps is not reached; the five buffer levels of about 55 ps
 each are the bulk of it.
+
+Without the middle buffer
+-------------------------
+
+With the trunk at the table widths the wire costs 16 to 22 ps, while the
+middle buffer that drives the branches again takes 57 ps, as much as any
+level (A on P4 at the route stage: 61.0 ps at its input, 117.8 ps at its
+output). Three variants drop it, so that the root drives the first level of the
+bands' trees itself. H is the setting ``clock_middle_buffer 0`` of
+``flow/settings.tcl`` (commit ``fc455d9``; the flow keeps 1, which builds the
+layout of A byte for byte); G and G2 were trial changes of the clock top
+script on the way to it, not kept. Each ran from the stitched placement of the
+empty-folder run at ``4e1348b`` (P4, runs/release-third.rst) to the route
+stage or the final layout, in a build folder of its own, with 4 or 8 threads,
+and ``make targets`` read the final layouts. Figures at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Variant
+     - Settings
+     - Result
+   * - G
+     - A without the middle buffer; the branch buffers stay at a quarter and
+       three quarters of the length
+     - route stage: branch inputs 80.0 to 103.1 ps, taps out 189.3 to
+       240.3 ps, latest sink 315.5 ps; final layout 315.7 / **92.2** ps,
+       setup +13.1 ps after the repair stage, 73,956 cells (SLVT 10.8%)
+   * - G2
+     - G with a BUFx2 ahead of each western branch buffer, for the 207 um of
+       trunk that the eastern ones see more
+     - route stage: western branch inputs 166.2 ps against 102.2 ps; the
+       BUFx2 takes 64 ps at the root net's 172 ps of slew, not 23; latest
+       sink 383.2 ps. Stopped at the route stage
+   * - H
+     - G with the four branch buffers together at the trunk's end in the
+       middle, each driving its half band
+     - route stage: branch inputs 72.7 to 74.1 ps, taps out 178.7 to
+       209.4 ps, latest sink 299.7 ps; final layout **300.0** / **87.0** ps,
+       setup +8.7 ps and hold +10.0 ps at FF after the repair stage, 72,146
+       cells (SLVT 8.9%), lanes and tx offsets within their targets
+
+A on the same placement reads 343.3 ps for its latest sink at the route stage
+(268.7 ps for its earliest) and 348.4 / 74.6 ps on the final layout. H takes
+44 ps off the insertion and meets the aim of 320 ps, but misses the skew
+limit by 7 ps. Its final layout, read sink by sink at SS:
+
+- earliest, 213.0 ps: the two registers behind the original clock gate
+  ``u_trim.command_gate`` on tap 6 of the lower band, the tap nearest the
+  branch buffers; then a leaf of ``u_regs`` at the western end (221.2 ps) and
+  the size and tag macros' buffers (222.1 to 231.8 ps);
+- latest, 300.0 ps: registers behind the gate copy
+  ``u_meta.buffer_block[2].data_gate.gate_leaf9``, which the leaf balance had
+  delayed with a BUFx2.
+
+The leaf balance delays only leaf buffers and gate copies, so the original
+gates and the macro buffers keep their early arrivals, and it works from the
+placement estimate, which prices every clock net at M5's default width. That
+estimate read H's latest sink at 465.4 ps against 299.7 ps extracted (A:
+448.1 against 348.4 ps), since H moves wire from the wide trunk into the
+half-band branch nets; the balance delayed 366 leaves against 96 in A, the
+latest sinks among them. The final layout of H holds 72,146 cells against
+69,173. The next attempt at H would take the balance's arrivals from the
+route stage's extraction and delay original gates and macro buffers as well
+as the leaves; the flow keeps A.

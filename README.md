@@ -125,7 +125,10 @@ Open, in `signoff/pending` with its figure, cause and attempts:
 
 Weaknesses that are known and not tested away: the `core_clk` insertion keeps
 1.6 ps of margin at SS, and the trunk's routing moved it by 7 ps between two
-routings of one placement; mutant `fill_way == 2'(w)`
+routings of one placement; a variant without the middle buffer reaches
+300.0 ps but misses the skew limit (87.0 ps), because the leaf balance leaves
+original gates and macro buffers out and works from a placement estimate that
+misprices the wide nets ([clocks-designed](runs/clocks-designed.rst)); mutant `fill_way == 2'(w)`
 stuck at 1 on way 0's size macro address (numbered 108, then 110) survives and
 is argued, not proved, unobservable; the replay hold of rule 2 and the pass of
 a held slot are checked by the models, while no bench run targets the models'
@@ -149,7 +152,7 @@ the clock rule at the layers' table widths and the leaf balance. It gives
 SIGNOFF PASS and passes every project check; its hand-off views were built
 and checked on the same layout. A build from an empty folder at `4e1348b`
 repeats the layout and every figure, and passes the release run of the
-sign-off command (`signoff run --release`, 29 checks). Release 1.0 (tag `v1.0`, the layout of `0a9a73b`,
+sign-off command (`signoff run --release`, 29 checks). Release 1.0 (the layout of `0a9a73b`,
 [release-second](runs/release-second.rst)) predates the RTL change and has
 the deadlocks of design review B3 and C1; it should not be used.
 
