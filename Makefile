@@ -125,7 +125,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/settings.tcl fl
 	$(call layout,flow/route.tcl,$(BUILD_DIR)/route.log,$(ROUTE_THREADS))
 
 # repairs on extracted wires, leftover markers and fill
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/kit.tcl tools/layout_hooks.tcl $(SDC_FILES)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/clock_balance.tcl flow/kit.tcl tools/layout_hooks.tcl $(SDC_FILES)
 	$(call layout,flow/eco.tcl,$(BUILD_DIR)/eco.log,$(ROUTE_THREADS))
 
 # The repair stage writes these beside the database. The recipe stamps them, because make would otherwise keep

@@ -474,7 +474,8 @@ foreach lane {0 1} {
 
 # A leaf whose registers the tree reaches far ahead of the latest, such as a region's small last group, gets a
 # delay buffer ahead of its driver, so that the skew of core_clk and cfg_clk keeps some margin under its limit
-# of 80 ps on any placement. The window is taken from the latest sink at the slow corner.
+# of 80 ps on any placement. The window is taken from the latest sink at the slow corner. With
+# clock_balance_extracted the repair stage does this on extracted wires instead (flow/clock_balance.tcl).
 set leaf_window 70
 # Registers of the read lanes are left out, and those of cfg_clk are taken on cfg_clk, because core_clk
 # reaches both through the test clock muxes as well.
@@ -498,7 +499,7 @@ proc leaf_arrivals {} {
   return $latest
 }
 set delays 0
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {!$clock_balance_extracted && $round < 2} {incr round} {
   set latest [leaf_arrivals]
   set insertion [tcl::mathfunc::max {*}[lmap entry [dict values $latest] {lindex $entry 0}]]
   set delayed 0

@@ -18,6 +18,12 @@ foreach scene {slow fast shift_slow shift_fast} {
     [sta::worst_slack -min -scene $scene]]
 }
 
+# the leaf balance on extracted wires, where the settings take it from the tree stage
+if {$clock_balance_extracted} {
+  source flow/clock_balance.tcl
+  balance_extracted $clock_balance_window $rules
+}
+
 # Slew and capacitance first, then setup and hold, each round rerouted and extracted again. The clock trees stay.
 # Hold keeps 10 ps in hand, because the sign-off's own extraction read the worst hold about 6 ps lower than this
 # stage did (4.9 against 10.6 ps at FF, runs/signoff-second.rst).

@@ -41,6 +41,10 @@ set clock_leaf_size 24
 set clock_tap_load 100
 set clock_centre_per_band 0
 set clock_middle_buffer 1
+# where the leaf balance reads its arrivals: 0 from the placement estimate in the tree stage, 1 from the
+# extracted routed layout in the repair stage (flow/clock_balance.tcl), with its window in ps
+set clock_balance_extracted 0
+set clock_balance_window 70
 set cfg_clock_padding 2
 set clock_bands {root_y 62.0 centre_top 58.0 centre_bottom 30.0 top 74.4 bottom 10.2 middle 42.3 twin_offset 1.08}
 set clock_masters {root BUFx24_ASAP7_75t_L centre BUFx24_ASAP7_75t_L level BUFx24_ASAP7_75t_L
