@@ -34,16 +34,16 @@ set max_routing_layer M7
 # one a band; whether there is a middle buffer at all (without one, the root drives the first level's nodes,
 # which then stand together in the middle); delay cells after cfg_clk's test clock mux, which match its twin
 # buffers to core_clk's; heights in um of the root, the middle buffers and the bands' rows of taps; the cells of
-# each level. The settings are those of run clocks-designed H2, without the middle buffer and with the leaf
-# balance on extracted wires: 295.1 ps of insertion and 71.4 ps of skew at SS, against 348.4 and 74.6 ps for A.
+# each level. The settings are those of run clocks-designed A, the best of the designed variants that meet the
+# skew target once extracted.
 set clock_tree_split {2 8}
 set clock_leaf_size 24
 set clock_tap_load 100
 set clock_centre_per_band 0
-set clock_middle_buffer 0
+set clock_middle_buffer 1
 # where the leaf balance reads its arrivals: 0 from the placement estimate in the tree stage, 1 from the
 # extracted routed layout in the repair stage (flow/clock_balance.tcl), with its window in ps
-set clock_balance_extracted 1
+set clock_balance_extracted 0
 set clock_balance_window 70
 set cfg_clock_padding 2
 set clock_bands {root_y 62.0 centre_top 58.0 centre_bottom 30.0 top 74.4 bottom 10.2 middle 42.3 twin_offset 1.08}
