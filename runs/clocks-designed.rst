@@ -283,8 +283,8 @@ middle buffer that drives the branches again takes 57 ps, as much as any
 level (A on P4 at the route stage: 61.0 ps at its input, 117.8 ps at its
 output). Three variants drop it, so that the root drives the first level of the
 bands' trees itself. H is the setting ``clock_middle_buffer 0`` of
-``flow/settings.tcl`` (commit ``fc455d9``; the flow keeps 1, which builds the
-layout of A byte for byte); G and G2 were trial changes of the clock top
+``flow/settings.tcl`` (commit ``fc455d9``, where 1 built the layout of A byte
+for byte); G and G2 were trial changes of the clock top
 script on the way to it, not kept. Each ran from the stitched placement of the
 empty-folder run at ``4e1348b`` (P4, runs/release-third.rst) to the route
 stage or the final layout, in a build folder of its own, with 4 or 8 threads,
@@ -339,4 +339,88 @@ half-band branch nets; the balance delayed 366 leaves against 96 in A, the
 latest sinks among them. The final layout of H holds 72,146 cells against
 69,173. The next attempt at H would take the balance's arrivals from the
 route stage's extraction and delay original gates and macro buffers as well
-as the leaves; the flow keeps A.
+as the leaves, which H2 below does.
+
+H2: the balance on extracted wires
+----------------------------------
+
+H2 is H with the leaf balance moved from the tree stage to the start of the
+repair stage, where it reads the extracted routed layout
+(``flow/clock_balance.tcl``, ``clock_balance_extracted 1``, commit
+``09806c6``; the settings of commit ``78fc52d``, reverted in ``8da3c21``). It delays original clock gates and macro buffers as well as
+leaf buffers and gate copies, in up to two rounds, each routed and extracted
+again before the next. From the same stitched placement (P4) it found the
+latest sink at 288.7 ps and two leaves of ``u_rob`` more than 70 ps ahead
+(216.8 and 218.6 ps), delayed them, and found none in its second round. The
+final layout, with ``make targets`` and ``make clock-levels``, at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level, most late arrival (ps)
+     - A (release-third)
+     - H2
+   * - root buffer
+     - 44.9
+     - 44.4
+   * - trunk and middle buffer
+     - 122.8
+     - none
+   * - branches
+     - 135.5
+     - 79.5
+   * - branch buffers
+     - 192.6
+     - 138.7
+   * - taps
+     - 268.4
+     - 225.0
+   * - leaf buffers
+     - 323.7
+     - 275.3
+   * - registers behind clock gates
+     - 348.4
+     - 295.1
+   * - macro clock pins
+     - 337.3
+     - 294.1
+   * - skew / insertion at SS
+     - 74.6 / 348.4
+     - 71.4 / 295.1
+   * - skew / insertion at FF
+     - 52.0 / 220.5
+     - 54.6 / 203.2
+
+Every other target of ``make targets`` passes (rx0 3.5 / 149.3 ps, rx1
+6.4 / 165.0 ps, tx offsets -81.5 to +59.3 ps at SS and -54.9 to +30.1 ps at
+FF, SLVT 7.5% of 72,589 cells), and the repair stage ended at +10.7 ps of
+setup at SS and +10.0 ps of hold at FF. The insertion is 53 ps under A's and
+leaves 55 ps to the target, beyond the aim of 320 ps. The costs are
+3,416 more placed cells than A, setup at the repair stage 18.6 ps lower, and
+the worst tx offset 27 ps nearer its limit of 100 ps.
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=10`` from an empty
+build folder at ``78fc52d`` gave the same layout to the last figure of the
+repair stage, but the sign-off's slack failed (35 of 39 items)::
+
+   FAIL  slack        35 of 39 items passed, 2053 s
+         fail output_hold/func/SS: -0.021589 ns (at least 0), u_tx_lane0.lane_data[125]$_DFF_P_/QN to tx0_data[125]; 47 of 646 endpoints miss, by 0.2652 ns in all
+         fail output_hold/func/TT: -0.005496 ns (at least 0), u_tx_lane0.lane_data[125]$_DFF_P_/QN to tx0_data[125]; 2 of 646 endpoints miss, by 0.01046 ns in all
+         fail hold/func/FF: -0.003837 ns (at least 0), u_meta.install_set[5]$_DFF_P_/QN to u_meta.way_block[0].macros.size_macro.macro/addr_in[5]; 1 of 26583 endpoints miss, by 0.003837 ns in all
+
+The run was left to finish; the hand-off check on its layout passed (within
+0.77, 0.48 and 0.42 ps). On the failing path of H2 ``tx_fclk0`` reaches its
+pin at 980.7 ps (the falling edge of ``core_clk`` at 500 ps, through the
+lower branch buffer, tap 3, two delay cells of the tree stage and two trim
+buffers of the route stage), where the worst hold path of A has it at
+938.6 ps; its data leave at 1,342.3 ps against A's 1,357.4 ps. The route stage
+trims the forwarded clocks on the global routes' parasitics, with every corner
+in one session: for tx0 it read -9.7 ps of setup and 81.4 ps of hold at SS,
+took two trims and stopped at 45.1 and 20.1 ps (A: one trim, at 29.7 and
+44.4 ps, against 37.0 ps in A's sign-off). Why the estimate on global routes
+read this hold about 40 ps above the sign-off for H2, and within 8 ps for A,
+was not traced. The repair stage then read the worst hold at SS as +10.5 ps, and ``make targets`` reads the tx0 window's hold at +10.5 ps
+without the 28 ps of inter-clock uncertainty, where the sign-off, one corner
+at a time and with the uncertainty, reads -21.6 ps. H2 is not taken; a next attempt would trim the forwarded clocks on
+extracted wires with one corner loaded, as the sign-off times them.

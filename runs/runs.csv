@@ -32,3 +32,4 @@ release-third-empty,4e1348b,signoff and signoff --release,44.6,0,8.3,0,0,10076,r
 clocks-G-P4,4e1348b with a trial clock top (no middle buffer),eco,13.1,0,9.9,,0,,clocks-designed.rst
 clocks-G2-P4,4e1348b with a trial clock top (no middle buffer; western delay cells),route,0.5,0,-41.9,,,,clocks-designed.rst
 clocks-H-P4,fc455d9 with clock_middle_buffer 0,eco,8.7,0,10.0,,0,,clocks-designed.rst
+clocks-H2-P4,78fc52d,signoff,,,-21.6,0,0,,clocks-designed.rst

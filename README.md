@@ -125,10 +125,12 @@ Open, in `signoff/pending` with its figure, cause and attempts:
 
 Weaknesses that are known and not tested away: the `core_clk` insertion keeps
 1.6 ps of margin at SS, and the trunk's routing moved it by 7 ps between two
-routings of one placement; a variant without the middle buffer reaches
-300.0 ps but misses the skew limit (87.0 ps), because the leaf balance leaves
-original gates and macro buffers out and works from a placement estimate that
-misprices the wide nets ([clocks-designed](runs/clocks-designed.rst)); mutant `fill_way == 2'(w)`
+routings of one placement; a distribution without the middle buffer reached
+300.0 ps but 87.0 ps of skew with the tree stage's leaf balance, and 295.1 ps
+and 71.4 ps with the balance on extracted wires (H2), whose whole run then
+failed the sign-off's hold at the tx0 outputs (-21.6 ps at SS), because the
+route stage trims the forwarded clocks on global routes
+([clocks-designed](runs/clocks-designed.rst)); mutant `fill_way == 2'(w)`
 stuck at 1 on way 0's size macro address (numbered 108, then 110) survives and
 is argued, not proved, unobservable; the replay hold of rule 2 and the pass of
 a held slot are checked by the models, while no bench run targets the models'
