@@ -193,6 +193,12 @@ the other cores. Its verdict is SIGNOFF PASS with 29 checks, the check
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS mcfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The other 23 checks passed as in the run above. The reorder depth stays open
+The other 23 checks passed as in the run above.
+
+Later commits add the clock variants of ``runs/clocks-designed.rst`` as
+settings that default to A. The flow at ``51472a4``, from an empty build
+folder, gave a final DEF and netlist byte for byte equal to those of the
+build at ``4e1348b``, and a GDS whose records differ only in their dates
+(a comparison of every record but the library's and cells' headers). The reorder depth stays open
 in ``signoff/pending``; that row names no check of the sign-off command, and
 the release run does not judge it.

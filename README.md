@@ -154,7 +154,11 @@ the clock rule at the layers' table widths and the leaf balance. It gives
 SIGNOFF PASS and passes every project check; its hand-off views were built
 and checked on the same layout. A build from an empty folder at `4e1348b`
 repeats the layout and every figure, and passes the release run of the
-sign-off command (`signoff run --release`, 29 checks). Release 1.0 (the layout of `0a9a73b`,
+sign-off command (`signoff run --release`, 29 checks). The flow at `51472a4`,
+which holds the clock variants' settings at those of A, builds from an empty
+folder a final DEF and netlist byte for byte equal to that build's, and a GDS
+that differs only in its records' dates; the sign-off command was not run
+again on it. Release 1.0 (the layout of `0a9a73b`,
 [release-second](runs/release-second.rst)) predates the RTL change and has
 the deadlocks of design review B3 and C1; it should not be used.
 
