@@ -409,8 +409,9 @@ repair stage, but the sign-off's slack failed (35 of 39 items)::
          fail output_hold/func/TT: -0.005496 ns (at least 0), u_tx_lane0.lane_data[125]$_DFF_P_/QN to tx0_data[125]; 2 of 646 endpoints miss, by 0.01046 ns in all
          fail hold/func/FF: -0.003837 ns (at least 0), u_meta.install_set[5]$_DFF_P_/QN to u_meta.way_block[0].macros.size_macro.macro/addr_in[5]; 1 of 26583 endpoints miss, by 0.003837 ns in all
 
-The run was left to finish; the hand-off check on its layout passed (within
-0.77, 0.48 and 0.42 ps). On the failing path of H2 ``tx_fclk0`` reaches its
+Every other check of the sign-off passed (``SIGNOFF FAIL mcfe (not signed
+off): 27 passed; failed: slack``), and the hand-off check on that layout passed
+(within 0.77, 0.48 and 0.42 ps). On the failing path of H2 ``tx_fclk0`` reaches its
 pin at 980.7 ps (the falling edge of ``core_clk`` at 500 ps, through the
 lower branch buffer, tap 3, two delay cells of the tree stage and two trim
 buffers of the route stage), where the worst hold path of A has it at
