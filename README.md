@@ -155,7 +155,8 @@ SIGNOFF PASS and passes every project check; its hand-off views were built
 and checked on the same layout. A build from an empty folder at `4e1348b`
 repeats the layout and every figure, and passes the release run of the
 sign-off command (`signoff run --release`, 29 checks). The flow at `51472a4`,
-which holds the clock variants' settings at those of A, builds from an empty
+which holds the clock variants' settings at those of the signed-off
+distribution (A in [clocks-designed](runs/clocks-designed.rst)), builds from an empty
 folder a final DEF and netlist byte for byte equal to that build's, and a GDS
 that differs only in its records' dates; the sign-off command was not run
 again on it. Release 1.0 (the layout of `0a9a73b`,
