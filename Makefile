@@ -264,12 +264,18 @@ $(HANDOFF_CHECK)/spoiled_%.fails: $(HANDOFF_CHECK)/flat_slow.txt $(HANDOFF_CHECK
 	! grep '^FAIL' $(HANDOFF_CHECK)/spoiled_$*.rpt | grep -v -F 'FAIL $(word 2,$(SPOIL_$*)) '
 	touch $@
 
-# layout pictures of the placed and the final block
-picture: $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png
+# layout pictures of the placed and the final block, and of the clock distribution on the final block
+picture: $(BUILD_DIR)/place.png $(BUILD_DIR)/final.png $(BUILD_DIR)/final_clock.png
 
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DEF=$< openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/picture_$*.log; exit 1)
 	convert $@ -resize 1000x -colors 64 $@
+
+# Highlights are drawn only in the GUI, which the offscreen platform runs without a display. The nets above the
+# taps come in a picture of their own, widened to two pixels and laid over the scaled layout.
+$(BUILD_DIR)/final_clock.png: $(BUILD_DIR)/final.def flow/picture_clock.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_NETS=$(BUILD_DIR)/final_clock_nets.png PICTURE_DEF=$< openroad -gui -no_settings -no_splash -exit flow/picture_clock.tcl > $(BUILD_DIR)/picture_clock.log 2>&1 || (tail -20 $(BUILD_DIR)/picture_clock.log; exit 1)
+	convert $@ -resize 1000x \( $(BUILD_DIR)/final_clock_nets.png -fuzz 25% +transparent red -morphology Dilate Rectangle:2x2 -fill red -colorize 100 \) -composite -colors 64 $@
 
 # protocol models, outside CI: each must finish within five minutes
 MODEL_DIR = build/models
