@@ -814,6 +814,16 @@ lane 0, the east half bits [255:128] and lane 1, and the centre holds the
 metadata cache, the trimmer, the ROB state and the write buffer control.
 Routing uses M1 to M7. M8 and M9 carry the top's grid.
 
+.. figure:: ../runs/release-place.png
+   :width: 100%
+
+   The macros are light green and the standard cells grey. Red marks the
+   routed nets of ``core_clk`` and ``cfg_clk`` from the root buffer at the
+   west pin through the trunk, the middle buffer and the branch buffers to
+   the taps, and thin purple lines are the nets from the taps to the leaf
+   buffers (``make picture``, as ``build/flow/final_clock.png``, from the
+   final DEF of the build at commit ``4e1348b``).
+
 Area and outline
 ----------------
 
