@@ -111,7 +111,7 @@ GDS_FILES = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 GDS_ALLOW_EMPTY = fakeram7_* fakeregfile_*
 export GDS_FILES GDS_ALLOW_EMPTY
 
-.PHONY: cts route eco gds final-report targets handoff cell-growth clock-levels
+.PHONY: cts route eco gds final-report targets handoff cell-growth clock-levels hold-causes
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
@@ -167,6 +167,18 @@ cell-growth: $(BUILD_DIR)/cell_growth_final.rpt
 
 $(BUILD_DIR)/cell_growth_%.rpt: $(BUILD_DIR)/%.odb $(BUILD_DIR)/synth.v scripts/cell_growth.tcl
 	STAGE=$* $(call layout,scripts/cell_growth.tcl,$(BUILD_DIR)/cell_growth_$*.log,$(THREADS))
+
+# Hold endpoints of a stage by the cause of their requirement, with the hold buffers that a later layout put in
+# front of them. HOLD_STAGE and HOLD_FINAL take a database name in the build folder or a path.
+HOLD_STAGE = cts_tree
+HOLD_ESTIMATE = placement
+HOLD_REMOVE = 0
+HOLD_FINAL =
+HOLD_MARGIN = 0
+
+hold-causes:
+	STAGE=$(HOLD_STAGE) ESTIMATE=$(HOLD_ESTIMATE) REMOVE_HOLD=$(HOLD_REMOVE) FINAL=$(HOLD_FINAL) HOLD_MARGIN=$(HOLD_MARGIN) \
+	  $(call layout,scripts/hold_causes.tcl,$(BUILD_DIR)/hold_causes_$(basename $(notdir $(HOLD_STAGE)))_$(HOLD_ESTIMATE).log,$(THREADS))
 
 # Hand-off views: GDS, LEF abstract, netlist, an SDC for each mode, and a Liberty model and SPEF for each corner.
 # The slow session also writes the views that do not depend on the corner.

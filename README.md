@@ -205,7 +205,11 @@ LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC for each mode) to
 `build/flow/handoff/`, and `make handoff-check` compares the Liberty views'
 port timing with the flat block's. `make clock-levels` and `make cell-growth`
 report the clock distribution by level and the cells added from synthesis to
-the final layout. `make model` runs the two protocol models, and `make
+the final layout. `make hold-causes` sorts the endpoints that miss hold at FF
+on a stage's database by the cause of their requirement (for example
+`HOLD_STAGE=cts_tree`, or `HOLD_REMOVE=1` on a database that holds hold
+buffers, with `HOLD_FINAL=final` to count the final layout's hold buffers in
+front of each class). `make model` runs the two protocol models, and `make
 picture` draws the placed and the final block.
 
 The project needs the installed `signoff` command (its sign-off), the
