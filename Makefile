@@ -336,12 +336,12 @@ reset-x:
 bench-4state:
 	scripts/bench_4state.sh -o build/bench4 -j 4
 
-# Uncompressed read streams at the round trips that 64 slots must carry. The run stays out of the sign-off's
-# list, which holds the twelve runs that the sign-off allows.
+# Uncompressed read streams at the round trips that 64 slots must carry, judged against full rate. The run
+# stays out of the sign-off's list, which holds the twelve runs that the sign-off allows.
 reorder-depth:
 	status=0; \
 	scripts/bench_4state.sh -o build/reorder_depth -j 1 -t +test=reorder_depth || status=$$?; \
-	grep -h -e '^reorder depth:' -e '^BENCH' build/reorder_depth/*.log; \
+	scripts/judge_reorder_depth.py --pending signoff/pending --runs 3 build/reorder_depth/*.log || status=1; \
 	exit $$status
 
 reset-x-netlist: $(BUILD_DIR)/place.def
