@@ -43,7 +43,7 @@ export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place equivalence early check-floorplan clean model bench function ci picture reset-x reset-x-netlist bench-4state reorder-depth macro-views stitch scan-shift scan-shift-final reset-x-final signoff
+.PHONY: synth floorplan pdn scan place equivalence early check-floorplan clean model bench function ci ci-lanes ci-layout picture reset-x reset-x-netlist bench-4state reorder-depth macro-views stitch scan-shift scan-shift-final reset-x-final signoff
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -75,8 +75,12 @@ $(BUILD_DIR)/place_%.rpt: $(BUILD_DIR)/place.def flow/report.tcl $(SDC_FILES)
 equivalence: $(BUILD_DIR)/stitch.def
 	$(call prove,$(BUILD_DIR)/equivalence,$(BUILD_DIR)/stitch.v,scan_out)
 
+# The early run times two modes at three corners, a session on one thread each. With three cores it ends about
+# three minutes ahead of the function checks in CI.
+EARLY_CORES = 3
+
 early: $(BUILD_DIR)/stitch.def $(MACRO_VIEWS)
-	timeout 1800 signoff run signoff/mcfe.toml --early $(BUILD_DIR)/stitch.def --out $(BUILD_DIR)/early -j $(THREADS)
+	timeout 1800 signoff run signoff/mcfe.toml --early $(BUILD_DIR)/stitch.def --out $(BUILD_DIR)/early -j $(EARLY_CORES)
 
 check-floorplan: $(BUILD_DIR)/place.def
 	STAGE=floorplan $(call layout,scripts/check_floorplan.tcl,$(BUILD_DIR)/check_floorplan.log,$(THREADS))
@@ -325,8 +329,13 @@ build/macros/%.lib: $(LIB_DIR)/%.lib scripts/macro_power_views.py
 	mkdir -p build/macros
 	scripts/macro_power_views.py $< $@
 
+# The bench, coverage and mutants each compile a simulator build, for about ten minutes and mostly on one core,
+# and the mutants' proofs and runs follow. In CI the mutants ended 16 minutes after the bench with 8 cores, 5
+# minutes after with 10 and 4.5 minutes after with 12.
+FUNCTION_CORES = 12
+
 function: $(MACRO_VIEWS)
-	signoff run signoff/mcfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+	signoff run signoff/mcfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(FUNCTION_CORES)
 
 # no control output unknown after reset, on the RTL and on the placed netlist
 reset-x:
@@ -367,8 +376,34 @@ signoff: $(BUILD_DIR)/final.gds $(MACRO_VIEWS)
 	for check in $(OWN_CHECKS); do $(MAKE) -k $$check || status=1; done; \
 	exit $$status
 
-# the checks of every landing
-ci: function bench-4state reset-x place stitch equivalence early check-floorplan scan-shift
+# The checks of every landing run in two lanes side by side. One holds the function checks, which bound the time.
+# The other holds the four-state runs, then the flow through placement and stitching, then the checks on its
+# result. With the thread counts above the two lanes stay within the machine's 15 cores. Each part writes its own
+# log to build/ci, which is printed with the part's time when the part ends, and every part runs even where
+# another fails.
+CI_LOGS = build/ci
+CI_PARTS = function bench-4state reset-x place stitch check-floorplan equivalence early scan-shift
+
+ci: $(MACRO_VIEWS)
+	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory --jobs --keep-going --output-sync=target ci-lanes || status=1; \
+	echo "== summary"; \
+	for part in $(CI_PARTS); do cat $(CI_LOGS)/$$part.result 2>/dev/null || echo "$$part: not run"; done; \
+	exit $$status
+
+ci-lanes: ci-function ci-layout
+ci-layout: ci-bench-4state ci-reset-x .WAIT ci-check-floorplan ci-equivalence ci-early ci-scan-shift
+ci-stitch ci-check-floorplan: ci-place
+ci-equivalence ci-early ci-scan-shift: ci-stitch
+
+# The part's make run gets a line of its own, because make does not group the output of such a line. The second
+# line prints the verdict and the log in one piece.
+ci-%:
+	@start=$$(date +%s); verdict=pass; \
+	$(MAKE) --no-print-directory --output-sync=none $* > $(CI_LOGS)/$*.log 2>&1 || verdict=FAIL; \
+	echo "$*: $$verdict after $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$*.result
+	@echo "== $$(cat $(CI_LOGS)/$*.result)"; cat $(CI_LOGS)/$*.log; grep -q ': pass ' $(CI_LOGS)/$*.result
 
 clean:
 	rm -rf $(BUILD_DIR)
