@@ -195,6 +195,8 @@ the stitched DEF (`make early`), the floorplan and scan target check (`make
 check-floorplan`) and the shift simulation through every chain (`make
 scan-shift`).
 
+CI (`.ci/run` on a clean clone) took 15 minutes at commit 6ea7111.
+
 `make signoff` rebuilds everything from the sources to the GDS and runs the
 sign-off command, then the project's own checks: the floorplan check, the
 clock, lane and SLVT targets (`make targets`), the shift simulation and the
