@@ -108,6 +108,7 @@ export FAST_LIBS
 
 CTS_THREADS = 8
 ROUTE_THREADS = 8
+MEASURE_THREADS = 2
 
 # the memory macros have no drawn view, so their cells stay empty in the GDS
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -125,12 +126,31 @@ gds: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/stitch.def flow/cts.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES)
 	$(call layout,flow/cts.tcl,$(BUILD_DIR)/cts.log,$(CTS_THREADS))
 
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES)
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/clock_balance.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES)
 	$(call layout,flow/route.tcl,$(BUILD_DIR)/route.log,$(ROUTE_THREADS))
 
-# repairs on extracted wires, leftover markers and fill
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/clock_balance.tcl flow/kit.tcl tools/layout_hooks.tcl $(SDC_FILES)
+# repairs on extracted wires and leftover markers
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/clock_balance.tcl flow/settings.tcl flow/kit.tcl tools/layout_hooks.tcl $(SDC_FILES)
 	$(call layout,flow/eco.tcl,$(BUILD_DIR)/eco.log,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/eco.def: $(BUILD_DIR)/eco.odb
+	touch -c $@
+
+# The repaired layout's parasitics by the sign-off's extractor, then its timing at one corner and in one mode a
+# session; the finishing stage trims the forwarded clocks and pads the ends short of hold from these, then fills.
+$(BUILD_DIR)/eco.spef: $(BUILD_DIR)/eco.def flow/extract.tcl
+	timeout 1800 openroad -no_splash -exit flow/extract.tcl > $(BUILD_DIR)/extract.log 2>&1 || (tail -20 $(BUILD_DIR)/extract.log; exit 1)
+
+MEASURES = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(BUILD_DIR)/measure_$(mode)_$(corner).txt))
+
+$(BUILD_DIR)/measure_func_%.txt: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef flow/measure.tcl flow/settings.tcl $(SDC_FILES)
+	MODE=func CORNER=$* $(call layout,flow/measure.tcl,$(BUILD_DIR)/measure_func_$*.log,$(MEASURE_THREADS))
+
+$(BUILD_DIR)/measure_shift_%.txt: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef flow/measure.tcl flow/settings.tcl $(SDC_FILES)
+	MODE=shift CORNER=$* $(call layout,flow/measure.tcl,$(BUILD_DIR)/measure_shift_$*.log,$(MEASURE_THREADS))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb $(MEASURES) flow/finish.tcl flow/settings.tcl flow/kit.tcl tools/layout_hooks.tcl $(SDC_FILES)
+	$(call layout,flow/finish.tcl,$(BUILD_DIR)/finish.log,$(ROUTE_THREADS))
 
 # The repair stage writes these beside the database. The recipe stamps them, because make would otherwise keep
 # their times from before the stage and leave the GDS as it was.
@@ -167,10 +187,14 @@ $(BUILD_DIR)/clock_levels_final_%.rpt: $(BUILD_DIR)/final.odb scripts/clock_leve
 	STAGE=final CORNER=$* $(call layout,scripts/clock_levels.tcl,$(BUILD_DIR)/clock_levels_final_$*.log,$(THREADS))
 
 # cells added from synthesis to the final layout, by kind and by the mode and corner that caused them
-cell-growth: $(BUILD_DIR)/cell_growth_final.rpt
+# The report stays where the final layout misses the hold cell aim; the stamp goes first, so that a failed run
+# can't leave an older pass standing.
+cell-growth: $(BUILD_DIR)/cell_growth_final.pass
 
-$(BUILD_DIR)/cell_growth_%.rpt: $(BUILD_DIR)/%.odb $(BUILD_DIR)/synth.v scripts/cell_growth.tcl
+$(BUILD_DIR)/cell_growth_%.pass: $(BUILD_DIR)/%.odb $(BUILD_DIR)/synth.v scripts/cell_growth.tcl signoff/pending
+	rm -f $@
 	STAGE=$* $(call layout,scripts/cell_growth.tcl,$(BUILD_DIR)/cell_growth_$*.log,$(THREADS))
+	touch $@
 
 # Hold endpoints of a stage by the cause of their requirement, with the hold buffers that a later layout put in
 # front of them. HOLD_STAGE and HOLD_FINAL take a database name in the build folder or a path.
@@ -368,7 +392,7 @@ reset-x-final: $(BUILD_DIR)/final.def
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS =
-OWN_CHECKS = check-floorplan targets scan-shift-final reset-x-final final-report reorder-depth
+OWN_CHECKS = check-floorplan targets cell-growth scan-shift-final reset-x-final final-report reorder-depth
 
 signoff: $(BUILD_DIR)/final.gds $(MACRO_VIEWS)
 	status=0; \

@@ -50,7 +50,7 @@ proc balance_extracted_round {round window} {
     lappend inserted [get_full_name $buffer]
     puts [format "clock balance: %s at %.1f ps, %.1f ps under the latest, delayed" $name $late [expr {$insertion - $late}]]
   }
-  puts [format "clock balance: round %d, %d drivers delayed, latest sink %.1f ps" $round [llength $inserted] $insertion]
+  puts [format "clock balance: round %s, %d drivers delayed, latest sink %.1f ps" $round [llength $inserted] $insertion]
   return $inserted
 }
 

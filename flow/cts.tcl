@@ -344,9 +344,10 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $trunks clock nets on the wide rule"
-# Port budgets follow the tree, so the constraints are read again once it stands.
-read_modes
+# Port budgets follow the tree, so the constraints are read again once it stands and its wires are estimated:
+# the budgets count from the registers' mean clock arrival as the timer gives it while they are read.
 estimate_parasitics -placement
+read_modes
 
 proc arrival {pin {clock core_clk}} {
   with_output_to_variable text {report_arrival -scene slow $pin}
@@ -530,10 +531,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 40 -format end
 
-# Timing repair, then hold at both corners. Setup keeps 10 ps in hand for routing; hold is repaired to its limit
-# only, since the global routes and the extracted wires each get a repair of their own with the margin they need.
+# the built tree before any repair, for the table of hold causes (scripts/hold_causes.tcl)
+write_db $::env(BUILD_DIR)/cts_tree.odb
+
+# Setup repair keeps 10 ps in hand for routing. Hold is repaired here only where the settings ask for it: the
+# placement estimate of the clock wires reads the skew at FF about twice the extracted figure, so most buffers
+# that it asks for are not needed once routed, and none is ever taken out again.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 0
+if {$cts_hold_repair} {
+  repair_timing -hold -hold_margin 0
+}
 
 detailed_placement
 check_placement -verbose

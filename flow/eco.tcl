@@ -6,13 +6,15 @@ set_thread_count $::env(THREADS)
 read_db $::env(BUILD_DIR)/route.odb
 
 read_corners
-read_modes
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
+
+# the constraints after the wires, since the port budgets take the registers' mean clock arrival when read
+read_modes
 foreach scene {slow fast shift_slow shift_fast} {
   puts [format "eco: before, scene %s setup wns %.1f hold wns %.1f" $scene [sta::worst_slack -max -scene $scene] \
     [sta::worst_slack -min -scene $scene]]
@@ -25,9 +27,9 @@ if {$clock_balance_extracted} {
 }
 
 # Slew and capacitance first, then setup and hold, each round rerouted and extracted again. The clock trees stay.
-# Hold keeps 10 ps in hand, because the sign-off's own extraction read the worst hold about 6 ps lower than this
-# stage did (4.9 against 10.6 ps at FF, runs/signoff-second.rst).
-repair_on_routes 8 10 $rules
+allow_hold_cells
+repair_on_routes $eco_setup_margin $eco_hold_margin $rules $eco_recover
+bar_hold_cells
 
 # the router's leftover markers
 set markers [mend_routes]
@@ -118,6 +120,7 @@ foreach port {core_rst_n cfg_rst_n} {
   puts "eco: $port meets logic, ${port}_buffer inserted"
 }
 
+set resized {}
 for {set round 0} {1} {incr round} {
   set drivers [limit_drivers]
   puts "eco: [llength $drivers] drivers over a slew or capacitance limit, round $round"
@@ -133,6 +136,28 @@ for {set round 0} {1} {incr round} {
   foreach name $drivers {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
+
+    # A driver that two larger sizes left over a limit has a wire too long for any size, so its farther half of
+    # the loads gets a buffer of its own.
+    dict incr resized $name
+    if {[dict get $resized $name] > 2} {
+      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+      lassign [$inst getLocation] origin_x origin_y
+      set ranked {}
+      foreach load $loads {
+        lassign [[$block findInst [get_full_name [get_property $load instance]]] getLocation] x y
+        lappend ranked [list [expr {abs($x - $origin_x) + abs($y - $origin_y)}] $load]
+      }
+      set ranked [lsort -real -index 0 $ranked]
+      set far [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far -buffer_name limit_split \
+        -net_name limit_split_net]
+      lappend added [get_full_name $buffer]
+      dict set resized $name 0
+      puts "eco: $name splits [llength $far] of [llength $loads] loads onto [get_full_name $buffer]"
+      continue
+    }
     if {![regexp {^((BUF|INV)x[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> size kind flavour]} {
       error "eco: $name ($master) is over a limit and is no buffer or inverter"
     }
@@ -173,45 +198,7 @@ foreach scene {slow fast shift_slow shift_fast} {
     [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
 }
 
-# fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
 global_connect
 check_supplies [ord::get_db_block]
-
-# Markers that the router leaves beside the macros' pins clear once their nets are routed afresh, the rest
-# staying as it is.
-proc drc_nets {file} {
-  set report [open $file]
-  set text [read $report]
-  close $report
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name ni {VDD VSS}} {
-      lappend nets [string map {\\ {}} $name]
-    }
-  }
-  list [regexp -all -line {^\s*violation type} $text] [lsort -unique $nets]
-}
-
-set block [ord::get_db_block]
-for {set round 0} {1} {incr round} {
-  detailed_route -check_only -output_drc $::env(BUILD_DIR)/final_drc.rpt
-  lassign [drc_nets $::env(BUILD_DIR)/final_drc.rpt] violations nets
-  puts "eco: drc violations $violations on [llength $nets] nets, round $round"
-  if {$violations == 0 || $round == 3} break
-  global_route -start_incremental
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -droute_end_iter 20 -verbose 0
-  mend_routes
-}
-
-write_db $::env(BUILD_DIR)/final.odb
-write_def $::env(BUILD_DIR)/final.def
-write_verilog -remove_cells {FILLER*} $::env(BUILD_DIR)/final.v
+write_db $::env(BUILD_DIR)/eco.odb
+write_def $::env(BUILD_DIR)/eco.def

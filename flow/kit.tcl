@@ -56,3 +56,16 @@ proc read_modes {} {
   set_propagated_clock [all_clocks]
   set_mode func
 }
+
+# The kit's delay cells are barred with the other thin cells (*xp*); hold repair alone may use them, since one
+# gives at FF the delay of a chain of two to four buffers in the area of one (settings: hold_cells).
+proc allow_hold_cells {} {
+  foreach cell $::hold_cells {
+    unset_dont_use [get_lib_cells */$cell]
+  }
+}
+proc bar_hold_cells {} {
+  foreach cell $::hold_cells {
+    set_dont_use [get_lib_cells */$cell]
+  }
+}

@@ -13,7 +13,13 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-global_placement -timing_driven -density $placement_density
+# The placer's own timing repair works on ideal clocks. Where the settings turn it off, the tree stage's repair,
+# on the built tree, buffers only what the real clock arrivals need.
+set placement_options {}
+if {!$placement_repair} {
+  lappend placement_options -keep_resize_below_overflow 0
+}
+global_placement -timing_driven -density $placement_density {*}$placement_options
 
 # a buffer at every port that switches, clock inputs aside
 buffer_ports

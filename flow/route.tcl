@@ -5,7 +5,6 @@ set_thread_count $::env(THREADS)
 read_db $::env(BUILD_DIR)/cts.odb
 
 read_corners
-read_modes
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -16,19 +15,51 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # global route, which stops on overflow
 global_route -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# the constraints after the wires, since the port budgets take the registers' mean clock arrival when read
+read_modes
 puts [format "route: global, setup wns %.1f tns %.1f hold wns %.1f" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
 # repair on global routes
 global_route -start_incremental
+
 repair_timing -setup -setup_margin 0
-# Hold is repaired 10 ps past its limit, because the extracted wires read it about 10 ps worse than the
-# global routes do.
-repair_timing -hold -hold_margin 10
+
+# Each read lane's capture flops are clocked early by their own tree, ahead of the FIFO words that they feed on
+# the lane's main tree. Delay cells at each capture flop's output serve the eight words' hold at once, where
+# hold repair would pad each word's input.
+set capture_cells 0
+allow_hold_cells
+foreach flop [get_cells {u_rx_lane0.capture_* u_rx_lane1.capture_*}] {
+  if {![regexp {^(SDF|DFF)} [get_property $flop ref_name]]} continue
+  foreach output [get_pins -of_objects $flop -filter "direction == output"] {
+    for {set step 0} {$step < $capture_hold_steps} {incr step} {
+      set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+      insert_buffer -buffer_cell $capture_hold_cell -load_pins $loads -buffer_name capture_hold \
+        -net_name capture_hold_net
+      incr capture_cells
+    }
+  }
+}
+bar_hold_cells
+estimate_parasitics -global_routing
+puts "route: $capture_cells delay cells behind the read lanes' capture flops"
+
+# Hold is repaired here only where the leaves are balanced in the tree stage. Otherwise the repair stage takes
+# it on extracted wires, after its leaf balance, since the global routes read the clock wires about 60 ps slow
+# and a balance on them delays leaves that the extracted wires show in step. The delay cells are allowed, so that
+# one cell gives the delay that an end needs.
+if {!$clock_balance_extracted} {
+  allow_hold_cells
+  repair_timing -hold -hold_margin $route_hold_margin
+  bar_hold_cells
+}
 
 # The forwarded clocks are trimmed again on the global routes, whose delays lie nearer the final ones than the
 # placement's. Each delay cell moves the forwarded edge about 25 ps later, and one goes in while the window's
-# hold slack at the slow corner exceeds its setup slack by more than that.
+# hold slack at the slow corner exceeds its setup slack by more than that. The finishing stage sets the count
+# again from one-corner sessions on extracted wires.
 set block [ord::get_db_block]
 foreach lane {0 1} {
   set ports [get_ports "tx${lane}_valid tx${lane}_tag* tx${lane}_data*"]
@@ -41,7 +72,7 @@ foreach lane {0 1} {
     if {[regexp {^BUFx} [[$inverter getMaster] getName]]} {
       set inverter [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
     }
-    set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins [$inverter getName]/A]] \
+    set delay [insert_buffer -buffer_cell $fclk_trim_cell -load_pins [list [get_pins [$inverter getName]/A]] \
       -buffer_name tx${lane}_fclk_trim -net_name tx${lane}_fclk_trim_clock]
     set_dont_touch $delay
     estimate_parasitics -global_routing

@@ -1,0 +1,79 @@
+# Timing of the repaired layout at one corner and in one mode, on the sign-off extractor's parasitics
+# (flow/extract.tcl). A session holds one corner only, because with several loaded a forwarded clock's latency
+# mixes them. The finishing stage reads the write lanes' windows and the ends short of hold from these lists.
+source flow/settings.tcl
+source flow/kit.tcl
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set_thread_count $::env(THREADS)
+read_db $::env(BUILD_DIR)/eco.odb
+foreach lib [set ::env([string toupper $corner]_LIBS)] {
+  read_liberty $lib
+}
+# The parasitics come first, because the port budgets count from the registers' mean clock arrival, which the
+# constraints take from the timer when they are read.
+read_spef $::env(BUILD_DIR)/eco.spef
+set ::clock_tree_built 1
+read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+set_propagated_clock [all_clocks]
+
+set result [open $::env(BUILD_DIR)/measure_${mode}_$corner.txt.tmp w]
+
+# rising arrival of core_clk at a pin, early and late
+proc arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp {\(core_clk \^\)[^\n]* r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising arrival of core_clk at [get_full_name $pin]"
+  }
+  list $early $late
+}
+
+proc worst_slack_to {delay pins} {
+  set paths [find_timing_paths -path_delay $delay -to $pins -group_path_count 1000]
+  if {![llength $paths]} {
+    error "no $delay path to [llength $pins] pins"
+  }
+  tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
+}
+
+# Write lane windows. A step is the delay of a trim cell that the route stage put into the forwarded clock.
+set block [ord::get_db_block]
+if {$mode eq "func"} {
+  foreach lane {0 1} {
+    set ports [get_ports "tx${lane}_valid tx${lane}_tag* tx${lane}_data*"]
+    set trims [lsort [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] "^tx${lane}_fclk_trim"]]
+    if {![llength $trims]} {
+      error "tx$lane has no trim cell in its forwarded clock to size a step by"
+    }
+    lassign [arrival [get_pins [lindex $trims 0]/A]] input_early input_late
+    lassign [arrival [get_pins [lindex $trims 0]/Y]] output_early output_late
+    set setup_step [expr {$output_early - $input_early}]
+    set hold_step [expr {$output_late - $input_late}]
+    if {$setup_step < 5 || $hold_step < 5} {
+      error "a delay step of tx$lane moves its window by under 5 ps at $corner"
+    }
+    set setup [worst_slack_to max $ports]
+    set hold [worst_slack_to min $ports]
+    puts [format "measure: %s tx%d with %d steps, setup %.1f hold %.1f, a step %.1f ps early, %.1f ps late" \
+      $corner $lane [llength $trims] $setup $hold $setup_step $hold_step]
+    puts $result [list window $lane [llength $trims] $setup $hold $setup_step $hold_step]
+  }
+}
+
+# Ends short of the finishing stage's hold target, and setup slack where it could bar a delay cell
+set short [find_timing_paths -path_delay min -slack_max $finish_hold_target -group_path_count 100000 \
+  -endpoint_path_count 1]
+foreach path $short {
+  puts $result [list hold [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set late [find_timing_paths -path_delay max -slack_max $finish_setup_guard -group_path_count 100000 \
+  -endpoint_path_count 1]
+foreach path $late {
+  puts $result [list setup [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+puts [format "measure: %s %s, %d ends under %.1f ps of hold, %d under %.1f ps of setup, worst hold %.1f ps" \
+  $mode $corner [llength $short] $finish_hold_target [llength $late] $finish_setup_guard [sta::worst_slack -min]]
+
+close $result
+file rename -force $::env(BUILD_DIR)/measure_${mode}_$corner.txt.tmp $::env(BUILD_DIR)/measure_${mode}_$corner.txt
