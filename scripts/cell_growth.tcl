@@ -54,6 +54,55 @@ proc chain_end {inst} {
   return ""
 }
 
+# The driver at the head of a chain of added buffers and inverters: an input port, a macro output, a register
+# or other logic.
+proc chain_head {inst synthesized} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return logic
+    }
+    set net [$input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [expr {[llength [$net getBTerms]] ? "input port" : "logic"}]
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock]} {
+      return "macro output"
+    }
+    set name [string map {\\ {}} [$driver getName]]
+    if {[dict exists $synthesized $name] || ![regexp {^(BUF|INV)x} [$master getName]]} {
+      if {[$master isSequential]} {
+        return register
+      }
+      return [expr {[regexp {^(input)[0-9]+$} $name] ? "input port" : "logic"}]
+    }
+    set inst $driver
+  }
+  return logic
+}
+
+# the span in um of the net that a cell drives, half the perimeter of its pins' box
+proc net_span {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set box [[$iterm getNet] getTermBBox]
+    return [expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
+  return 0
+}
+
 set kinds {
   {clock "clock distribution: tree buffers, gate copies, macro and capture drivers, delay cells"}
   {port "port buffers"}
@@ -64,6 +113,7 @@ set kinds {
   {other "other added cells"}
 }
 set counts {}
+set heads {}
 set causes {}
 set unknown {}
 set total 0
@@ -85,14 +135,14 @@ foreach inst [$block getInsts] {
   set cause ""
   if {[regexp {^TAPCELL} $master]} {
     set kind physical
-  } elseif {[regexp {^(core_clk_|cfg_clk_|macro_clock_buffer|rx[01]_capture|clkbuf|clkload|cfg_clock_delay|tx[01]_fclk)} $name]
+  } elseif {[regexp {^(core_clk_|cfg_clk_|macro_clock_buffer|rx[01]_capture|clkbuf|clkload|cfg_clock_delay|tx[01]_fclk|clock_leaf_delay|clock_balance_)} $name]
             || [string match ICG* $master]} {
     set kind clock
     set cause "func and shift, SS and FF"
   } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
     set kind port
     set cause "func and shift, SS and FF"
-  } elseif {[regexp {^hold[0-9]+$} $name]} {
+  } elseif {[regexp {^(hold|hold_finish|capture_hold)[0-9]*$} $name]} {
     set kind hold
     set cause [expr {[chain_end $inst] eq "SI" ? "shift, FF" : "func, FF"}]
   } elseif {[regexp {^(rebuffer|split|clone|gate_clone)[0-9]+} $name]} {
@@ -105,6 +155,10 @@ foreach inst [$block getInsts] {
     dict incr unknown [regsub -all {[0-9]+} $name N]
   }
   dict incr counts $kind
+  if {$kind in {setup design}} {
+    set span [net_span $inst]
+    dict incr heads [list [chain_head $inst $synthesized] [expr {$span >= 50 ? "net of 50 um or more" : "shorter net"}]]
+  }
   if {$cause ne ""} {
     dict incr causes [list $kind $cause]
   }
@@ -128,7 +182,27 @@ puts $report [format "  %-68s %6d" "fill, not counted above" [expr {[dict exists
 foreach {pattern count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $unknown] 0 19] {
   puts $report [format "      other: %-57s %6d" $pattern $count]
 }
+puts $report "setup, slew and capacitance repair cells by the driver at the head of their chain and the net they drive:"
+foreach key [lsort [dict keys $heads]] {
+  puts $report [format "      %-64s %6d" [join $key ", "] [dict get $heads $key]]
+}
 close $report
 set report [open $::env(BUILD_DIR)/cell_growth_$stage.rpt]
 puts [read $report]
 close $report
+
+# The project's aim for hold repair cells in both modes, judged on the final layout; a miss is open where
+# signoff/pending lists hold_cells.
+set hold_aim 5000
+set hold_count [expr {[dict exists $counts hold] ? [dict get $counts hold] : 0}]
+if {$stage eq "final" && $hold_count <= $hold_aim} {
+  puts "cell growth: $hold_count hold repair cells (aim $hold_aim): met"
+} elseif {$stage eq "final"} {
+  set pending [open signoff/pending]
+  set listed [regexp -line {^hold_cells\s} [read $pending]]
+  close $pending
+  if {!$listed} {
+    error "cell growth: $hold_count hold repair cells, over the aim of $hold_aim"
+  }
+  puts "cell growth: $hold_count hold repair cells (aim $hold_aim): missed, open (signoff/pending hold_cells)"
+}
