@@ -37,17 +37,23 @@ proc worst_slack_to {delay pins} {
   tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
 }
 
-# Write lane windows. A step is the delay of a trim cell that the route stage put into the forwarded clock.
+# Write lane windows. A step is the delay of a trim cell that the route stage put into the lane's forwarded
+# clock, or into the other lane's where this one has none.
 set block [ord::get_db_block]
 if {$mode eq "func"} {
   foreach lane {0 1} {
+    dict set trim_cells $lane [lsort [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] \
+      "^tx${lane}_fclk_trim"]]
+  }
+  foreach lane {0 1} {
     set ports [get_ports "tx${lane}_valid tx${lane}_tag* tx${lane}_data*"]
-    set trims [lsort [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] "^tx${lane}_fclk_trim"]]
-    if {![llength $trims]} {
-      error "tx$lane has no trim cell in its forwarded clock to size a step by"
+    set trims [dict get $trim_cells $lane]
+    set sizer [lindex [concat $trims [dict get $trim_cells [expr {1 - $lane}]]] 0]
+    if {$sizer eq ""} {
+      error "neither forwarded clock has a trim cell to size a step by"
     }
-    lassign [arrival [get_pins [lindex $trims 0]/A]] input_early input_late
-    lassign [arrival [get_pins [lindex $trims 0]/Y]] output_early output_late
+    lassign [arrival [get_pins $sizer/A]] input_early input_late
+    lassign [arrival [get_pins $sizer/Y]] output_early output_late
     set setup_step [expr {$output_early - $input_early}]
     set hold_step [expr {$output_late - $input_late}]
     if {$setup_step < 5 || $hold_step < 5} {
