@@ -68,11 +68,12 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set capture_hold_cell HB4xp67_ASAP7_75t_L
 set capture_hold_steps 2
 # The repair on extracted wires gives setup slack above its margin back for area in its first round, so the
-# setup margin is what the sign-off keeps. Its hold margin stays small, because the finishing stage pads hold on
-# the sign-off extractor's parasitics, which read the worst hold several ps under this stage's.
+# setup margin is what the sign-off keeps. Its hold margin covers most of the ends that the sign-off extractor's
+# parasitics read several ps lower, since the finishing stage's own padding, 1,498 ends on a trial with 4 ps
+# here, left 383 routing markers that its rounds could not all clear.
 set eco_recover 1
 set eco_setup_margin 16
-set eco_hold_margin 4
+set eco_hold_margin 10
 
 # forwarded clock trim: the delay cell of a step, and the most steps that the finishing stage adds
 set fclk_trim_cell BUFx4_ASAP7_75t_L
