@@ -24,9 +24,9 @@ foreach mode {func shift} {
     set file [open $::env(BUILD_DIR)/measure_${mode}_$corner.txt]
     while {[gets $file line] >= 0} {
       switch -- [lindex $line 0] {
-        window {
+        window - drawn {
           lassign $line kind lane trims setup hold setup_step hold_step
-          dict set windows $corner $lane [list $trims $setup $hold $setup_step $hold_step]
+          dict set windows "$kind $corner" $lane [list $trims $setup $hold $setup_step $hold_step]
         }
         hold - setup {
           lassign $line kind pin slack
@@ -43,8 +43,8 @@ foreach mode {func shift} {
     close $file
   }
 }
-if {[dict size $windows] != 3} {
-  error "window figures for [dict size $windows] corners, three expected"
+if {[dict size $windows] != 6} {
+  error "window figures for [dict size $windows] corners and extractions, six expected"
 }
 
 proc fclk_driver {block lane} {
@@ -61,7 +61,8 @@ foreach inst [$block getInsts] {
 }
 
 # Forwarded clock trim. Each lane takes the count of delay steps that leaves the largest least window slack
-# over the three corners and both checks; trim cells that the route stage put in may be taken out again.
+# over the three corners, both checks and both extractions; trim cells that the route stage put in may be taken
+# out again.
 set changed_nets {}
 foreach lane {0 1} {
   set trims [lsort [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] "^tx${lane}_fclk_trim"]]
@@ -69,10 +70,10 @@ foreach lane {0 1} {
   set best_slack -1e9
   for {set steps [expr {-[llength $trims]}]} {$steps <= $fclk_trim_most} {incr steps} {
     set least 1e9
-    foreach corner {slow typical fast} {
-      lassign [dict get $windows $corner $lane] count setup hold setup_step hold_step
+    foreach view [dict keys $windows] {
+      lassign [dict get $windows $view $lane] count setup hold setup_step hold_step
       if {$count != [llength $trims]} {
-        error "the $corner session counts $count trim cells in tx$lane, the layout [llength $trims]"
+        error "the $view session counts $count trim cells in tx$lane, the layout [llength $trims]"
       }
       set least [tcl::mathfunc::min $least [expr {$setup + $steps * $setup_step}] [expr {$hold - $steps * $hold_step}]]
     }

@@ -40,7 +40,7 @@ proc worst_slack_to {delay pins} {
 # Write lane windows. A step is the delay of a trim cell that the route stage put into the lane's forwarded
 # clock, or into the other lane's where this one has none.
 set block [ord::get_db_block]
-if {$mode eq "func"} {
+proc windows {block result kind corner} {
   foreach lane {0 1} {
     dict set trim_cells $lane [lsort [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] \
       "^tx${lane}_fclk_trim"]]
@@ -61,10 +61,13 @@ if {$mode eq "func"} {
     }
     set setup [worst_slack_to max $ports]
     set hold [worst_slack_to min $ports]
-    puts [format "measure: %s tx%d with %d steps, setup %.1f hold %.1f, a step %.1f ps early, %.1f ps late" \
-      $corner $lane [llength $trims] $setup $hold $setup_step $hold_step]
-    puts $result [list window $lane [llength $trims] $setup $hold $setup_step $hold_step]
+    puts [format "measure: %s %s tx%d with %d steps, setup %.1f hold %.1f, a step %.1f ps early, %.1f ps late" \
+      $kind $corner $lane [llength $trims] $setup $hold $setup_step $hold_step]
+    puts $result [list $kind $lane [llength $trims] $setup $hold $setup_step $hold_step]
   }
+}
+if {$mode eq "func"} {
+  windows $block $result window $corner
 }
 
 # Ends short of the finishing stage's hold target, and setup slack where it could bar a delay cell
@@ -80,6 +83,14 @@ foreach path $late {
 }
 puts [format "measure: %s %s, %d ends under %.1f ps of hold, %d under %.1f ps of setup, worst hold %.1f ps" \
   $mode $corner [llength $short] $finish_hold_target [llength $late] $finish_setup_guard [sta::worst_slack -min]]
+
+# The windows again on the router's own extraction, which takes the wide rule at its drawn width as the layout
+# has it, and which make targets reads; the trim must suit both.
+if {$mode eq "func"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  windows $block $result drawn $corner
+}
 
 close $result
 file rename -force $::env(BUILD_DIR)/measure_${mode}_$corner.txt.tmp $::env(BUILD_DIR)/measure_${mode}_$corner.txt

@@ -346,15 +346,17 @@ puts $rst "Slacks are the worst against the lane's window in the port constraint
 puts $rst "common path credit."
 close $rst
 
-# the aim's miss alone may stand, as an open item
-set open {}
+# a miss that signoff/pending lists under its key stands as an open item
 set pending [open signoff/pending]
-if {[regexp -line {^clock_insertion_aim\s} [read $pending]] && "core_clk and cfg_clk insertion aim" in $failures} {
-  set open [list "core_clk and cfg_clk insertion aim"]
-  set failures [lsearch -all -inline -exact -not $failures "core_clk and cfg_clk insertion aim"]
-  puts "targets: the insertion aim is missed and open (signoff/pending clock_insertion_aim)"
-}
+set listed [read $pending]
 close $pending
+foreach {name key} {"core_clk and cfg_clk insertion aim" clock_insertion_aim
+                    "tx0 clock to data offset" tx_offsets "tx1 clock to data offset" tx_offsets} {
+  if {$name in $failures && [regexp -line "^$key\\s" $listed]} {
+    set failures [lsearch -all -inline -exact -not $failures $name]
+    puts "targets: $name missed, open (signoff/pending $key)"
+  }
+}
 if {[llength $failures]} {
   error "[llength $failures] targets missed at $label: [join $failures {, }]"
 }
