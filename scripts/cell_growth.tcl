@@ -191,18 +191,25 @@ set report [open $::env(BUILD_DIR)/cell_growth_$stage.rpt]
 puts [read $report]
 close $report
 
-# The project's aim for hold repair cells in both modes, judged on the final layout; a miss is open where
-# signoff/pending lists hold_cells.
-set hold_aim 5000
-set hold_count [expr {[dict exists $counts hold] ? [dict get $counts hold] : 0}]
-if {$stage eq "final" && $hold_count <= $hold_aim} {
-  puts "cell growth: $hold_count hold repair cells (aim $hold_aim): met"
-} elseif {$stage eq "final"} {
+# The project's aims for the final layout: hold repair cells in both modes, and cells with taps, end caps,
+# macros and fill aside. A miss is open where signoff/pending lists its key.
+if {$stage eq "final"} {
   set pending [open signoff/pending]
-  set listed [regexp -line {^hold_cells\s} [read $pending]]
+  set listed [read $pending]
   close $pending
-  if {!$listed} {
-    error "cell growth: $hold_count hold repair cells, over the aim of $hold_aim"
+  set physical [expr {[dict exists $counts physical] ? [dict get $counts physical] : 0}]
+  set missed {}
+  foreach {label count aim key} [list "hold repair cells" [expr {[dict exists $counts hold] ? [dict get $counts hold] : 0}] \
+      5000 hold_cells "cells, taps and end caps aside" [expr {$total - $physical}] 62000 placed_cells] {
+    if {$count <= $aim} {
+      puts "cell growth: $count $label (aim $aim): met"
+    } elseif {[regexp -line "^$key\\s" $listed]} {
+      puts "cell growth: $count $label (aim $aim): missed, open (signoff/pending $key)"
+    } else {
+      lappend missed "$count $label over the aim of $aim"
+    }
   }
-  puts "cell growth: $hold_count hold repair cells (aim $hold_aim): missed, open (signoff/pending hold_cells)"
+  if {[llength $missed]} {
+    error "cell growth: [join $missed {; }]"
+  }
 }

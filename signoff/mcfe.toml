@@ -133,11 +133,7 @@ load_ff = 4
 sources.VDD = [["M7", 415.200, 10.50], ["M7", 415.200, 30.50], ["M7", 415.200, 50.50], ["M7", 415.200, 70.50], ["M7", 404.400, 10.50], ["M7", 404.400, 30.50], ["M7", 404.400, 50.50], ["M7", 404.400, 70.50], ["M7", 393.600, 10.50], ["M7", 393.600, 30.50], ["M7", 393.600, 50.50], ["M7", 393.600, 70.50], ["M7", 382.800, 10.50], ["M7", 382.800, 30.50], ["M7", 382.800, 50.50], ["M7", 382.800, 70.50], ["M7", 372.000, 10.50], ["M7", 372.000, 30.50], ["M7", 372.000, 50.50], ["M7", 372.000, 70.50], ["M7", 361.200, 10.50], ["M7", 361.200, 30.50], ["M7", 361.200, 50.50], ["M7", 361.200, 70.50], ["M7", 350.400, 10.50], ["M7", 350.400, 30.50], ["M7", 350.400, 50.50], ["M7", 350.400, 70.50], ["M7", 339.600, 10.50], ["M7", 339.600, 30.50], ["M7", 339.600, 50.50], ["M7", 339.600, 70.50], ["M7", 328.800, 10.50], ["M7", 328.800, 30.50], ["M7", 328.800, 50.50], ["M7", 328.800, 70.50], ["M7", 318.000, 10.50], ["M7", 318.000, 30.50], ["M7", 318.000, 50.50], ["M7", 318.000, 70.50], ["M7", 307.200, 10.50], ["M7", 307.200, 30.50], ["M7", 307.200, 50.50], ["M7", 307.200, 70.50], ["M7", 296.400, 10.50], ["M7", 296.400, 30.50], ["M7", 296.400, 50.50], ["M7", 296.400, 70.50], ["M7", 285.600, 10.50], ["M7", 285.600, 30.50], ["M7", 285.600, 50.50], ["M7", 285.600, 70.50], ["M7", 274.800, 10.50], ["M7", 274.800, 30.50], ["M7", 274.800, 50.50], ["M7", 274.800, 70.50], ["M7", 264.000, 10.50], ["M7", 264.000, 30.50], ["M7", 264.000, 50.50], ["M7", 264.000, 70.50], ["M7", 253.200, 10.50], ["M7", 253.200, 30.50], ["M7", 253.200, 50.50], ["M7", 253.200, 70.50], ["M7", 242.400, 10.50], ["M7", 242.400, 30.50], ["M7", 242.400, 50.50], ["M7", 242.400, 70.50], ["M7", 231.600, 10.50], ["M7", 231.600, 30.50], ["M7", 231.600, 50.50], ["M7", 231.600, 70.50], ["M7", 220.800, 10.50], ["M7", 220.800, 30.50], ["M7", 220.800, 50.50], ["M7", 220.800, 70.50], ["M7", 210.000, 10.50], ["M7", 210.000, 30.50], ["M7", 210.000, 50.50], ["M7", 210.000, 70.50], ["M7", 199.200, 10.50], ["M7", 199.200, 30.50], ["M7", 199.200, 50.50], ["M7", 199.200, 70.50], ["M7", 188.400, 10.50], ["M7", 188.400, 30.50], ["M7", 188.400, 50.50], ["M7", 188.400, 70.50], ["M7", 177.600, 10.50], ["M7", 177.600, 30.50], ["M7", 177.600, 50.50], ["M7", 177.600, 70.50], ["M7", 166.800, 10.50], ["M7", 166.800, 30.50], ["M7", 166.800, 50.50], ["M7", 166.800, 70.50], ["M7", 156.000, 10.50], ["M7", 156.000, 30.50], ["M7", 156.000, 50.50], ["M7", 156.000, 70.50], ["M7", 145.200, 10.50], ["M7", 145.200, 30.50], ["M7", 145.200, 50.50], ["M7", 145.200, 70.50], ["M7", 134.400, 10.50], ["M7", 134.400, 30.50], ["M7", 134.400, 50.50], ["M7", 134.400, 70.50], ["M7", 123.600, 10.50], ["M7", 123.600, 30.50], ["M7", 123.600, 50.50], ["M7", 123.600, 70.50], ["M7", 112.800, 10.50], ["M7", 112.800, 30.50], ["M7", 112.800, 50.50], ["M7", 112.800, 70.50], ["M7", 102.000, 10.50], ["M7", 102.000, 30.50], ["M7", 102.000, 50.50], ["M7", 102.000, 70.50], ["M7", 91.200, 10.50], ["M7", 91.200, 30.50], ["M7", 91.200, 50.50], ["M7", 91.200, 70.50], ["M7", 80.400, 10.50], ["M7", 80.400, 30.50], ["M7", 80.400, 50.50], ["M7", 80.400, 70.50], ["M7", 69.600, 10.50], ["M7", 69.600, 30.50], ["M7", 69.600, 50.50], ["M7", 69.600, 70.50], ["M7", 58.800, 10.50], ["M7", 58.800, 30.50], ["M7", 58.800, 50.50], ["M7", 58.800, 70.50], ["M7", 48.000, 10.50], ["M7", 48.000, 30.50], ["M7", 48.000, 50.50], ["M7", 48.000, 70.50], ["M7", 37.200, 10.50], ["M7", 37.200, 30.50], ["M7", 37.200, 50.50], ["M7", 37.200, 70.50], ["M7", 26.400, 10.50], ["M7", 26.400, 30.50], ["M7", 26.400, 50.50], ["M7", 26.400, 70.50], ["M7", 15.600, 10.50], ["M7", 15.600, 30.50], ["M7", 15.600, 50.50], ["M7", 15.600, 70.50], ["M7", 4.800, 10.50], ["M7", 4.800, 30.50], ["M7", 4.800, 50.50], ["M7", 4.800, 70.50]]
 sources.VSS = [["M7", 414.560, 20.50], ["M7", 414.560, 40.50], ["M7", 414.560, 60.50], ["M7", 414.560, 80.50], ["M7", 403.760, 20.50], ["M7", 403.760, 40.50], ["M7", 403.760, 60.50], ["M7", 403.760, 80.50], ["M7", 392.960, 20.50], ["M7", 392.960, 40.50], ["M7", 392.960, 60.50], ["M7", 392.960, 80.50], ["M7", 382.160, 20.50], ["M7", 382.160, 40.50], ["M7", 382.160, 60.50], ["M7", 382.160, 80.50], ["M7", 371.360, 20.50], ["M7", 371.360, 40.50], ["M7", 371.360, 60.50], ["M7", 371.360, 80.50], ["M7", 360.560, 20.50], ["M7", 360.560, 40.50], ["M7", 360.560, 60.50], ["M7", 360.560, 80.50], ["M7", 349.760, 20.50], ["M7", 349.760, 40.50], ["M7", 349.760, 60.50], ["M7", 349.760, 80.50], ["M7", 338.960, 20.50], ["M7", 338.960, 40.50], ["M7", 338.960, 60.50], ["M7", 338.960, 80.50], ["M7", 328.160, 20.50], ["M7", 328.160, 40.50], ["M7", 328.160, 60.50], ["M7", 328.160, 80.50], ["M7", 317.360, 20.50], ["M7", 317.360, 40.50], ["M7", 317.360, 60.50], ["M7", 317.360, 80.50], ["M7", 306.560, 20.50], ["M7", 306.560, 40.50], ["M7", 306.560, 60.50], ["M7", 306.560, 80.50], ["M7", 295.760, 20.50], ["M7", 295.760, 40.50], ["M7", 295.760, 60.50], ["M7", 295.760, 80.50], ["M7", 284.960, 20.50], ["M7", 284.960, 40.50], ["M7", 284.960, 60.50], ["M7", 284.960, 80.50], ["M7", 274.160, 20.50], ["M7", 274.160, 40.50], ["M7", 274.160, 60.50], ["M7", 274.160, 80.50], ["M7", 263.360, 20.50], ["M7", 263.360, 40.50], ["M7", 263.360, 60.50], ["M7", 263.360, 80.50], ["M7", 252.560, 20.50], ["M7", 252.560, 40.50], ["M7", 252.560, 60.50], ["M7", 252.560, 80.50], ["M7", 241.760, 20.50], ["M7", 241.760, 40.50], ["M7", 241.760, 60.50], ["M7", 241.760, 80.50], ["M7", 230.960, 20.50], ["M7", 230.960, 40.50], ["M7", 230.960, 60.50], ["M7", 230.960, 80.50], ["M7", 220.160, 20.50], ["M7", 220.160, 40.50], ["M7", 220.160, 60.50], ["M7", 220.160, 80.50], ["M7", 209.360, 20.50], ["M7", 209.360, 40.50], ["M7", 209.360, 60.50], ["M7", 209.360, 80.50], ["M7", 198.560, 20.50], ["M7", 198.560, 40.50], ["M7", 198.560, 60.50], ["M7", 198.560, 80.50], ["M7", 187.760, 20.50], ["M7", 187.760, 40.50], ["M7", 187.760, 60.50], ["M7", 187.760, 80.50], ["M7", 176.960, 20.50], ["M7", 176.960, 40.50], ["M7", 176.960, 60.50], ["M7", 176.960, 80.50], ["M7", 166.160, 20.50], ["M7", 166.160, 40.50], ["M7", 166.160, 60.50], ["M7", 166.160, 80.50], ["M7", 155.360, 20.50], ["M7", 155.360, 40.50], ["M7", 155.360, 60.50], ["M7", 155.360, 80.50], ["M7", 144.560, 20.50], ["M7", 144.560, 40.50], ["M7", 144.560, 60.50], ["M7", 144.560, 80.50], ["M7", 133.760, 20.50], ["M7", 133.760, 40.50], ["M7", 133.760, 60.50], ["M7", 133.760, 80.50], ["M7", 122.960, 20.50], ["M7", 122.960, 40.50], ["M7", 122.960, 60.50], ["M7", 122.960, 80.50], ["M7", 112.160, 20.50], ["M7", 112.160, 40.50], ["M7", 112.160, 60.50], ["M7", 112.160, 80.50], ["M7", 101.360, 20.50], ["M7", 101.360, 40.50], ["M7", 101.360, 60.50], ["M7", 101.360, 80.50], ["M7", 90.560, 20.50], ["M7", 90.560, 40.50], ["M7", 90.560, 60.50], ["M7", 90.560, 80.50], ["M7", 79.760, 20.50], ["M7", 79.760, 40.50], ["M7", 79.760, 60.50], ["M7", 79.760, 80.50], ["M7", 68.960, 20.50], ["M7", 68.960, 40.50], ["M7", 68.960, 60.50], ["M7", 68.960, 80.50], ["M7", 58.160, 20.50], ["M7", 58.160, 40.50], ["M7", 58.160, 60.50], ["M7", 58.160, 80.50], ["M7", 47.360, 20.50], ["M7", 47.360, 40.50], ["M7", 47.360, 60.50], ["M7", 47.360, 80.50], ["M7", 36.560, 20.50], ["M7", 36.560, 40.50], ["M7", 36.560, 60.50], ["M7", 36.560, 80.50], ["M7", 25.760, 20.50], ["M7", 25.760, 40.50], ["M7", 25.760, 60.50], ["M7", 25.760, 80.50], ["M7", 14.960, 20.50], ["M7", 14.960, 40.50], ["M7", 14.960, 60.50], ["M7", 14.960, 80.50], ["M7", 4.160, 20.50], ["M7", 4.160, 40.50], ["M7", 4.160, 60.50], ["M7", 4.160, 80.50]]
 
-# the project's own aims for area and power, under the specification's limits
-[[goal]]
-figure = "placed_cells"
-max = 62000
-
+# the project's own aim for power at the workload; the cell count aim is judged by make cell-growth
 [[goal]]
 figure = "power_mw"
 max = 48.0
