@@ -100,30 +100,19 @@ foreach lane {0 1} {
   }
 }
 
-# Hold. Each end under the target gets one delay cell at its pin, the smaller one where it falls short by little,
-# unless the slow corner's setup slack there can't carry the cell. The write lanes' pins are left to the trim.
-allow_hold_cells
-set padded 0
-set barred {}
-dict for {name slack} $hold_slack {
-  if {[regexp {^tx[01]_} $name]} continue
-  set need [expr {$finish_hold_target - $slack}]
+# Hold. Each end under the target gets delay cells at its pin, the smaller one where it falls short by little,
+# unless the slow corner's setup slack there can't carry them. Ends of one net that lie within reach of the
+# target share the cells, because padding some loads of a net alone speeds up its driver for the others. The
+# write lanes' pins are left to the trim.
+proc hold_cells_for {need} {
+  global finish_small_reach finish_large_reach finish_hold_cells finish_setup_cost
   if {$need <= $finish_small_reach} {
-    set cell [lindex $finish_hold_cells 0]
-    set count 1
-    set cost [lindex $finish_setup_cost 0]
-  } else {
-    set cell [lindex $finish_hold_cells 1]
-    set count [expr {int(ceil($need / $finish_large_reach))}]
-    set cost [expr {$count * [lindex $finish_setup_cost 1]}]
+    return [list [lindex $finish_hold_cells 0] 1 [lindex $finish_setup_cost 0]]
   }
-  if {$count > 3} {
-    error "$name falls [format %.1f $need] ps short of hold, more than three delay cells can give"
-  }
-  if {[dict exists $setup_slack $name] && [dict get $setup_slack $name] < $cost} {
-    lappend barred $name
-    continue
-  }
+  set count [expr {int(ceil($need / $finish_large_reach))}]
+  list [lindex $finish_hold_cells 1] $count [expr {$count * [lindex $finish_setup_cost 1]}]
+}
+proc pin_of {name} {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     set pin [get_ports -quiet $name]
@@ -131,14 +120,52 @@ dict for {name slack} $hold_slack {
   if {$pin eq ""} {
     error "no pin $name in the layout"
   }
-  for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_finish -net_name hold_finish_net
+  return $pin
+}
+
+allow_hold_cells
+set padded 0
+set barred {}
+set done {}
+dict for {name slack} $hold_slack {
+  if {$slack >= $finish_hold_target || [dict exists $done $name] || [regexp {^tx[01]_} $name]} continue
+  set pin [pin_of $name]
+
+  # the ends of the same net within reach, this one among them
+  set group [list $name]
+  if {[get_pins -quiet $name] ne ""} {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set other [get_full_name $load]
+      if {$other ne $name && [dict exists $hold_slack $other] && ![dict exists $done $other]} {
+        lappend group $other
+      }
+    }
   }
-  incr padded
+  set worst [tcl::mathfunc::min {*}[lmap end $group {dict get $hold_slack $end}]]
+  lassign [hold_cells_for [expr {$finish_hold_target - $worst}]] cell count cost
+  if {$count > 3} {
+    error "$name falls [format %.1f [expr {$finish_hold_target - $worst}]] ps short of hold, more than three delay cells can give"
+  }
+  set blocked 0
+  foreach end $group {
+    dict set done $end 1
+    if {[dict exists $setup_slack $end] && [dict get $setup_slack $end] < $cost} {
+      set blocked 1
+    }
+  }
+  if {$blocked} {
+    lappend barred $name
+    continue
+  }
+  set pins [lmap end $group {pin_of $end}]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name hold_finish -net_name hold_finish_net
+  }
+  incr padded [llength $group]
 }
 bar_hold_cells
-puts [format "finish: %d ends short of %.1f ps of hold padded, %d barred by setup: %s" $padded \
-  $finish_hold_target [llength $barred] [lrange $barred 0 9]]
+puts [format "finish: %d ends short of %.1f ps of hold or beside one padded, %d groups barred by setup: %s" \
+  $padded $finish_hold_target [llength $barred] [lrange $barred 0 9]]
 
 # the new cells placed and their nets routed again
 if {[llength $changed_nets] || $padded} {

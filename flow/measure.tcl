@@ -70,9 +70,12 @@ if {$mode eq "func"} {
   windows $block $result window $corner
 }
 
-# Ends short of the finishing stage's hold target, and setup slack where it could bar a delay cell
-set short [find_timing_paths -path_delay min -slack_max $finish_hold_target -group_path_count 100000 \
-  -endpoint_path_count 1]
+# Ends short of the finishing stage's hold target or within reach of it, and setup slack where it could bar a
+# delay cell
+# ends up to 15 ps above the target are listed too, for the padding of short ends' neighbours on a net
+set sibling_reach 15.0
+set short [find_timing_paths -path_delay min -slack_max [expr {$finish_hold_target + $sibling_reach}] \
+  -group_path_count 100000 -endpoint_path_count 1]
 foreach path $short {
   puts $result [list hold [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
@@ -81,8 +84,9 @@ set late [find_timing_paths -path_delay max -slack_max $finish_setup_guard -grou
 foreach path $late {
   puts $result [list setup [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
+set under [llength [lsearch -all -exact [lmap path $short {expr {[get_property $path slack] < $finish_hold_target}}] 1]]
 puts [format "measure: %s %s, %d ends under %.1f ps of hold, %d under %.1f ps of setup, worst hold %.1f ps" \
-  $mode $corner [llength $short] $finish_hold_target [llength $late] $finish_setup_guard [sta::worst_slack -min]]
+  $mode $corner $under $finish_hold_target [llength $late] $finish_setup_guard [sta::worst_slack -min]]
 
 # The windows again on the router's own extraction, which takes the wide rule at its drawn width as the layout
 # has it, and which make targets reads; the trim must suit both.
