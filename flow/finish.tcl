@@ -101,9 +101,9 @@ foreach lane {0 1} {
 }
 
 # Hold. Each end under the target gets delay cells at its pin, the smaller one where it falls short by little,
-# unless the slow corner's setup slack there can't carry them. Ends of one net that lie within reach of the
-# target share the cells, because padding some loads of a net alone speeds up its driver for the others. The
-# write lanes' pins are left to the trim.
+# unless the slow corner's setup slack there can't carry them; a delay cell into a macro pin costs half as much
+# again. The other ends of its net within reach of the target get the smaller cell as well, because padding
+# some loads of a net alone speeds up its driver for the rest. The write lanes' pins are left to the trim.
 proc hold_cells_for {need} {
   global finish_small_reach finish_large_reach finish_hold_cells finish_setup_cost
   if {$need <= $finish_small_reach} {
@@ -123,48 +123,43 @@ proc pin_of {name} {
   return $pin
 }
 
+# the ends to pad, each with its shortfall
+set pads {}
+dict for {name slack} $hold_slack {
+  if {$slack >= $finish_hold_target || [regexp {^tx[01]_} $name]} continue
+  dict set pads $name [expr {$finish_hold_target - $slack}]
+  if {[get_pins -quiet $name] eq ""} continue
+  foreach load [get_pins -of_objects [get_nets -of_objects [pin_of $name]] -filter "direction == input"] {
+    set other [get_full_name $load]
+    if {[dict exists $hold_slack $other] && ![dict exists $pads $other] && ![regexp {^tx[01]_} $other]} {
+      dict set pads $other [expr {max(0.0, $finish_hold_target - [dict get $hold_slack $other])}]
+    }
+  }
+}
+
 allow_hold_cells
 set padded 0
 set barred {}
-set done {}
-dict for {name slack} $hold_slack {
-  if {$slack >= $finish_hold_target || [dict exists $done $name] || [regexp {^tx[01]_} $name]} continue
-  set pin [pin_of $name]
-
-  # the ends of the same net within reach, this one among them
-  set group [list $name]
-  if {[get_pins -quiet $name] ne ""} {
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-      set other [get_full_name $load]
-      if {$other ne $name && [dict exists $hold_slack $other] && ![dict exists $done $other]} {
-        lappend group $other
-      }
-    }
-  }
-  set worst [tcl::mathfunc::min {*}[lmap end $group {dict get $hold_slack $end}]]
-  lassign [hold_cells_for [expr {$finish_hold_target - $worst}]] cell count cost
+dict for {name need} $pads {
+  lassign [hold_cells_for $need] cell count cost
   if {$count > 3} {
-    error "$name falls [format %.1f [expr {$finish_hold_target - $worst}]] ps short of hold, more than three delay cells can give"
+    error "$name falls [format %.1f $need] ps short of hold, more than three delay cells can give"
   }
-  set blocked 0
-  foreach end $group {
-    dict set done $end 1
-    if {[dict exists $setup_slack $end] && [dict get $setup_slack $end] < $cost} {
-      set blocked 1
-    }
+  set pin [pin_of $name]
+  if {[get_pins -quiet $name] ne "" && [get_property [get_property $pin instance] is_macro]} {
+    set cost [expr {1.5 * $cost}]
   }
-  if {$blocked} {
+  if {[dict exists $setup_slack $name] && [dict get $setup_slack $name] < $cost} {
     lappend barred $name
     continue
   }
-  set pins [lmap end $group {pin_of $end}]
   for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name hold_finish -net_name hold_finish_net
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold_finish -net_name hold_finish_net
   }
-  incr padded [llength $group]
+  incr padded
 }
 bar_hold_cells
-puts [format "finish: %d ends short of %.1f ps of hold or beside one padded, %d groups barred by setup: %s" \
+puts [format "finish: %d ends short of %.1f ps of hold or beside one padded, %d barred by setup: %s" \
   $padded $finish_hold_target [llength $barred] [lrange $barred 0 9]]
 
 # the new cells placed and their nets routed again
