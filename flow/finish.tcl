@@ -101,9 +101,9 @@ foreach lane {0 1} {
 }
 
 # Hold. Each end under the target gets delay cells at its pin, the smaller one where it falls short by little,
-# unless the slow corner's setup slack there can't carry them; a delay cell into a macro pin costs half as much
-# again. The other ends of its net within reach of the target get the smaller cell as well, because padding
-# some loads of a net alone speeds up its driver for the rest. The write lanes' pins are left to the trim.
+# unless the slow corner's setup slack there can't carry them. The other ends of its net within reach of the
+# target get the smaller cell as well, because padding some loads of a net alone speeds up its driver for the
+# rest. The write lanes' pins are left to the trim.
 proc hold_cells_for {need} {
   global finish_small_reach finish_large_reach finish_hold_cells finish_setup_cost
   if {$need <= $finish_small_reach} {
@@ -142,12 +142,18 @@ set padded 0
 set barred {}
 dict for {name need} $pads {
   lassign [hold_cells_for $need] cell count cost
+  set pin [pin_of $name]
+  if {[get_pins -quiet $name] ne ""} {
+    set instance [get_property $pin instance]
+    if {[get_property $instance is_macro] || [get_property $instance is_memory]} {
+      # a delay cell into a macro pin's load is slow at SS, so macro pins take buffers of about 8 ps at FF
+      set cell BUFx2_ASAP7_75t_L
+      set count [expr {max(1, int(ceil($need / 8.0)))}]
+      set cost [expr {35.0 * $count}]
+    }
+  }
   if {$count > 3} {
     error "$name falls [format %.1f $need] ps short of hold, more than three delay cells can give"
-  }
-  set pin [pin_of $name]
-  if {[get_pins -quiet $name] ne "" && [get_property [get_property $pin instance] is_macro]} {
-    set cost [expr {1.5 * $cost}]
   }
   if {[dict exists $setup_slack $name] && [dict get $setup_slack $name] < $cost} {
     lappend barred $name
