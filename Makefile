@@ -137,20 +137,34 @@ $(BUILD_DIR)/eco.def: $(BUILD_DIR)/eco.odb
 	touch -c $@
 
 # The repaired layout's parasitics by the sign-off's extractor, then its timing at one corner and in one mode a
-# session; the finishing stage trims the forwarded clocks and pads the ends short of hold from these, then fills.
-$(BUILD_DIR)/eco.spef: $(BUILD_DIR)/eco.def flow/extract.tcl
-	timeout 1800 openroad -no_splash -exit flow/extract.tcl > $(BUILD_DIR)/extract.log 2>&1 || (tail -20 $(BUILD_DIR)/extract.log; exit 1)
+# session; the finishing stage trims the forwarded clocks and pads the ends short of hold from these, and a
+# second round pads again from the same measurements on the first round's result.
+$(BUILD_DIR)/eco.spef $(BUILD_DIR)/finish.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.def flow/extract.tcl
+	STAGE=$* timeout 1800 openroad -no_splash -exit flow/extract.tcl > $(BUILD_DIR)/extract_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/extract_$*.log; exit 1)
 
 MEASURES = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(BUILD_DIR)/measure_$(mode)_$(corner).txt))
+MEASURES2 = $(subst measure_,measure2_,$(MEASURES))
 
 $(BUILD_DIR)/measure_func_%.txt: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef flow/measure.tcl flow/settings.tcl $(SDC_FILES)
-	MODE=func CORNER=$* $(call layout,flow/measure.tcl,$(BUILD_DIR)/measure_func_$*.log,$(MEASURE_THREADS))
+	STAGE=eco MODE=func CORNER=$* $(call layout,flow/measure.tcl,$(BUILD_DIR)/measure_func_$*.log,$(MEASURE_THREADS))
 
 $(BUILD_DIR)/measure_shift_%.txt: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef flow/measure.tcl flow/settings.tcl $(SDC_FILES)
-	MODE=shift CORNER=$* $(call layout,flow/measure.tcl,$(BUILD_DIR)/measure_shift_$*.log,$(MEASURE_THREADS))
+	STAGE=eco MODE=shift CORNER=$* $(call layout,flow/measure.tcl,$(BUILD_DIR)/measure_shift_$*.log,$(MEASURE_THREADS))
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb $(MEASURES) flow/finish.tcl flow/settings.tcl flow/kit.tcl tools/layout_hooks.tcl $(SDC_FILES)
-	$(call layout,flow/finish.tcl,$(BUILD_DIR)/finish.log,$(ROUTE_THREADS))
+$(BUILD_DIR)/measure2_func_%.txt: $(BUILD_DIR)/finish.odb $(BUILD_DIR)/finish.spef flow/measure.tcl flow/settings.tcl $(SDC_FILES)
+	STAGE=finish MODE=func CORNER=$* $(call layout,flow/measure.tcl,$(BUILD_DIR)/measure2_func_$*.log,$(MEASURE_THREADS))
+
+$(BUILD_DIR)/measure2_shift_%.txt: $(BUILD_DIR)/finish.odb $(BUILD_DIR)/finish.spef flow/measure.tcl flow/settings.tcl $(SDC_FILES)
+	STAGE=finish MODE=shift CORNER=$* $(call layout,flow/measure.tcl,$(BUILD_DIR)/measure2_shift_$*.log,$(MEASURE_THREADS))
+
+$(BUILD_DIR)/finish.odb: $(BUILD_DIR)/eco.odb $(MEASURES) flow/finish.tcl flow/settings.tcl flow/kit.tcl tools/layout_hooks.tcl $(SDC_FILES)
+	ROUND=1 $(call layout,flow/finish.tcl,$(BUILD_DIR)/finish.log,$(ROUTE_THREADS))
+
+$(BUILD_DIR)/finish.def: $(BUILD_DIR)/finish.odb
+	touch -c $@
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.odb $(MEASURES2) flow/finish.tcl flow/settings.tcl flow/kit.tcl tools/layout_hooks.tcl $(SDC_FILES)
+	ROUND=2 $(call layout,flow/finish.tcl,$(BUILD_DIR)/finish2.log,$(ROUTE_THREADS))
 
 # The repair stage writes these beside the database. The recipe stamps them, because make would otherwise keep
 # their times from before the stage and leave the GDS as it was.

@@ -3,7 +3,13 @@ source flow/kit.tcl
 source tools/layout_hooks.tcl
 
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD_DIR)/eco.odb
+# Two rounds: the first trims the forwarded clocks and pads hold on the repaired layout, the second pads what
+# the first left short, measured again on its extracted result, since a padded net's driver then sees another
+# load.
+set round $::env(ROUND)
+set source [dict get {1 eco 2 finish} $round]
+set measures [dict get {1 measure 2 measure2} $round]
+read_db $::env(BUILD_DIR)/$source.odb
 
 read_corners
 read_modes
@@ -21,7 +27,7 @@ set hold_slack {}
 set setup_slack {}
 foreach mode {func shift} {
   foreach corner {slow typical fast} {
-    set file [open $::env(BUILD_DIR)/measure_${mode}_$corner.txt]
+    set file [open $::env(BUILD_DIR)/${measures}_${mode}_$corner.txt]
     while {[gets $file line] >= 0} {
       switch -- [lindex $line 0] {
         window - drawn {
@@ -36,7 +42,7 @@ foreach mode {func shift} {
           }
         }
         default {
-          error "unreadable line in measure_${mode}_$corner.txt: $line"
+          error "unreadable line in ${measures}_${mode}_$corner.txt: $line"
         }
       }
     }
@@ -55,6 +61,9 @@ proc fclk_driver {block lane} {
   return $inverter
 }
 
+if {$round == 2} {
+  remove_fillers
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
@@ -64,7 +73,7 @@ foreach inst [$block getInsts] {
 # over the three corners, both checks and both extractions; trim cells that the route stage put in may be taken
 # out again.
 set changed_nets {}
-foreach lane {0 1} {
+foreach lane [expr {$round == 1 ? {0 1} : {}}] {
   set trims [lsort [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] "^tx${lane}_fclk_trim"]]
   set best_steps 0
   set best_slack -1e9
@@ -238,6 +247,9 @@ for {set round 0} {1} {incr round} {
   mend_routes
 }
 
-write_db $::env(BUILD_DIR)/final.odb
-write_def $::env(BUILD_DIR)/final.def
-write_verilog -remove_cells {FILLER*} $::env(BUILD_DIR)/final.v
+set result [dict get {1 finish 2 final} $round]
+write_db $::env(BUILD_DIR)/$result.odb
+write_def $::env(BUILD_DIR)/$result.def
+if {$round == 2} {
+  write_verilog -remove_cells {FILLER*} $::env(BUILD_DIR)/final.v
+}

@@ -1,4 +1,4 @@
-# Timing of the repaired layout at one corner and in one mode, on the sign-off extractor's parasitics
+# Timing of a layout stage at one corner and in one mode, on the sign-off extractor's parasitics
 # (flow/extract.tcl). A session holds one corner only, because with several loaded a forwarded clock's latency
 # mixes them. The finishing stage reads the write lanes' windows and the ends short of hold from these lists.
 source flow/settings.tcl
@@ -7,18 +7,19 @@ source flow/kit.tcl
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD_DIR)/eco.odb
+read_db $::env(BUILD_DIR)/$::env(STAGE).odb
 foreach lib [set ::env([string toupper $corner]_LIBS)] {
   read_liberty $lib
 }
 # The parasitics come first, because the port budgets count from the registers' mean clock arrival, which the
 # constraints take from the timer when they are read.
-read_spef $::env(BUILD_DIR)/eco.spef
+read_spef $::env(BUILD_DIR)/$::env(STAGE).spef
 set ::clock_tree_built 1
 read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
 set_propagated_clock [all_clocks]
 
-set result [open $::env(BUILD_DIR)/measure_${mode}_$corner.txt.tmp w]
+set name [dict get {eco measure finish measure2} $::env(STAGE)]_${mode}_$corner
+set result [open $::env(BUILD_DIR)/$name.txt.tmp w]
 
 # rising arrival of core_clk at a pin, early and late
 proc arrival {pin} {
@@ -97,4 +98,4 @@ if {$mode eq "func"} {
 }
 
 close $result
-file rename -force $::env(BUILD_DIR)/measure_${mode}_$corner.txt.tmp $::env(BUILD_DIR)/measure_${mode}_$corner.txt
+file rename -force $::env(BUILD_DIR)/$name.txt.tmp $::env(BUILD_DIR)/$name.txt
