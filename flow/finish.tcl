@@ -112,8 +112,8 @@ foreach lane [expr {$round == 1 ? {0 1} : {}}] {
 # Hold. Each end under the target gets delay cells at its pin, the smaller one where it falls short by little,
 # unless the slow corner's setup slack there can't carry them. The other ends of its net within reach of the
 # target get the smaller cell as well, because padding some loads of a net alone speeds up its driver for the
-# rest. The first round leaves the write lanes' pins to the trim; the second pads them like any port where the
-# window's setup slack allows.
+# rest. The write lanes' pins are left to the trim: in shift mode these sessions read their hold up to 35 ps
+# under the sign-off's, whose reference register for the port budgets differs.
 proc hold_cells_for {need} {
   global finish_small_reach finish_large_reach finish_hold_cells finish_setup_cost
   if {$need <= $finish_small_reach} {
@@ -136,12 +136,12 @@ proc pin_of {name} {
 # the ends to pad, each with its shortfall
 set pads {}
 dict for {name slack} $hold_slack {
-  if {$slack >= $finish_hold_target || ($round == 1 && [regexp {^tx[01]_} $name])} continue
+  if {$slack >= $finish_hold_target || [regexp {^tx[01]_} $name]} continue
   dict set pads $name [expr {$finish_hold_target - $slack}]
   if {[get_pins -quiet $name] eq ""} continue
   foreach load [get_pins -of_objects [get_nets -of_objects [pin_of $name]] -filter "direction == input"] {
     set other [get_full_name $load]
-    if {[dict exists $hold_slack $other] && ![dict exists $pads $other] && !($round == 1 && [regexp {^tx[01]_} $other])} {
+    if {[dict exists $hold_slack $other] && ![dict exists $pads $other] && ![regexp {^tx[01]_} $other]} {
       dict set pads $other [expr {max(0.0, $finish_hold_target - [dict get $hold_slack $other])}]
     }
   }
