@@ -236,11 +236,11 @@ proc drc_nets {file} {
 }
 
 set block [ord::get_db_block]
-for {set round 0} {1} {incr round} {
+for {set pass 0} {1} {incr pass} {
   detailed_route -check_only -output_drc $::env(BUILD_DIR)/final_drc.rpt
   lassign [drc_nets $::env(BUILD_DIR)/final_drc.rpt] violations nets
-  puts "finish: drc violations $violations on [llength $nets] nets, round $round"
-  if {$violations == 0 || $round == 3} break
+  puts "finish: drc violations $violations on [llength $nets] nets, pass $pass"
+  if {$violations == 0 || $pass == 3} break
   global_route -start_incremental
   foreach name $nets {
     set net [$block findNet $name]
