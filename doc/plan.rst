@@ -615,9 +615,10 @@ the channels between them. The top of the distribution stands at computed
 positions that placement cannot move (``flow/clock_top.tcl``):
 
 * a root buffer (BUFx24) beside the pin;
-* a trunk to the middle of the block, and there one buffer for both bands;
-* in each band two branch buffers, at a quarter and three quarters of the
-  length, each driving eight taps along its half;
+* a trunk to the middle of the block, whose end drives the four branch
+  buffers, which stand together there;
+* in each band two branches, to a quarter and three quarters of the length,
+  each driving eight taps along its half;
 * sixteen tap regions a band, each 26 um long;
 * below each tap, leaf buffers (BUFx12f) for groups of up to 24 registers, the
   copies of the clock gates in the region, the macro clock buffers and the
@@ -630,80 +631,80 @@ that both see the same cells and wires; its buffers drive less, and one delay
 cell after its test clock mux makes up the difference. Gated registers hang on
 a clock gate at the same depth as a leaf buffer.
 
+Once the layout is routed and extracted, every leaf buffer, clock gate and
+macro clock buffer whose sinks the clock reaches more than 30 ps ahead of the
+latest sink at SS gets a delay buffer ahead of it, in two rounds. The
+placement estimate prices the wide nets too slowly to balance on, and the
+global routes read the clock wires about 60 ps slow. Hold repair follows the
+balance, so that delay cells do not stand in for early leaves.
+
 Insertion budget of core_clk
 ----------------------------
 
 The budget is set per level at SS from the kit's figures: a BUFx24 takes 30 to
 55 ps at the loads here and a BUFx12f leaf about 30 ps with 24 flops; the
 upper layers have about 12 ohm and 0.15 fF per um at the default width, so
-200 um of wire take about 40 ps. Late arrivals include the 5% derate. The
+200 um of wire take about 40 ps, and about a fifth of that at the wide rule's
+widths (0.16 um on M6 and M7). Late arrivals include the 5% derate. The
 measured columns are the least and most late arrival at each level's output
-(``make clock-levels``): on the placement estimate after the tree stage and on
-the extracted final layout of run "A on P2" of ``runs/clocks-designed.rst``,
-with the wide rule at the default width, and on the extracted final layout of
-``runs/release-third.rst``, with the wide rule at the layers' table widths and
-the leaf balance.
+(``make clock-levels``) on the extracted final layouts of release 1.1, with a
+middle buffer (``runs/release-third.rst``), and of release 1.2, without one
+(``runs/release-1.2.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 18 18 18
+   :widths: 40 12 24 24
 
    * - Level
      - Budget (ps)
-     - A on P2, estimate
-     - A on P2, extracted
-     - release-third, extracted
+     - release 1.1
+     - release 1.2
    * - pin to root input
      - 10
-     - 10.7
      - 8.4
-     - 8.4
+     - 7.5
    * - root buffer
      - 35
-     - 45.3
-     - 39.0
      - 44.9
+     - 44.7
    * - trunk to the middle (207 um)
      - 35
-     - 79.6
-     - 79.2
      - 64.2
+     - 72.0 to 73.3
    * - middle buffer
      - 45
-     - 134.5
-     - 134.8
      - 122.8
+     - none
    * - branches (104 um) and branch buffers
      - 70
-     - 212.7 to 213.3
-     - 212.1 to 216.2
      - 191.0 to 192.6
+     - 127.7 to 130.0 (buffers)
    * - wires to the taps and taps
      - 60
-     - 261.3 to 284.9
-     - 260.8 to 290.1
      - 236.7 to 268.4
+     - 177.4 to 200.7
    * - wires to the leaves and leaf buffers or clock gates
      - 55
-     - 291.6 to 362.8
-     - 289.9 to 363.8
      - 273.8 to 348.4
+     - 248.2 to 284.3
    * - total, at the registers and macros
      - 320 (350 specified)
-     - 362.8
-     - 363.8
      - 348.4
+     - 284.3
 
-At the default width the trunk's 40 ps of wire left the middle buffer 122 ps
-of input slew. The wide rule's widths must come from each layer's width table
-(0.16 um on M6 and M7), or the router lays the nets at the default width. At
-those widths the trunk takes 19 ps and the branches 12 to 13 ps, and the
-insertion meets the specification with 1.6 ps to spare. The budget of 320 ps
-is not reached: the root, middle, branch and tap buffers take 37 to 59 ps
-each against 35 to 45 ps, and the registers behind clock gates still arrive
-up to 22 ps after those behind leaf buffers. Leaves more than 70 ps ahead of
-the latest sink get a delay buffer after the tree is built, which holds the
-skew to 74.6 ps on that placement.
+Without the middle buffer the root drives the trunk to the four branch
+buffers, which stand together at its end in the middle, and each branch
+buffer drives its branch along a band. That takes out one level of about
+57 ps. The leaf balance
+on extracted wires delays 612 leaf drivers by one BUFx2 each, so the
+registers behind leaf buffers arrive at 249.9 to 273.6 ps, those behind clock
+gates at 247.2 to 284.3 ps and the macros at 249.2 to 275.9 ps; the skew with
+``cfg_clk`` is 37.1 ps. These figures come from the router's extraction,
+which takes the wide rule at its drawn width as the layout has it. The
+sign-off's extractor takes those nets at the default width and reads the
+insertion about 75 ps longer (358.6 against 284.1 ps on a trial layout of
+the same flow), so a top that times the block with that extractor sees the
+later figure.
 
 Duty cycle
 ----------
@@ -814,15 +815,15 @@ lane 0, the east half bits [255:128] and lane 1, and the centre holds the
 metadata cache, the trimmer, the ROB state and the write buffer control.
 Routing uses M1 to M7. M8 and M9 carry the top's grid.
 
-.. figure:: ../runs/release-place.png
+.. figure:: ../runs/release-1.2-place.png
    :width: 100%
 
    The macros are light green and the standard cells grey. Red marks the
    routed nets of ``core_clk`` and ``cfg_clk`` from the root buffer at the
-   west pin through the trunk, the middle buffer and the branch buffers to
+   west pin through the trunk to the branch buffers in the middle and on to
    the taps, and thin purple lines are the nets from the taps to the leaf
    buffers (``make picture``, as ``build/flow/final_clock.png``, from the
-   final DEF of the build at commit ``4e1348b``).
+   final DEF of release 1.2, ``runs/release-1.2.rst``).
 
 Area and outline
 ----------------

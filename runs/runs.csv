@@ -33,3 +33,8 @@ clocks-G-P4,4e1348b with a trial clock top (no middle buffer),eco,13.1,0,9.9,,0,
 clocks-G2-P4,4e1348b with a trial clock top (no middle buffer; western delay cells),route,0.5,0,-41.9,,,,clocks-designed.rst
 clocks-H-P4,fc455d9 with clock_middle_buffer 0,eco,8.7,0,10.0,,0,,clocks-designed.rst
 clocks-H2-P4,78fc52d,signoff,,,-21.6,0,0,,clocks-designed.rst
+area-X1-P4,trial changes on 871cbf7 (distribution A),signoff slack,18.4,0,-1.5,,,,release-1.2.rst
+area-X2-P4,trial changes on 871cbf7 (distribution H2),final,4.8,0,8.7,,0,,release-1.2.rst
+area-X3,trial changes on 871cbf7 (X1 with the placer's repair passes off),final,25.1,0,10.0,,0,,release-1.2.rst
+area-X7,trial changes on 871cbf7 (leaf balance and hold repair on global routes),eco (stopped),,,,,,,release-1.2.rst
+area-X8,trial changes on 871cbf7 (hold on extracted wires and the finishing stage),signoff slack,26.8,0,-9.7,,0,,release-1.2.rst
