@@ -164,17 +164,19 @@ M8 straps at the feed points.
      - VDD
      - VSS
    * - worst static drop from the feed points
-     - 3.79 mV (0.54%)
-     - 4.68 mV (0.67%)
+     - 3.71 mV (0.53%)
+     - 3.59 mV (0.51%)
    * - block's limit
      - 12.6 mV (2%)
      - 12.6 mV (2%)
 
-The block draws 49.8 mW at the activity of the bench run workload, or 79 mA
+The block draws 47.5 mW at the activity of the bench run workload, or 75 mA
 at 0.63 V, of which 24.6 mW are the macros' full-rate figures from the
-specification. The 24 copies draw about 1.19 W at this activity. These figures
-and the drop come from ``make signoff`` at commit ``661d223`` (run record
-``release-third``), at TT for power as the sign-off command takes it.
+specification. The 24 copies draw about 1.14 W at this activity. These figures
+and the drop come from the sign-off command on the release 1.2 layout (run
+record ``release-1.2``), at TT for power as the sign-off command takes it.
+That layout does not pass the sign-off's slack and clock slew checks; the
+signed-off release 1.1 drew 49.8 mW.
 
 Clocks
 ======
@@ -216,47 +218,52 @@ exchange no signals, so the top need not balance ``core_clk`` between copies.
      - west, y = 48.972 um
      - 1.0 GHz
      - master, high time 48% to 52%
-     - sinks 273.8 to 348.4 ps / 168.5 to 220.5 ps after the pin, skew with
-       ``cfg_clk`` 74.6 / 52.0 ps
+     - sinks 247.2 to 284.3 ps / 156.8 to 181.9 ps after the pin, skew with
+       ``cfg_clk`` 37.1 / 25.2 ps
    * - ``cfg_clk``
      - west, y = 50.076 um
      - 500 MHz
      - rising edges aligned with ``core_clk``
-     - sinks 291.2 to 299.9 ps / 180.4 to 187.2 ps after the pin
+     - sinks 271.8 to 282.2 ps / 171.6 to 180.6 ps after the pin
    * - ``rx_clk0``
      - south, x = 95.244 um
      - 1.0 GHz
      - from the PHY, asynchronous
-     - capture flops at most 149.8 / 83.1 ps after the pin, skew 4.2 /
-       4.5 ps
+     - capture flops at most 146.8 / 81.3 ps after the pin, skew 3.6 /
+       3.9 ps
    * - ``rx_clk1``
      - south, x = 323.964 um
      - 1.0 GHz
      - from the PHY, asynchronous
-     - capture flops at most 161.4 / 88.7 ps after the pin, skew 6.7 /
-       5.9 ps
+     - capture flops at most 164.6 / 90.4 ps after the pin, skew 7.2 /
+       6.2 ps
    * - ``tx_fclk0``
      - south, x = 95.916 um
      - 1.0 GHz
      - output, ``core_clk`` inverted
-     - rising edge 361.5 to 409.5 ps / 214.2 to 242.8 ps after the falling
-       edge at the ``core_clk`` pin, data pins -52.7 to +37.8 ps / -25.6 to
-       +25.4 ps from it
+     - rising edge 292.5 to 334.2 ps / 181.4 to 207.7 ps after the falling
+       edge at the ``core_clk`` pin, data pins -62.7 to +100.9 ps / -46.8 to
+       +82.2 ps from it with the uncertainty
    * - ``tx_fclk1``
      - south, x = 324.636 um
      - 1.0 GHz
      - output, ``core_clk`` inverted
-     - rising edge 368.3 to 419.5 ps / 219.2 to 249.6 ps after the falling
-       edge at the ``core_clk`` pin, data pins -54.5 to +40.7 ps / -29.8 to
-       +23.7 ps from it
+     - rising edge 298.2 to 341.9 ps / 185.7 to 213.3 ps after the falling
+       edge at the ``core_clk`` pin, data pins -65.1 to +101.9 ps / -52.3 to
+       +82.6 ps from it with the uncertainty
 
-The figures inside the block come from ``make targets`` in ``make signoff`` at
-commit ``661d223`` (run record ``release-third``), with extracted wires and
-the derates of the constraints. They are late arrivals, except that the
-forwarded clocks are given from their early to their late arrival. Every
-clock and lane target is met. The insertion of ``core_clk`` keeps only
-1.6 ps under its 350 ps target, and another routing of the trunk can move it
-by several picoseconds.
+The figures inside the block come from ``make targets`` in the release build
+of release 1.2 (run record ``release-1.2``), with the router's
+extracted wires and the derates of the constraints. They are late arrivals,
+except that the forwarded clocks are given from their early to their late
+arrival, and the data pins' offsets count the constraints' uncertainty
+between ``core_clk`` and the forwarded clock (50 ps setup, 28 ps hold).
+Every clock and lane target of the specification is met; with that
+uncertainty counted, the write lanes' offsets reach 101.9 ps at SS, over the
+release's aim of 100 ps. The sign-off's extractor takes the clock trunks'
+wide rule at the default width and reads every ``core_clk`` arrival up to
+about 75 ps later than these figures, which a top that times the block with
+that extractor sees.
 
 ``rx_clk0`` and ``rx_clk1`` come with the read data from the PHY. They run at
 the same frequency, have any phase to ``core_clk`` and to each other, and must
@@ -405,8 +412,13 @@ Not checked, and estimates
 The block is not signed off: the reorder depth with prefetches on (full rate
 for uncompressed reads up to about 254 ns of read round trip, against under
 256 ns) stays open in ``signoff/pending``. The sign-off command and the
-project's own checks pass on the current layout (run record
-``release-third``).
+project's own checks pass on the layout of release 1.1 (run record
+``release-third``). The release 1.2 layout, whose figures this document
+gives where it names run record ``release-1.2``, fails the sign-off's slack
+on ten hold endpoints by up to 6.2 ps and its clock slew check on two pins
+(61.2 ps at TT against 60 ps); those items are open in ``signoff/pending``.
+Its hand-off views agree with its flat timing, but they are views of a layout
+that is not signed off.
 
 These figures rest on estimates or were not checked:
 

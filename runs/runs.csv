@@ -38,3 +38,4 @@ area-X2-P4,trial changes on 871cbf7 (distribution H2),final,4.8,0,8.7,,0,,releas
 area-X3,trial changes on 871cbf7 (X1 with the placer's repair passes off),final,25.1,0,10.0,,0,,release-1.2.rst
 area-X7,trial changes on 871cbf7 (leaf balance and hold repair on global routes),eco (stopped),,,,,,,release-1.2.rst
 area-X8,trial changes on 871cbf7 (hold on extracted wires and the finishing stage),signoff slack,26.8,0,-9.7,,0,,release-1.2.rst
+release-1.2,ee18afa (built in steps from afd48b3),signoff,21.9,0,-6.2,0,0,9688,release-1.2.rst
