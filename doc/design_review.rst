@@ -374,8 +374,9 @@ each with its failing case, and what followed (commit ``9f1d40b``):
        3.94 ns per entry against the 4 ns asked for.
      - medium
      - The specification states the rate with prefetches on, one slot in 129
-       for the prefetch (0.992 at 256 ns, full rate to about 254 ns). The
-       shortfall stays open in ``signoff/pending``.
+       for the prefetch, and the measured rate (0.992 at 256 ns, full rate
+       less the fill commands to 252 ns). The shortfall stays open in
+       ``signoff/pending``.
      - documents
 
 Bench findings

@@ -280,8 +280,10 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low. Each is asserted
 asynchronously at its pin and released through a synchronizer in each of its
-domains, followed by two timed flops, so the ports react a few cycles after
-the assertion. A reset must be held low for at least two cycles of every
+domains, followed by two timed flops. It reaches the domain's flops at the
+third rising edge of the domain's clock after the assertion, or at the fourth
+when the assertion falls close to an edge, and until then the ports act as
+before the reset. A reset must be held low for at least four cycles of every
 clock of its domain.
 
 .. list-table::
@@ -311,7 +313,7 @@ The top must follow this order at power-up, and for a channel reset with
    PHY with ``core_rst_n``, and have the L2 slice abandon its requests and
    unsent write beats to the block. No read data for a command issued before
    the reset may arrive after it.
-3. Hold both resets low until the clocks are stable and for at least two
+3. Hold both resets low until the clocks are stable and for at least four
    cycles of each clock.
 4. Release them, in either order. The read clocks keep running.
 5. Once the AXI4-Lite readies are high, which is within two ``cfg_clk``
@@ -334,11 +336,11 @@ already been handed to the registers has completed.
 
 The ports during and after each reset are specified in the interface
 specification (Resets at the ports). For the top, note that the valids and
-readies toward the L2 slice and the scheduler go low a few cycles after
-``core_rst_n`` falls, that beats on the read lanes are dropped, and that the
-forwarded clocks keep running. Payload outputs such as ``txN_data``,
-``txN_tag`` and ``sch_cmd_addr`` are not all reset and carry meaning only with
-their valid. The ``scan_out`` ports carry the last flop of each chain in the
+readies toward the L2 slice and the scheduler go low at the third or fourth
+``core_clk`` edge after ``core_rst_n`` falls, that beats on the read lanes are
+dropped, and that the forwarded clocks keep running. Payload outputs such as
+``txN_data``, ``txN_tag`` and ``sch_cmd_addr`` are not all reset and carry
+meaning only with their valid. The ``scan_out`` ports carry the last flop of each chain in the
 functional mode and must not be used there.
 
 Scan
@@ -409,9 +411,13 @@ position, so the lengths can move by a flop in another build.
 Not checked, and estimates
 ==========================
 
-The block is not signed off: the reorder depth with prefetches on (full rate
-for uncompressed reads up to about 254 ns of read round trip, against under
-256 ns) stays open in ``signoff/pending``. The sign-off command and the
+The block is not signed off: the reorder depth with prefetches on stays open
+in ``signoff/pending``. Uncompressed reads run at full rate less the fill
+commands (0.998 sectors per cycle) up to 252 ns of read round trip, and at
+0.996, 0.994, 0.990 and 0.992 at 253, 254, 255 and 256 ns, where full rate is
+asked for under 256 ns. Each entry's prefetch install and replay hold back
+the lookups of the reads behind it while the ROB limits the stream
+(specification, Throughput and reorder depth). The sign-off command and the
 project's own checks pass on the layout of release 1.1 (run record
 ``release-third``). The release 1.2 layout, whose figures this document
 gives where it names run record ``release-1.2``, fails the sign-off's slack

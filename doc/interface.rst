@@ -360,15 +360,18 @@ waiting for a later request to be accepted or for any response.
 
 ``l2_req_ready`` is low while the core logic is in reset, until both lanes
 have left reset and the tag sweep is done, and while the skid buffer or the
-ROB is full. While the L2 holds a read's last beat, that slot and every slot
+ROB is full. A read's slot is freed when its last beat leaves the ROB macros
+for the 2-beat skid and the output register. While the L2 holds a beat, the
+slot of the first read whose last beat is still in the macros and every slot
 behind it stay taken, so the port stops accepting once the ROB is full, and it
-accepts again once the beat is taken. Prefetches take ROB slots as well, and a
+accepts again once the L2 takes beats. Prefetches take ROB slots as well, and a
 slot whose tag an outstanding prefetch fill carries is passed over until the
 fill has returned. A prefetch and a passed slot are complete when they enter
 the ROB, but slots are freed in slot order, so behind outstanding reads each
 of them keeps its slot until the older reads have retired, as a read does.
 ``l2_wdat_ready`` is low in reset and while the write buffer has no free
-sector (it holds 128).
+sector (it holds 128, and the sector read ahead for the next write command is
+held beside them).
 
 A write of size s writes sectors 0 to s of the line and sets the line's
 stored size to s. Sectors above s are left as they were and are no longer
@@ -434,9 +437,9 @@ more credits than it has received commands. The count can be read in the
 A read of stored size s issues s + 1 read commands for sectors 0 to s. A write
 of size s issues s + 1 write commands. A writeback always leaves before the
 fill that evicts its entry. While ``CTRL.prefetch_en`` is set, the request
-that first uses an entry E also starts fills of entries E + 1 and E + 2,
-unless they are present, already asked for or cannot be taken (see
-`Meeting requests`_). Such a fill carries the tag of its prefetch's slot,
+that first uses an entry E also starts fills of entries E + 1 and E + 2
+(entry numbers wrap at 2^33), unless they are present, already asked for or
+cannot be taken (see `Meeting requests`_). Such a fill carries the tag of its prefetch's slot,
 and no data read of that slot is issued until the fill has returned. The
 entry is ``addr[39:7]`` of the line index, and ``meta_base`` is the 42-bit
 base in ``META_BASE_HI`` and ``META_BASE_LO``.
@@ -457,8 +460,9 @@ carries the 256-bit size word of the entry, with the field of line offset k
 in bits [2k+1:2k].
 
 Sectors may return in any order, within a line and across lines. Each lane
-FIFO holds 8 beats and has no ready. A beat that finds its FIFO full is lost
-and sets the lane's sticky overflow flag (``STATUS``). Beats answer commands,
+FIFO holds 8 beats, and one more in its output register, and has no ready.
+A beat that finds its FIFO full is lost and sets the lane's sticky overflow
+flag (``STATUS``). Beats answer commands,
 of which at most one leaves per ``core_clk`` cycle, and the join pops a pair
 in every cycle that both FIFOs hold one. The two lanes must run at the same
 frequency, and a lane's beat must arrive at most 2 ns after the matching beat
@@ -532,7 +536,9 @@ read 0.
      - ``CREDITS``
      - RO
      - 16
-     - [4:0] current credit count
+     - [4:0] current credit count: the trimmer's count a cycle late, which
+       drops as a command reaches the pins and rises two cycles after a
+       ``sch_credit`` pulse
    * - 0x020
      - ``READS``
      - RO
@@ -623,11 +629,12 @@ writes no register.
 Resets at the ports
 ===================
 
-Each reset reaches its domain's logic through a synchronizer and two timed
-flops of the domain's clock. A port therefore reacts a few cycles after the
-assertion.
-Each reset must be held low for at least two cycles of each clock in its
-domain.
+Each reset passes through a synchronizer and two timed flops of the domain's
+clock. Each reset reaches its domain's flops at the third rising edge of the
+domain's clock after the assertion, or at the fourth when the assertion falls
+close to an edge, and until then the ports act as before the reset. Each reset
+must be held low for at least four cycles of each clock in its domain. The
+table gives the ports from that edge until the domain's logic leaves reset.
 
 .. list-table::
    :header-rows: 1
@@ -877,7 +884,8 @@ Timing
      - A write command and its data beat leave at the same ``core_clk`` edge,
        with the same tag on ``sch_cmd_tag``, ``tx0_tag`` and ``tx1_tag``.
        ``txN_tag`` and ``txN_data`` are not reset and hold their last value
-       while ``txN_valid`` is low.
+       while ``txN_valid`` is low, except that they can take one more sector
+       at the edge at which a core reset takes hold.
    * - credit input
      - ``sch_credit`` arrives at most 400 ps after the ``core_clk`` edge
        (input delay 400 ps)
@@ -890,9 +898,10 @@ Timing
    * - reset
      - the scheduler and PHY are reset with ``core_rst_n``. No read data for
        a command issued before the reset arrives after it, and no credit for
-       such a command is returned after it. During the reset
-       ``sch_cmd_valid`` and ``txN_valid`` are low, read beats are dropped
-       and ``tx_fclkN`` keeps running. Each lane leaves reset on its own
+       such a command is returned after it. From the edge at which the reset
+       takes hold (`Resets at the ports`_) ``sch_cmd_valid`` and
+       ``txN_valid`` are low and read beats are dropped, and ``tx_fclkN``
+       keeps running. Each lane leaves reset on its own
        ``rx_clkN``, and no command leaves before ``l2_req_ready`` has risen,
        which waits for both lanes. The credit count is then 16. A cfg reset
        has no effect at the south edge.
@@ -907,10 +916,10 @@ Timing
    * - round trip
      - Without prefetches, 64 slots hold full rate for uncompressed lines
        while the read round trip at the L2 ports stays at or under 256 ns.
-       With prefetches on, each entry of 128 lines also takes a prefetch
-       slot for a round trip, so full rate (less the fill commands, 0.998)
-       holds to about 254 ns (see the specification, Throughput and reorder
-       depth).
+       With prefetches on, uncompressed reads run at 0.998 sectors per cycle
+       (full rate less the fill commands) up to 252 ns, 0.996 at 253 ns,
+       0.994 at 254 ns, 0.990 at 255 ns and 0.992 at 256 ns (see the
+       specification, Throughput and reorder depth).
        The block's own share
        (lookup, command, capture and retire) is to be measured. Of that
        share, a read that hits has its first command on the pins 4

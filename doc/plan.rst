@@ -442,12 +442,47 @@ For each entry of 128 lines (512 cycles) a sequential stream of uncompressed
 reads takes 128 read slots and one prefetch slot. No slot is passed, because
 the prefetch's fill has returned before the port comes round to its slot. The
 command port also carries one fill command beside each entry's 512 read
-commands. With prefetches on, the rate is therefore
-min(512 / 513, 64 x 4 x 128 / 129 / R) sectors per cycle, 0.998 up to
-254 ns and 0.992 at 256 ns (``make reorder-depth``). The prefetch's slot
+commands. With prefetches on, the rate is therefore at most
+min(512 / 513, 64 x 4 x 128 / 129 / R) sectors per cycle. The prefetch's slot
 costs 1 of 129 slots because its fill needs a sector tag, and the 8-bit tags
-are exactly the 64 slots' 256 sectors. Full rate with prefetches on is
-therefore not met between 254 and 256 ns.
+are exactly the 64 slots' 256 sectors.
+
+The measured rate follows the formula up to 252 ns and from 256 ns on, and
+falls below it in between:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Round trip R (ns)
+     - 252
+     - 253
+     - 254
+     - 255
+     - 256
+   * - formula (sectors per cycle)
+     - 0.998
+     - 0.998
+     - 0.998
+     - 0.996
+     - 0.992
+   * - measured (sectors per cycle)
+     - 0.998
+     - 0.996
+     - 0.994
+     - 0.990
+     - 0.992
+
+About a fill round trip after each entry's prefetch fill is issued, its
+install and its replay take the macros ahead of read lookups (rules 2 and 6)
+and hold back the lookups of the reads behind by a few cycles. While the ROB
+limits the stream, the trimmer has no queued work to hide that delay, so
+those reads free their slots later, and the stream loses one to four cycles
+per entry more than the formula counts. Full rate with prefetches on, less
+the fill commands, is therefore met up to 252 ns and not from 253 ns on.
+The measured figures come from the testbench's reorder depth stream at
+commit ``eb2b201``, run with its list of round trips set to 250 to 260 ns
+(``make reorder-depth`` runs 248 and 256 ns).
 
 A read of s sectors per line reaches at most min(1, 64 x s / R) sectors per
 cycle for a round trip of R cycles. Compressed one-sector reads are therefore
@@ -570,7 +605,7 @@ Clocks
      - west pin, same PLL, 2:1, rising edges aligned with ``core_clk``
      - 2.0 ns
      - twin buffers beside ``core_clk``'s on the way to its registers near
-       the west end, with one delay cell after its test clock mux. Paths are
+       the west end, with two delay cells after its test clock mux. Paths are
        timed both ways.
      - skew 80 ps with ``core_clk``, insertion 350 ps
    * - ``rx_clk0``, ``rx_clk1``
@@ -624,12 +659,13 @@ positions that placement cannot move (``flow/clock_top.tcl``):
   copies of the clock gates in the region, the macro clock buffers and the
   forwarded clock inverters.
 
-The nets above the leaves carry a rule of twice the width and spacing, which
-the router lays at the default width all the same. ``cfg_clk`` gets a twin of
-every buffer on the way to its 105 registers, beside the ``core_clk`` one, so
-that both see the same cells and wires; its buffers drive less, and one delay
-cell after its test clock mux makes up the difference. Gated registers hang on
-a clock gate at the same depth as a leaf buffer.
+The nets above the leaves carry a rule with the layers' table widths (0.12 um
+on M4 and M5, 0.16 um on M6 and M7, about five times the default) and
+0.072 um spacing, and the router lays them at those widths. ``cfg_clk`` gets
+a twin of every buffer on the way to its 105 registers, beside the
+``core_clk`` one, so that both see the same cells and wires; its buffers drive
+less, and two delay cells after its test clock mux make up the difference.
+Gated registers hang on a clock gate at the same depth as a leaf buffer.
 
 Once the layout is routed and extracted, every leaf buffer, clock gate and
 macro clock buffer whose sinks the clock reaches more than 30 ps ahead of the
@@ -726,10 +762,13 @@ they hold the reset while a clock is stopped. Two plain timed flops follow,
 and the domain's synchronous resets hang off the second. An assertion can
 leave the asynchronous pair at any instant, so it reaches the domain's flops
 only through timed flops. It therefore can't leave half of a register updated
-for another domain that keeps running. Each reset must be held low for at
-least two cycles of each clock in its domain (``rx_clk0`` and ``rx_clk1``
-included for ``core_rst_n``). ``scan_mode`` holds the asynchronous inputs
-inactive and the synchronizer outputs released.
+for another domain that keeps running. The domain's flops see the reset at the
+third rising edge of its clock after the assertion, or at the fourth when the
+assertion falls close to an edge, and until then the ports act as before the
+reset. Each reset must be held low for at least four cycles of each clock in
+its domain (``rx_clk0`` and ``rx_clk1`` included for ``core_rst_n``).
+``scan_mode`` holds the asynchronous inputs inactive and the synchronizer
+outputs released.
 
 Functional flops with a reset reset synchronously, because the kit's
 scan flops have no asynchronous reset. Only the reset synchronizers and the

@@ -54,9 +54,9 @@ check of the final netlist and the final timing reports pass; `make
 targets`, `make cell-growth` and `make reorder-depth` pass but for the misses
 that `signoff/pending` lists, which they report as open. Against the
 specification the block also keeps the open reorder depth: with prefetches
-on, full rate for uncompressed reads holds only to about 254 ns of read round
-trip where under 256 ns is asked for. Of this release's own aims, the
-`core_clk` insertion (320 ps) and the power (48.0 mW) are met, and the write
+on, full rate for uncompressed reads, less the fill commands, holds only to
+252 ns of read round trip where under 256 ns is asked for. Of this release's
+own aims, the `core_clk` insertion (320 ps) and the power (48.0 mW) are met, and the write
 lane offsets with the inter-clock uncertainty counted, the hold cell count and
 the cell count are missed.
 
@@ -66,7 +66,7 @@ the cell count are missed.
 | Metadata hit to command | 5 cycles or fewer | 4 | bench `workload` |
 | Sequential one-sector writes at a 200 ns fill round trip | a sector a cycle asked; 0.948 derived (clean victims), 0.941 (dirty) | 0.950; two streams in step 0.966 | bench `scatter` |
 | One-sector writes to two entries / scattered | stated when measured | 1.000 / 0.055 | bench `scatter` |
-| Full rate for uncompressed reads, read round trip | 4 ns per entry, under 256 ns with 64 entries | without prefetches 1.000 at 256 ns; **with prefetches 0.992 at 256 ns, open**, 0.998 (the fill commands' limit) to about 254 ns | `make reorder-depth` |
+| Full rate for uncompressed reads, read round trip | 4 ns per entry, under 256 ns with 64 entries | without prefetches 1.000 at 256 ns; **with prefetches open**: 0.998 (the fill commands' limit) to 252 ns, then 0.996, 0.994, 0.990 and 0.992 at 253 to 256 ns | `make reorder-depth` (248 and 256 ns), and the bench's reorder depth stream at `eb2b201` set to 250 to 260 ns |
 | Lane-to-lane lag absorbed | 2 ns (specification) | every read returned at 2 ns; leading lane's overflow flagged at 3, 5 and 10 ns | bench `lane_errors` |
 | Size | about 50,000 instances | 49,366 cells synthesized, 64,568 placed cells with the tree, repair and buffers (69,173 in release 1.1) | sign-off size, `make cell-growth` |
 | Cells at the final layout, taps, end caps, macros and fill aside (release aim) | 62,000 or fewer | **64,568, open** | `make cell-growth` |
@@ -140,16 +140,18 @@ Open, in `signoff/pending` with its figure, cause and attempts:
 - `mcfe:clocks:slew/func/TT` and `mcfe:clocks:slew/shift/TT`: two clock pins
   behind one clock gate copy see 61.2 ps of slew at TT against 60 ps on the
   release 1.2 layout; sizing the gate copies by load is the next step.
-- `reorder_depth`: with prefetches on, uncompressed reads run at 0.992
-  sectors a cycle at 256 ns of read round trip where full rate is asked for
-  under 256 ns; full rate, less the fill commands (0.998), holds to about
-  254 ns. A prefetch's fill needs a sector tag, and the 8-bit tags are
-  exactly the 64 slots' 256 sectors, so each entry of 128 lines gives one
-  slot in 129 to its prefetch. Three release attempts are recorded in
+- `reorder_depth`: with prefetches on, uncompressed reads run at 0.998
+  sectors a cycle (full rate less the fill commands) up to 252 ns of read
+  round trip, and at 0.996, 0.994, 0.990 and 0.992 at 253, 254, 255 and
+  256 ns, where full rate is asked for under 256 ns. A prefetch's fill needs
+  a sector tag, and the 8-bit tags are exactly the 64 slots' 256 sectors, so
+  each entry of 128 lines gives one slot in 129 to its prefetch. Between 253
+  and 255 ns each entry's prefetch install and replay also hold back the
+  lookups of the reads behind, which then free their slots later while the
+  ROB limits the stream. Three release attempts are recorded in
   [reorder-release](runs/reorder-release.rst); none changes the
-  prefetch's slot, and even one tag per fill would end full rate at 255.5 ns.
-  Without prefetches the target is met. `make reorder-depth` reports it as
-  open.
+  prefetch's slot. Without prefetches the target is met. `make
+  reorder-depth` reports it as open.
 - `tx_offsets`: with the inter-clock uncertainty counted, as this release
   asks, the write lanes' clock to data offsets reach +101.9 ps at SS against
   100 ps; without it both lanes meet the specification. The data pins spread
