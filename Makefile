@@ -43,7 +43,7 @@ export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place equivalence early check-floorplan clean model bench function ci ci-lanes ci-layout picture reset-x reset-x-netlist bench-4state reorder-depth macro-views stitch scan-shift scan-shift-final reset-x-final signoff
+.PHONY: synth floorplan pdn scan place equivalence early check-floorplan clean model bench function ci ci-lanes ci-layout picture reset-x reset-x-netlist status-w1c bench-4state reorder-depth macro-views stitch scan-shift scan-shift-final reset-x-final signoff
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -379,6 +379,10 @@ function: $(MACRO_VIEWS)
 reset-x:
 	scripts/reset_x_check.sh -o build/xcheck/rtl
 
+# the overflow flags of STATUS set by lost beats, then writes with each byte strobe
+status-w1c:
+	scripts/status_w1c_check.sh -o build/status_w1c
+
 # every bench run again in the four-state simulator, which reads sized casts as the language defines them
 bench-4state:
 	scripts/bench_4state.sh -o build/bench4 -j 4
@@ -420,7 +424,7 @@ signoff: $(BUILD_DIR)/final.gds $(MACRO_VIEWS)
 # log to build/ci, which is printed with the part's time when the part ends, and every part runs even where
 # another fails.
 CI_LOGS = build/ci
-CI_PARTS = function bench-4state reset-x place stitch check-floorplan equivalence early scan-shift
+CI_PARTS = function bench-4state reset-x status-w1c place stitch check-floorplan equivalence early scan-shift
 
 ci: $(MACRO_VIEWS)
 	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
@@ -431,7 +435,7 @@ ci: $(MACRO_VIEWS)
 	exit $$status
 
 ci-lanes: ci-function ci-layout
-ci-layout: ci-bench-4state ci-reset-x .WAIT ci-check-floorplan ci-equivalence ci-early ci-scan-shift
+ci-layout: ci-bench-4state ci-reset-x ci-status-w1c .WAIT ci-check-floorplan ci-equivalence ci-early ci-scan-shift
 ci-stitch ci-check-floorplan: ci-place
 ci-equivalence ci-early ci-scan-shift: ci-stitch
 

@@ -1430,6 +1430,16 @@ specification and has these runs:
 
 Each run prints ``BENCH PASS`` only when all its checks passed.
 
+A second bench (``tests/status_w1c_tb.sv``) drives the ports alone. Lane 0
+gets 16 unrequested beats while lane 1 is idle, so its FIFO fills and
+overflows, and lane 1 then gets 28, of which the first pair with the beats
+held in lane 0 and the rest overflow lane 1. ``STATUS`` must read each flag
+as it is set. Writes of ones with the strobes 0010, 0100, 1000, 1110 and 0000,
+and a write of ``FFFFFF00`` with all four strobes, must leave both flags set.
+A write of 2 and then of 1 with strobe 0001 must clear each flag alone. The
+sign-off's coverage and mutant checks run it beside the main bench, except at
+a release, and ``make status-w1c`` runs it in the four-state simulator.
+
 Open points
 ===========
 

@@ -32,6 +32,11 @@ name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 lib = "build/macros/fakeregfile_128x64.lib"
 
+# the lane overflow flags of STATUS against each byte strobe, at the ports
+[[extra_bench]]
+top = "status_w1c_tb"
+files = ["tests/status_w1c_tb.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
