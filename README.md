@@ -121,7 +121,7 @@ without prefetches now holds to 256 ns of read round trip. Control mutants 93
 and 102 are caught by bench phases ([bench-survivors](runs/bench-survivors.rst)).
 The own checks each have been seen to fail on a bad
 input ([targets-first](runs/targets-first.rst), [scan-first](runs/scan-first.rst),
-[reset-x](runs/reset-x.rst), [coverage-first](runs/coverage-first.rst),
+[reset-x](runs/reset-x.rst), [status-w1c](runs/status-w1c.rst), [coverage-first](runs/coverage-first.rst),
 [handoff-first](runs/handoff-first.rst)).
 
 Open, in `signoff/pending` with its figure, cause and attempts:
@@ -239,7 +239,9 @@ has been placed in a top.
 
 The test command is `make ci`: the testbench with coverage and mutants on the
 RTL (`make function`), every bench run again in the four-state simulator
-(`make bench-4state`), the four-state reset check (`make reset-x`), the flow
+(`make bench-4state`), the four-state reset check (`make reset-x`), the
+port-level bench of the `STATUS` overflow flags against each byte strobe
+(`make status-w1c`, [status-w1c](runs/status-w1c.rst)), the flow
 through placement and scan stitching (`make place stitch`), the equivalence
 proof of the stitched netlist (`make equivalence`), the early sign-off run on
 the stitched DEF (`make early`), the floorplan and scan target check (`make
