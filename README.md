@@ -249,9 +249,7 @@ check-floorplan`) and the shift simulation through every chain (`make
 scan-shift`).
 
 CI (`.ci/run` on a clean clone with an empty HOME) runs its parts in two
-lanes side by side and took 13 minutes at commit `24fad6e`, beside a layout
-run on the same machine; later commits change only the finishing stage and
-documents, which CI does not run.
+lanes side by side and took 10 minutes at commit `d2dd8cf`.
 
 `make signoff` rebuilds everything from the sources to the GDS and runs the
 sign-off command, then the project's own checks: the floorplan check, the
